@@ -169,6 +169,11 @@ For CTU n of CTU row m, the CTU covers picture columns 64n to 64n+63 and rows 64
 
 Strip k of a CTU row covers picture columns 64k-32 to 64k+31 and rows 64m-32 to 64m+95, and the window of CTU n is strips n and n+1. You must pad every pixel that lies outside the picture. For each CTU row, send the priming strip (strip 0, with ``ref_tuser``) and strip 1 for CTU 0, and then strip n+1 for each later CTU n.
 
+Picture edges
+~~~~~~~~~~~~~
+
+The block has no notion of the picture's size. In a CTU that crosses the right or bottom edge of the picture, give each vector of a 4x4 block outside the picture a reference index other than REF_INDEX, and keep 8x8 enabled in DEPTH_ENABLE. Every node that reaches outside the picture is then split down to 8x8, as HEVC requires at a picture edge. The 8x8 CUs that lie wholly outside the picture are still sent, and the encoder must drop them.
+
 Order of work
 -------------
 
@@ -186,7 +191,7 @@ The block handles one CTU at a time. The search of a CTU starts when its 256 vec
    * - ``ref_``
      - CTU k's search has ended
 
-Each of the three input streams holds its first beat of a CTU row (the beat with ``tuser``) until the other two streams also present theirs, and all three are accepted in the same cycle. No stream can therefore run into a new CTU row ahead of the others. A stray ``tuser`` inside a row is taken as a row start and stops that stream until the others reach a row start too.
+Each of the three input streams holds its first beat of a CTU row (the beat with ``tuser``) until the other two streams also present theirs. All three are then accepted together in one cycle, at most three cycles after the last of them is presented. No stream can therefore run into a new CTU row ahead of the others. To see the beat that you hold, each stream lowers ``tready`` at the first beat of every transfer for about two cycles. A ``tuser`` on the first beat of a transfer inside a row is taken as a row start, and that stream waits until the others reach a row start too. A ``tuser`` on any other beat is not allowed, and the block then stops taking input until a core reset.
 
 From the end of a reset until its first row start, each input stream accepts and drops every beat. The first CTU after a reset is therefore always the first CTU of a CTU row.
 
@@ -405,7 +410,7 @@ Requests that meet
    * - a write of 1 to FRAME_ERROR in the cycle where a ``tlast`` sets it
      - the bit stays set
    * - two streams that present their row start in different cycles
-     - the earlier waits, and all three are accepted in the cycle where the last one arrives
+     - the earlier waits, and all three are accepted together once the last one has arrived
    * - a request that arrives during a core reset
      - it waits and completes after the reset, against the reset values
    * - ``cfg_req`` raised again before ``cfg_ack`` has fallen

@@ -1,0 +1,111 @@
+Tomah-ME design review
+======================
+
+The plan was reviewed against the requirements before the RTL was written, by reviewers who had no part in it. Each row gives a case that breaks the plan, its severity, the fix that the plan and the specification now carry, and the run that covers it. Runs named ``test=NAME`` are runs of the top-level testbench (see the verification document).
+
+A second review of the plan added cases SR-1 to SR-6 after the RTL was started. They were taken the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - One 8x8 node above SPLIT_THRESHOLD is forced to split with cost 0xFFFFFF. Its ancestors are forced too, and each one's own 0xFFFFFF is not greater than its children's saturated sum, so the CTU leaves as one unsearched 64x64 CU with a stale vector. DEPTH_ENABLE = 0, LANE_MASK = 0, and a disabled 8x8 depth with a forced 16x16 do the same.
+     - serious
+     - Every node's best entry is written for every CTU with a searched bit. An unsearched node always splits, and the smallest enabled depth is never forced. DEPTH_ENABLE = 0 means 8x8 alone and LANE_MASK = 0 means every lane.
+     - ``test=splits``, ``test=quadtree``, ``test=random``
+   * - DR-2
+     - The lane minimum picks by SATD before the rate term. With LAMBDA = 1.0, dx = -4 has SATD 100 and 12 bits (cost 112) and dx = 0 has SATD 105 and 2 bits (cost 107). The chain keeps 100 and sends 112, where the model gives 107.
+     - serious
+     - Each lane adds its own rate term and saturates, and the chain compares full costs in the tie order.
+     - ``test=lambda``
+   * - DR-3
+     - The 52% core at 5:1 is lower than the 84 um bank. Macros of 9,139 um2 plus about 7,000 um2 of cells give a core of 78 to 81 um.
+     - serious
+     - The core is 312 rows at the bank's height with the die at 5:1 around it, and the lower utilization is recorded as a miss with its figure. The banks stay upright and whole, in full-height columns with channels of at least 14 um and no pins over them.
+     - the floorplan stage's record and the layout check, run records
+   * - DR-4
+     - Gated flops miss the synchronous reset, because enable registers reset to 0 and the gate never opens in reset. Skid and merge state stay unknown, and a reset in mid-traffic clears only the units that happened to be enabled.
+     - serious
+     - The clock gate wrapper opens while its domain's reset is asserted, and the specification gives a least reset length.
+     - four-state simulation of every run, gate-level runs from random starts
+   * - DR-5
+     - A port accepts a beat at the edge where its logic enters reset. ``rst_n`` falls 0.3 ns after an edge, ``mv_tready`` stays 1 to the next edge, and the sender retires a beat that the reset drops.
+     - serious
+     - The port handshake registers are cleared one cycle before the logic behind them enters reset, by the same synchronized reset (see SR-3).
+     - bench assertion in ``test=core_reset`` and ``test=cfg_reset``
+   * - DR-6
+     - A core reset can't discard the CTU in flight, because the three input streams are on different CTUs when it comes, so any drop rule for each stream alone leaves them misaligned, and the ring loses a strip.
+     - serious
+     - After a core reset each ingress drops beats up to its next row start, and work resumes at the next CTU row. STATUS counts the resets.
+     - ``test=core_reset``
+   * - DR-7
+     - A core reset can cut ``cfg_ack`` to a 1 ns pulse, which the 100 MHz side sees about one time in ten.
+     - moderate
+     - The core-side handshake flops are reset by ``cfg_rst_n`` synchronized into ``clk``. A request during a core reset waits and completes after it, and a sticky bit reports the core reset.
+     - ``test=core_reset``
+   * - DR-8
+     - The CU's reference index was read from the vector bank, which the next CTU's vectors overwrite before emission.
+     - moderate
+     - The CU carries REF_INDEX from the CTU's copy of the registers, so nothing is read back from the vector bank.
+     - ``test=refidx``
+   * - DR-9
+     - The next search overwrites the best bank while the CU stream is stalled, so a 470-cycle stall lets CTU k send a node of CTU k+1.
+     - moderate
+     - The next search starts only after the previous emission has ended.
+     - ``test=backpressure``
+   * - DR-10
+     - Siblings are not adjacent in post-order above 16x16, so a single running sum mixes parents.
+     - moderate
+     - The merge keeps one running sum for each parent depth, chosen by the arriving node's depth.
+     - ``test=quadtree``, ``test=random``
+   * - DR-11
+     - The output budget leaves about 520 ps for insertion, clock-to-output and wire, against about 370 to 420 ps of insertion through the west trunk.
+     - moderate
+     - Port budgets count from the mean clock arrival, and each interface's port registers hang on one balanced branch within the port-skew bound.
+     - sign-off timing, port budgets and the clocks check in ``func``
+   * - DR-12
+     - The window holds one picture, but a node whose vectors all carry index 1 is searched in the index-0 picture and labelled 1.
+     - moderate
+     - The window holds REF_INDEX's picture. Nodes whose vectors don't all carry REF_INDEX split above the smallest enabled depth, and every CU carries REF_INDEX.
+     - ``test=refidx``
+   * - DR-13
+     - The claim that the kit ships a model for ``fakeram7_128x64``.
+     - none
+     - No change. The kit has its Liberty and LEF but an empty model, so the project writes the simulation models.
+     - sign-off macros check
+   * - SR-1
+     - The last CTU of a row is being searched and the source stream has already delivered the first beat of the next row. A core reset then makes the source stream drop to the row after, while the vectors and reference resume at the next row, so the source stays one row off.
+     - serious
+     - Each input stream holds its row-start beat until all three present one, and the three are accepted in one cycle. No stream can pass a row start alone, so after a reset all three drop to the same row.
+     - ``test=core_reset``
+   * - SR-2
+     - After a core reset during an emission, the encoder takes the next CUs as the rest of the interrupted CTU and stays misplaced.
+     - moderate
+     - ``cu_tuser`` marks the first CU of every CTU row, and the specification tells the encoder to drop an unfinished CTU there.
+     - ``test=core_reset``
+   * - SR-3
+     - An asynchronously asserted reset drops ``tready`` at any time, inside the neighbour's setup window, and reaches running synchronous logic in the same way.
+     - moderate
+     - Both edges of each reset pass a synchronizer. The port registers close at a clock edge, and the logic enters reset one cycle later. The specification gives the least reset length.
+     - ``test=core_reset``, ``test=cfg_reset``, sign-off crossings
+   * - SR-4
+     - The position of the CTU inside the reference window was not defined, so the sender and the block could disagree by 32 columns and every vector would be plausible but wrong.
+     - serious
+     - The specification fixes window pixel (0, 0) at picture pixel (64n-32, 64m-32), strips at columns 64k-32, and padding by the sender.
+     - every run, against the model
+   * - SR-5
+     - In the bottom CTU row a node that crosses the picture's lower edge can win and leave as one CU, which HEVC can't code.
+     - moderate
+     - The specification asks the sender to mark blocks outside the picture with another reference index and to keep 8x8 enabled, so every node reaching outside splits.
+     - ``test=refidx``
+   * - SR-6
+     - The start of a CTU was not defined, so a write acknowledged while the next CTU's source is already loading could apply to either CTU.
+     - moderate
+     - The start is the first cycle of the search. The registers are copied there and held until the CTU's last CU. A write acknowledged before it applies, and one still waiting may or may not.
+     - ``test=regs``, ``test=random``
