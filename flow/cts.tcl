@@ -1,0 +1,190 @@
+# Clock tree
+
+set corners {slow fast}
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+# Price clock wires on the layer that carries them
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the bank clock pins off the clock, because the tree builder would give the banks a tree of their own
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Find the free x nearest to a point on a row, outside every bank and its halo
+proc free_x {x y} {
+  global banks micron macro_halo
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set left [expr {[$box xMin] / $micron - $macro_halo - 1.0}]
+    set right [expr {[$box xMax] / $micron + $macro_halo + 1.0}]
+    if {$x > $left && $x < $right && $y > [$box yMin] / $micron && $y < [$box yMax] / $micron} {
+      return [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  return $x
+}
+
+# Lay the clk trunk from the west pin to the middle of the core, one buffer a step
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / $micron}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $micron}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $micron}]
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+set steps [expr {int(ceil(($centre_x - $core_llx) / $trunk_step))}]
+set port_net [$clock_port getNet]
+set sinks [$port_net getITerms]
+set driven $port_net
+set trunk_names {}
+for {set step 0} {$step <= $steps} {incr step} {
+  set name clk_trunk_$step
+  set x [expr {$core_llx + 1.0 + ($centre_x - $core_llx - 1.0) * $step / $steps}]
+  set y [expr {$step == 0 ? $port_y : $centre_y}]
+  set x [free_x $x $y]
+  set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_names $name
+  set driven $net
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $driven
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells $trunk_names]
+set_dont_touch [get_nets [lrange $trunk_names 0 end-1]]
+puts "cts: clk trunk of [llength $trunk_names] buffers to [format %.1f [free_x $centre_x $centre_y]] um"
+
+# Take the tree builder's limits on slew and skew, where the layout tool has them
+set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : {}}]
+
+# Build the trees behind the clock gates first, so that the trees above them can balance against their delay
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend gated_nets [$gated getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+# Build the trees below the trunk and on cfg_clk
+clock_tree_synthesis -clk_nets [list [$driven getName] [[[$block findBTerm cfg_clk] getNet] getName]] \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+# Delay the cfg_clk tree to the mean insertion of the clk tree, one buffer at a time at its root, because in shift mode
+# both clocks come from one tester edge and the register port's crossings then need hold like any other path
+estimate_parasitics -placement
+set port_net [[$block findBTerm cfg_clk] getNet]
+set delay_buffers 0
+set gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival cfg_clk slow]}]
+while {$gap > $clock_match_tolerance} {
+  set name cfg_clk_delay_$delay_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$port_box xMax] + round($macro_halo * $micron)}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr delay_buffers
+  estimate_parasitics -placement
+  set gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival cfg_clk slow]}]
+}
+puts "cts: cfg_clk delayed by $delay_buffers buffers to [format %.0f $gap] ps before clk"
+if {$delay_buffers > 0} {
+  set_dont_touch [get_cells cfg_clk_delay_*]
+}
+
+# Hang each bank's clock pin on the register tree, through a buffer of its own, at the nearest net that feeds clock
+# gates. The bank then sees its clock a little ahead of the gated registers around it, which eases its 50 ps hold,
+# and the buffer keeps the pin's 25 fF off the tree.
+set gate_feeds {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend gate_feeds [list [$iterm getInst] $net]
+      }
+    }
+  }
+}
+set gate_feeds [lsort -unique $gate_feeds]
+set bank_index 0
+foreach bank $banks {
+  set pin_box [[$bank findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set shortest inf
+  foreach feed $gate_feeds {
+    lassign [[lindex $feed 0] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $shortest} {
+      set shortest $distance
+      set nearest [lindex $feed 1]
+    }
+  }
+  set name clk_bank_$bank_index
+  set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] $name]
+  set bank_net [odb::dbNet_create $block $name]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm Y] connect $bank_net
+  [$bank findITerm clk] connect $bank_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bank getName] clocked from [$nearest getName] through $name, [format %.1f [expr {$shortest / $micron}]] um away"
+  incr bank_index
+}
+set_dont_touch [get_cells clk_bank_*]
+global_connect
+detailed_placement
+
+# Time the built tree, with the port budgets counted from the mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals $result_dir/clock_built.rpt cts
+report_stage_timing cts _built
+
+# Repair setup, then hold at both corners, and legalize
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report the tree and the timing
+estimate_parasitics -placement
+report_clock_arrivals $result_dir/clock.rpt cts
+report_stage_timing cts
+
+write_db $result_dir/4_cts.odb
+write_def $result_dir/4_cts.def

@@ -1,0 +1,101 @@
+# Routed repair
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] marker_count.tcl]
+set block [ord::get_db_block]
+
+# Time the routed wires as extracted, with the port budgets from the mean arrival. The parasitics are read again
+# after the constraints, because the timer keeps the reduced nets that it made before a later set_load.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $result_dir/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $result_dir/routed.spef
+}
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $result_dir/routed.spef
+}
+report_stage_timing eco _routed
+
+# Take each net's pins, their cells and places, to find later the nets whose wires no longer fit
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+# Repair slew, capacitance, setup and hold on the routed wires
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells alone, with every other cell locked where it stands
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or moved, and route those nets again
+set pins_after [net_pins]
+set rerouted 0
+dict for {name members} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $members} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or resized, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $result_dir/eco_drc.rpt
+puts "eco: [marker_count $result_dir/eco_drc.rpt] router markers after detailed routing"
+
+# Fill the rows again
+filler_placement $filler_cells
+check_placement
+global_connect
+
+# Write the repaired database before extraction, which drops the router's patches
+write_db $result_dir/5_eco.odb
+write_def $result_dir/5_eco.def
+
+# Time the repaired wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $result_dir/repaired.spef
+foreach corner $corners {
+  read_spef -corner $corner $result_dir/repaired.spef
+}
+report_stage_timing eco

@@ -1,0 +1,62 @@
+# Placement
+
+source [file join [file dirname [info script]] open.tcl]
+
+# Place once to find the scan order
+global_placement -density $place_density
+
+# Stitch the chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer scan_en by location
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Place again for timing
+global_placement -timing_driven -density $place_density
+
+# Drop the lane guides, because the legalizer would treat them as fences against repair and scan buffers
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# Buffer the ports; scan_en and scan_mode need their own, because case analysis holds them
+buffer_ports
+foreach port {scan_en scan_mode} {
+  insert_buffer -net [get_nets $port] -buffer_cell $scan_buffer_cell -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Stop on unconstrained endpoints and open supplies
+check_setup -verbose -unconstrained_endpoints > $result_dir/unconstrained.rpt
+set unconstrained [open $result_dir/unconstrained.rpt]
+set lines [read $unconstrained]
+close $unconstrained
+if {[string match *unconstrained* $lines]} {
+  error "place: unconstrained endpoints, see $result_dir/unconstrained.rpt"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report setup at the slow corner from estimated wires
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $result_dir/place_slack.rpt
+report_tns -digits 1 >> $result_dir/place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $result_dir/place_endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $result_dir/place_path.rpt
+set worst [sta::worst_slack -max]
+set verdict [expr {$worst >= $setup_target ? "meets" : "misses"}]
+puts "place: worst setup slack [format %.1f $worst] ps $verdict the target of $setup_target ps"
+
+write_db $result_dir/3_place.odb
+write_def $result_dir/3_place.def
+write_verilog $result_dir/3_place.v

@@ -1,0 +1,105 @@
+# Layout settings
+
+# Kit
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}
+
+# Floorplan
+set target_utilization 0.52
+set die_aspect 5.0
+set core_margin 1.08
+set bank_master fakeram_256x128
+set least_channel 14.0
+set macro_halo 1.0
+set tap_distance 25.0
+set west_end_width 24.0
+set west_end_patterns {u_reset_core.* u_reset_cfg.* u_reset_cfg_core.* u_cfg_port.*}
+set lane_pattern {g_lane\\?\[([0-9]+)\\?\]}
+set lane_share 0.9
+
+# Centre from west to east: full-height banks with their orientation, a stacked column and the zones between them in microns
+set centre_layout {
+  bank u_win0.u_macro MY
+  zone window_channel_west 16.0
+  bank u_win1.u_macro R0
+  zone aligner 20.0
+  bank u_win2.u_macro MY
+  zone window_channel_east 16.0
+  bank u_win3.u_macro R0
+  zone ingress 16.0
+  bank u_src0.u_macro MY
+  zone source_channel 16.0
+  bank u_src1.u_macro R0
+  zone control 24.0
+  north u_vec.u_macro R0
+  south u_best.u_macro MY
+  zone merge 22.0
+}
+
+# Pins by port prefix and the zones that they lie over
+set north_pins {ref_ {window_channel_west aligner window_channel_east} src_ {ingress source_channel} mv_ {control}}
+set south_pins {cu_ {merge}}
+set west_pins {rst_n clk cfg_clk cfg_rst_n cfg_ scan_}
+set north_pin_layer M5
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_inset 1.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 43.2
+set bank_strap_pitch 2.7
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_chains 16
+set scan_balance 0.05
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell DLLx1_ASAP7_75t_R
+set first_stage_pattern {*stage1*}
+set scan_buffer_cell BUFx4_ASAP7_75t_R
+set scan_buffer_fanout 24
+
+# Placement
+set place_density 0.60
+set setup_target -50
+set slvt_share_limit 0.25
+
+# Clock tree
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_step 60.0
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set bank_clock_buffer BUFx6f_ASAP7_75t_R
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_match_tolerance 10
+set interface_ports {mv mv_* src src_* ref ref_* cu cu_* cfg {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}}
+set cts_setup_margin 10
+set hold_margin 10
+
+# Routing
+set layer_adjustment 0.25
+set route_setup_margin 5
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Final outputs
+set physical_cells {FILLER* TAPCELL*}
+
+# Routed repair
+set eco_setup_margin 5
