@@ -1,0 +1,134 @@
+# Project checks
+
+include tools/checks_tools.mk
+
+# Keep the shared modules of the scripts from leaving compiled copies in the checkout
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Check the placed design, or the final one with CHECK_STAGE=final
+CHECK_STAGE ?= place
+CHECK_DIR := $(BUILD)/checks/$(CHECK_STAGE)
+ifeq ($(CHECK_STAGE),final)
+CHECK_DB := $(FINAL_DIR)/6_final.odb
+CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+CHECK_SPEF := $(FINAL_DIR)/$(DESIGN)_slow.spef
+else
+CHECK_DB := $(PLACE_DIR)/3_place.odb
+CHECK_NETLIST := $(PLACE_DIR)/3_place.v
+CHECK_SPEF :=
+endif
+CHECK_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+CHECK_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+CHECK_VIEWS := --lib $(CHECK_LIBS) --lef $(CHECK_LEFS)
+MACRO_MODELS := $(MACROS:%=sim/%.sv)
+NETLIST_SCRIPTS := scripts/netlist.py scripts/cell_models.py
+
+# Take the scan and Vt limits from the layout settings
+setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' flow/settings.tcl)
+SCAN_CHAINS := $(call setting,scan_chains)
+SCAN_SPREAD_MOST := $(call setting,scan_balance)
+SLVT_MOST := $(call setting,slvt_share_limit)
+
+# Gating and power limits
+GATED_LEAST := 0.90
+IDLE_MOST := 0.15
+QUARTER_MOST := 0.40
+QUARTER_PERIOD := 32680
+
+# Read the bench sources from the design record
+bench_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["$(1)"]))')
+BENCH_FILES := $(call bench_field,files)
+BENCH_INCLUDES := $(call bench_field,inc)
+BENCH_SOURCES := $(BENCH_FILES) $(foreach folder,$(BENCH_INCLUDES),$(wildcard $(folder)/*))
+
+CHECKS := check_clock_gating check_slvt check_scan_shift check_power check_four_state
+.PHONY: checks checks_fault $(CHECKS) $(CHECKS:%=%_fault)
+.NOTPARALLEL: checks checks_fault
+checks: $(CHECKS)
+checks_fault: $(CHECKS:%=%_fault)
+
+# Clock gating share
+check_clock_gating: $(CHECK_DB)
+	@python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_VIEWS) --least $(GATED_LEAST)
+
+check_clock_gating_fault:
+	@python3 scripts/expect_failure.py --name $@ --expect '^clock_gating: FAIL, [0-9.]+% gated' --log $(CHECK_DIR)/fault/gating.log \
+	  -- python3 scripts/clock_gating.py --netlist tests/cases/gating_short.v $(CHECK_VIEWS) --least $(GATED_LEAST)
+
+# SLVT share of the standard cells
+check_slvt: $(CHECK_DB)
+	@python3 scripts/vt_share.py --netlist $(CHECK_NETLIST) $(CHECK_VIEWS) --most $(SLVT_MOST)
+
+check_slvt_fault:
+	@python3 scripts/expect_failure.py --name $@ --expect '^vt_share: FAIL, SLVT is' --log $(CHECK_DIR)/fault/slvt.log \
+	  -- python3 scripts/vt_share.py --netlist tests/cases/slvt_heavy.v $(CHECK_VIEWS) --most $(SLVT_MOST)
+
+# Scan chains traced in the netlist, then shifted in simulation
+SCAN_CHECK = python3 scripts/scan_shift.py $(CHECK_VIEWS) --models $(MACRO_MODELS) --bench tests/scan_shift_tb.sv \
+  --chains $(SCAN_CHAINS) --balance $(SCAN_SPREAD_MOST) --simulate "$(RUN_SCAN_SIMULATION)"
+
+check_scan_shift: $(CHECK_DB)
+	@$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
+
+# Tie the scan enable of one flop low, so that the chain through it loses the shifted data
+check_scan_shift_fault: $(CHECK_DB)
+	@python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(CHECK_DIR)/fault/scan/tied_scan_enable.v \
+	  --cell 'SDFH*' --index 7000 --pin SE --value 0
+	@python3 scripts/expect_failure.py --name $@ --expect '^scan: chain +[0-9]+ FAIL' --log $(CHECK_DIR)/fault/scan.log \
+	  -- $(SCAN_CHECK) --netlist $(CHECK_DIR)/fault/scan/tied_scan_enable.v --work $(CHECK_DIR)/fault/scan
+
+# Compile the bench with the netlist, the cell models and the activity dump
+POWER_DIR := $(CHECK_DIR)/power
+POWER_PROGRAM := $(POWER_DIR)/build/power_dump
+
+$(POWER_DIR)/cells.v: $(CHECK_DB) $(NETLIST_SCRIPTS)
+	@python3 scripts/cell_models.py --netlist $(CHECK_NETLIST) $(CHECK_VIEWS) --out $@
+
+$(POWER_DIR)/files.f: $(POWER_DIR)/cells.v $(MACRO_MODELS) $(BENCH_SOURCES) tests/power_dump.sv
+	@printf '%s\n' $(abspath $(POWER_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv) \
+	  $(BENCH_INCLUDES:%=+incdir+$(CURDIR)/%) > $@
+
+$(POWER_PROGRAM): $(POWER_DIR)/files.f
+	@echo "power: compiling the bench with $(CHECK_NETLIST), log in $(POWER_DIR)/build.log"
+	@$(call build_power_simulation,$(POWER_DIR)/build,$<) > $(POWER_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(POWER_DIR)/build.log; echo "power: FAIL, the bench did not compile"; exit 1; }
+	@test -x $@ || { echo "power: FAIL, no program $@"; exit 1; }
+
+POWER_CHECK = python3 scripts/power.py --program $(POWER_PROGRAM) --run-options "$(POWER_RUN_OPTIONS)" \
+  --layout "$(RUN_CHECK_LAYOUT)" --report-script scripts/power_report.tcl --database $(CHECK_DB) --spef "$(CHECK_SPEF)" \
+  --scope power_dump/bench/dut --least-annotated 0.99 --parallel 3 --reference full
+
+# Measure full load, quarter load and idle at the slow corner, and hold the last two against full load
+check_power: $(POWER_PROGRAM)
+	@$(POWER_CHECK) --work $(POWER_DIR)/runs \
+	  --workload full "+test=workload" load \
+	  --workload quarter "+test=quarter +ctu_period=$(QUARTER_PERIOD)" quarter \
+	  --workload idle "+test=quarter +ctu_period=$(QUARTER_PERIOD)" idle \
+	  --ratio quarter $(QUARTER_MOST) --ratio idle $(IDLE_MOST)
+
+# Measure the full load window as idle, which must exceed the idle limit
+check_power_fault: $(POWER_PROGRAM)
+	@python3 scripts/expect_failure.py --name $@ --expect '^power: FAIL, idle is' --log $(CHECK_DIR)/fault/power.log \
+	  -- $(POWER_CHECK) --work $(CHECK_DIR)/fault/power \
+	  --workload full "+test=workload" load \
+	  --workload idle "+test=workload" load \
+	  --ratio idle $(IDLE_MOST)
+
+# Four-state runs of the bench on RTL, where no control output may be unknown after reset
+FOUR_STATE_DIR := $(BUILD)/checks/four_state
+FOUR_STATE_RUNS := --run "+test=core_reset" --run "+test=cfg_reset"
+
+$(FOUR_STATE_DIR)/files.f: $(RTL) $(wildcard sim/*.sv) $(BENCH_SOURCES) tests/four_state_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(wildcard sim/*.sv) $(RTL) $(BENCH_FILES) tests/four_state_tb.sv) \
+	  $(BENCH_INCLUDES:%=+incdir+$(CURDIR)/%) > $@
+
+check_four_state: $(FOUR_STATE_DIR)/files.f
+	@python3 scripts/four_state.py --simulate "$(call run_four_state,$<)" $(FOUR_STATE_RUNS) --work $(FOUR_STATE_DIR)/runs
+
+# Force mv_tready unknown for two cycles after reset
+check_four_state_fault: $(FOUR_STATE_DIR)/files.f
+	@python3 scripts/expect_failure.py --name $@ --expect 'unknown stream control output' \
+	  --log $(FOUR_STATE_DIR)/fault.log \
+	  -- python3 scripts/four_state.py --simulate "$(call run_four_state,$<)" --run "+test=core_reset +inject_x=200" \
+	  --work $(FOUR_STATE_DIR)/fault
