@@ -61,7 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=splits",
+      "+test=lambda",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=quarter",
+      "+test=refidx",
+      "+test=regs",
+      "+test=quadtree"
     ]
   },
   "spec": "doc/interface.rst",

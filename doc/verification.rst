@@ -1,0 +1,126 @@
+Tomah-ME verification
+=====================
+
+The top-level testbench ``tb/tomah_me_tb.sv`` drives the three input streams, the CU stream and the register port of ``tomah_me``, and it checks every CU that the block sends against the reference model ``model/tomah_model_pkg.sv``. Both were written from the interface specification (Tomah-ME interface) and the design review, without reference to the RTL. The testbench reads the lane count N from INFO, so it runs unchanged at any value of ``LANES``.
+
+Reference model
+---------------
+
+The model computes one CTU at a time, bit for bit as the Results section of the specification defines it: clustering, seeds and clamps, forced splits, the 3N candidates with their Hadamard SATD and rate term, the tie order, the merge and the emission in z-order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - use
+   * - ``model_ctu(vectors, source, window, settings, lanes)``
+     - returns the CU words of one CTU in emission order (``cu_list_t``, a queue of 64-bit words)
+   * - ``ctu_model``
+     - the same as a class: set ``vectors``, ``source``, ``window`` and ``settings``, call ``run()``, and read ``words`` and the 85 node results in ``nodes``
+   * - ``config_t``, ``CONFIG_RESET``
+     - the five search registers, and their reset values
+
+``vectors`` holds the 256 vector beats in z-order, ``source`` the 64x64 CTU and ``window`` the 128x128 reference window, both indexed as [row][column]. The node results give each node's seed, predictor, spread, winner, best SATD candidate, children's sum and split decision, which the runs use for their coverage checks.
+
+Stimulus
+--------
+
+Each run builds a reference picture from a random grid at 4-pixel pitch with fine noise, and a source picture that is the reference moved by a motion field of 8x8 regions plus small noise. The decoder vectors are four times the true motion plus random errors in quarter pixels, so every node has a real SATD minimum near its seed. The testbench cuts CTUs, strips and windows from these pictures as the specification lays them out, and pads outside the picture by repeating the edge pixel. Random numbers come from the testbench's own generator seeded by ``+seed``, so a run gives the same stimulus in every simulator.
+
+Running the testbench
+---------------------
+
+You build the testbench once with Verilator and run it from the project root once for each run below, with ``+period_ns=1`` added last. ``clk`` then has a 1 ns period, and ``cfg_clk`` has a 10 ns period with a phase that never meets a ``clk`` edge and moves with the seed. For example::
+
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -Itb --top tomah_me_tb \
+     model/tomah_model_pkg.sv sim/*.sv rtl/*.sv tb/tomah_me_tb.sv
+   obj_dir/Vtomah_me_tb +test=core_reset +period_ns=1
+
+Each run prints its progress, one line for each CTU that matches the model, and ends with ``BENCH PASS``. A failure prints ``BENCH FAIL`` with the reason, and a CU mismatch also prints the first differing CUs, the window in which the CTU must have started and the register states that were tried. A watchdog ends a run after 400,000 cycles. The same runs also pass in the four-state simulator (see ``tools/README.rst``), where the checks for unknown outputs have effect.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - plusargs
+     - what the run does and checks
+     - review findings
+   * - ``+test=workload``
+     - Five CTUs back to back (a row of four, then the first CTU of the next row with its priming strip), every lane and depth, inputs at full rate and ``cu_tready`` held at 1. It prints ``FIGURE ctu_cycles``, the largest number of cycles between the last CUs of two successive CTUs, and fails above 8,000. ``FIGURE load_from_ns`` and ``load_to_ns`` bound the steady part for the full-load power figure.
+     - throughput, power
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - A random picture, random register values (LANE_MASK 0 among them), random stalls on all three input streams and on ``cu_tready``, regions whose vectors carry another reference index, and register writes at random times during the traffic.
+     - DR-1, DR-10, SR-6
+   * - ``+test=backpressure``
+     - ``cu_tready`` is held low for 16,000 cycles from the start, while the second CTU is ready to start, and again for 9,000 cycles inside the second CTU's emission. Each CTU must match the model, and its first CU must come at least 1,536 cycles (an 8x8 search alone) after the previous CTU's last CU.
+     - DR-9
+   * - ``+test=splits``
+     - Sixteen CTUs with DEPTH_ENABLE 0 to 15 and LANE_MASK alternating between 0 and a random mask. The vectors force splits at every depth (a quadrant of moved 16x16 blocks, a 16x16 of moved 8x8 blocks and an 8x8 with a wide spread, SPLIT_THRESHOLD 24). The run fails if any depth has no forced node.
+     - DR-1
+   * - ``+test=lambda``
+     - LAMBDA 0x0C0, 0x600 and 0xFFF on a low-contrast picture whose vectors are biased away from the true motion, mostly at 8x8. The run fails unless at least three CUs have different SATD and cost minima.
+     - DR-2
+   * - ``+test=core_reset``
+     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT.
+     - DR-5, DR-6, DR-7, SR-1, SR-2, SR-3
+   * - ``+test=cfg_reset``
+     - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect) and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0.
+     - DR-5, SR-3
+   * - ``+test=quarter``
+     - The quarter-load setting: LANE_MASK with the four centre lanes and one CTU of input every 9,000 cycles (``+ctu_period=N`` changes it), then 2,000 idle cycles. ``FIGURE quarter_from_ns``, ``quarter_to_ns``, ``idle_from_ns`` and ``idle_to_ns`` bound the windows for the power figures.
+     - power
+   * - ``+test=refidx``
+     - A picture of 136 by 100 pixels, so that the CTUs cross the bottom and right edges, with REF_INDEX 3, 5 and 9 in turn, foreign reference indices in 8x8 and 16x16 regions, vectors that point outside the picture, and blocks outside the picture marked with index 15. REF_INDEX is rewritten during an emission and must reach only the next CTU. Only 8x8 CUs may reach outside the picture.
+     - DR-8, DR-12, SR-5
+   * - ``+test=regs``
+     - Reset values, writable bits, unlisted and unaligned addresses, read-only registers, W1C bits, RESET_COUNT up to its hold at 255 with core resets as short as 4 cycles, reads and writes that arrive during a core reset, clears of RESET_SEEN and FRAME_ERROR around the events that set them, FRAME_ERROR from a stray and a missing ``tlast``, BUSY during a search and CTU_COUNT.
+     - DR-7, SR-6
+   * - ``+test=quadtree``
+     - A CTU that moves as one block, a CTU with different motion at every depth, a random CTU and one with DEPTH_ENABLE 0x6. The run fails unless depths 0 to 2 each have a searched node that is kept and one that loses to its children.
+     - DR-1, DR-10
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - CU contents
+     - The CUs of each CTU, delimited by ``cu_tlast``, equal the model's list for one register state that the CTU's start allows. ``cu_tuser`` is set on the first CU of the first CTU of a row and nowhere else.
+   * - ports in reset
+     - ``mv_tready``, ``src_tready``, ``ref_tready`` and ``cu_tvalid`` are 0 from the fifth ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and ``cfg_ack`` likewise in the ``cfg_clk`` domain.
+   * - row start
+     - A beat with ``tuser`` is taken on all three input streams in the same cycle or on none.
+   * - CU stream hold
+     - A CU beat that is not taken stays valid and unchanged until it is taken, except across a core reset.
+   * - unknown outputs
+     - After each reset the ``tready`` outputs, ``cu_tvalid``, ``cfg_ack``, the CU fields while ``cu_tvalid`` is 1 and the read data are never unknown.
+   * - register handshake
+     - ``cfg_ack`` rises only while ``cfg_req`` is 1 and falls only after ``cfg_req`` is 0, and read data holds while ``cfg_ack`` is 1.
+   * - end of run
+     - FRAME_ERROR and BUSY are 0, and CTU_COUNT equals the number of CTUs sent since the last core reset.
+
+Register writes and the start of a CTU
+--------------------------------------
+
+The testbench keeps a history of the search registers in which each change is known only to lie between the request and the acknowledge of its write. It takes the start of a CTU to lie between the later of the CTU's last input beat and the previous CTU's last CU, and 64 cycles after that, and never after the CTU's first CU. A CTU must then match the model under one of the register states that the history allows in that window. Where a test needs one outcome, it lets the first vector of a CTU in, writes the registers and only then releases the rest of the CTU. After a write that a reset may have cut, the testbench reads the registers back and checks that they hold the old or the new value.
+
+Readings of the specification
+-----------------------------
+
+* At power-up the core reset is released first and the register port reset about 150 ns later, and STATUS must then read 0.
+* An address that is not a multiple of four is an unlisted address, so it reads 0 and ignores writes.
+* A write of 1 to RESET_SEEN that arrives during a core reset completes after it and clears the bit that the reset set.
+
+Not covered
+-----------
+
+* A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
+* A ``tuser`` inside a transfer, the stop that follows it, and the bound of three cycles on the acceptance of a row start are not tested.
+* Scan, the wrap of CTU_COUNT, and ``cfg_rdata`` after a write are not checked.
