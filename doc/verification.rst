@@ -49,7 +49,7 @@ Runs
      - what the run does and checks
      - review findings
    * - ``+test=workload``
-     - Five CTUs back to back (a row of four, then the first CTU of the next row with its priming strip), every lane and depth, inputs at full rate and ``cu_tready`` held at 1. It prints ``FIGURE ctu_cycles``, the largest number of cycles between the last CUs of two successive CTUs, and fails above 8,000. ``FIGURE load_from_ns`` and ``load_to_ns`` bound the steady part for the full-load power figure.
+     - The full load. Five CTUs run back to back (a row of four, then the first CTU of the next row with its priming strip), with inputs at full rate and ``cu_tready`` held at 1. Every lane and depth is enabled, SPLIT_THRESHOLD is 0x7FFF and every vector carries REF_INDEX, so all 85 nodes of every CTU are searched (6,144 search cycles), and the run fails if the model skips a node. It prints ``FIGURE ctu_cycles``, the largest number of cycles between the last CUs of two successive CTUs, and fails above 8,000. ``FIGURE load_from_ns`` and ``load_to_ns`` bound the steady part for the full-load power figure.
      - throughput, power
    * - ``+test=random +seed=1``, ``+seed=2``
      - A random picture, random register values (LANE_MASK 0 among them), random stalls on all three input streams and on ``cu_tready``, regions whose vectors carry another reference index, and register writes at random times during the traffic.
@@ -64,10 +64,10 @@ Runs
      - LAMBDA 0x0C0, 0x600 and 0xFFF on a low-contrast picture whose vectors are biased away from the true motion, mostly at 8x8. The run fails unless at least three CUs have different SATD and cost minima.
      - DR-2
    * - ``+test=core_reset``
-     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT.
+     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT. Then a ``tuser`` is put on beat 100 of a source transfer, and later on beat 200 of a reference strip. Each time the run checks that the stream stops as the readings below allow, that input and CU traffic stop once the CTU before has been sent and stay stopped for a further 4,000 cycles, that no CU of the interrupted CTU appears, and that a core reset resumes work at the next row.
      - DR-5, DR-6, DR-7, SR-1, SR-2, SR-3
    * - ``+test=cfg_reset``
-     - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect) and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0.
+     - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect), one while ``cfg_req`` and ``cfg_ack`` are both held high, so that only the reset can lower ``cfg_ack`` (the write must take effect), and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0.
      - DR-5, SR-3
    * - ``+test=quarter``
      - The quarter-load setting: LANE_MASK with the four centre lanes and one CTU of input every 9,000 cycles (``+ctu_period=N`` changes it), then 2,000 idle cycles. ``FIGURE quarter_from_ns``, ``quarter_to_ns``, ``idle_from_ns`` and ``idle_to_ns`` bound the windows for the power figures.
@@ -76,10 +76,10 @@ Runs
      - A picture of 136 by 100 pixels, so that the CTUs cross the bottom and right edges, with REF_INDEX 3, 5 and 9 in turn, foreign reference indices in 8x8 and 16x16 regions, vectors that point outside the picture, and blocks outside the picture marked with index 15. REF_INDEX is rewritten during an emission and must reach only the next CTU. Only 8x8 CUs may reach outside the picture.
      - DR-8, DR-12, SR-5
    * - ``+test=regs``
-     - Reset values, writable bits, unlisted and unaligned addresses, read-only registers, W1C bits, RESET_COUNT up to its hold at 255 with core resets as short as 4 cycles, reads and writes that arrive during a core reset, clears of RESET_SEEN and FRAME_ERROR around the events that set them, FRAME_ERROR from a stray and a missing ``tlast``, BUSY during a search and CTU_COUNT.
+     - Reset values, writable bits, unlisted and unaligned addresses, read-only registers, W1C bits, RESET_COUNT up to its hold at 255 with core resets as short as 4 cycles, reads and writes that arrive during a core reset, clears of RESET_SEEN and FRAME_ERROR around the events that set them, FRAME_ERROR from a stray and a missing ``tlast``, BUSY during a search, and CTU_COUNT after 3 and after 33 CTUs (the last 30 with DEPTH_ENABLE 0x8, which keeps them short).
      - DR-7, SR-6
    * - ``+test=quadtree``
-     - A CTU that moves as one block, a CTU with different motion at every depth, a random CTU and one with DEPTH_ENABLE 0x6. The run fails unless depths 0 to 2 each have a searched node that is kept and one that loses to its children.
+     - A CTU that moves as one block, a CTU with different motion at every depth, a random CTU and one with DEPTH_ENABLE 0x6. Then a row of four CTUs that move as one block, with SPLIT_THRESHOLD 16. In the first three, every node has a vertical spread of exactly 16 (DEPTH_ENABLE 0xF, 0xE and 0xC), so no node is forced. In the fourth, every node has a spread of 17, so every node above 8x8 is forced. The run fails unless depths 0 to 2 each have a searched node that is kept and one that loses to its children, and unless the threshold CTUs give 1, 4, 16 and 64 CUs.
      - DR-1, DR-10
 
 Checks in every run
@@ -94,9 +94,9 @@ Checks in every run
    * - CU contents
      - The CUs of each CTU, delimited by ``cu_tlast``, equal the model's list for one register state that the CTU's start allows. ``cu_tuser`` is set on the first CU of the first CTU of a row and nowhere else.
    * - ports in reset
-     - ``mv_tready``, ``src_tready``, ``ref_tready`` and ``cu_tvalid`` are 0 from the fifth ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and ``cfg_ack`` likewise in the ``cfg_clk`` domain.
+     - ``mv_tready``, ``src_tready``, ``ref_tready`` and ``cu_tvalid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls to the second edge after it rises, and ``cfg_ack`` likewise in the ``cfg_clk`` domain.
    * - row start
-     - A beat with ``tuser`` is taken on all three input streams in the same cycle or on none.
+     - A beat with ``tuser`` is taken on all three input streams in the same cycle or on none, except the ``tuser`` that a run puts inside a transfer.
    * - CU stream hold
      - A CU beat that is not taken stays valid and unchanged until it is taken, except across a core reset.
    * - unknown outputs
@@ -117,10 +117,121 @@ Readings of the specification
 * At power-up the core reset is released first and the register port reset about 150 ns later, and STATUS must then read 0.
 * An address that is not a multiple of four is an unlisted address, so it reads 0 and ignores writes.
 * A write of 1 to RESET_SEEN that arrives during a core reset completes after it and clears the bit that the reset set.
+* The four edges after a reset falls are read as covering both steps of the Resets section. The ports close at an edge and the logic enters reset one edge later, so the ports must be low from the fourth edge on. This holds for ``cfg_ack`` in the ``cfg_clk`` domain as well.
+* After a ``tuser`` inside a transfer, the stream can still take the beats that are on their way into its buffer. The testbench allows 16, and it requires that all input then stops until a core reset.
 
 Not covered
 -----------
 
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
-* A ``tuser`` inside a transfer, the stop that follows it, and the bound of three cycles on the acceptance of a row start are not tested.
-* Scan, the wrap of CTU_COUNT, and ``cfg_rdata`` after a write are not checked.
+* A ``tuser`` inside a vector transfer is not tested, nor is the bound of three cycles on the acceptance of a row start.
+* Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
+
+Throughput
+----------
+
+The full-load run gives these spans between the last CUs of successive CTUs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CTU
+     - reference input
+     - cycles
+   * - 1
+     - one strip
+     - 6,689
+   * - 2
+     - one strip
+     - 6,706
+   * - 3
+     - one strip
+     - 6,698
+   * - 4
+     - priming strip and strip 1
+     - 7,170
+
+``FIGURE ctu_cycles`` is therefore 7,170, against the limit of 8,000. The twelve runs take about 16 s of simulation together in sign-off's bench check, whose limit is 40 s, and they reach every line and branch of the RTL.
+
+Mutation testing
+----------------
+
+Sign-off's mutants check runs all twelve runs against each mutant that it draws. You start it with the first command below, and the second gives another draw::
+
+   signoff run signoff/tomah_me.toml --only mutants -j 6
+   signoff run signoff/tomah_me.toml --only mutants -j 6 --seed 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - testbench
+     - all modules
+     - control logic
+   * - default
+     - before the additions below
+     - 24 of 30
+     - 14 of 20
+   * - default
+     - current
+     - 28 of 30
+     - 15 of 20
+   * - seed 2
+     - current
+     - 27 of 30
+     - 16 of 20
+
+The additions to the runs above catch these mutants, which survived the earlier testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - mutant
+     - caught by
+     - behaviour that it changes
+   * - ``cluster.sv:437``, bit 3 of a parent's largest vertical component inverted
+     - ``quadtree``
+     - forced splits of nodes whose spread lies within 8 of SPLIT_THRESHOLD
+   * - ``reset_sync.sv:23``, the early reset of the ``cfg_clk`` domain stuck at 0
+     - ``cfg_reset``
+     - ``cfg_ack`` falls at the fourth ``cfg_clk`` edge of a reset instead of the third
+   * - ``ref_ingest.sv:73``, the drop of reference beats stuck at 1
+     - ``core_reset``
+     - the reference stream goes on after a ``tuser`` inside a strip
+   * - ``skid_buffer.sv:69``, the first beat test of the source buffer stuck at 1
+     - ``core_reset``
+     - a ``tuser`` inside a source transfer restarts the CTU instead of stopping input
+   * - ``skid_buffer.sv:71``, the reference buffer never leaves its state after reset (control)
+     - ``workload``
+     - the reference stream takes one beat every two cycles, and the first CTU of a row then takes 9,252 cycles
+   * - ``cfg_regs.sv:184``, bit 5 of the CTU_COUNT increment stuck at 0 (seed 2)
+     - ``regs``
+     - CTU_COUNT returns to 0 after 31
+
+No run can catch the mutants below, because none of them changes an output under any input that the specification allows, and most of them under any input at all. Sign-off's proof did not finish within its time limit for them, so they count as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - mutant
+     - reason
+   * - ``aligner.sv:151`` (default draw), the load stage gate misses the last stage
+     - When the last load of a burst reaches the last stage alone, the load stages stop and that stage stays valid. Its row register then reloads the same source word until the next load, because the source bank output changes only on a read, and the next read reaches it only after the next load has cleared the stage.
+   * - ``satd_lane.sv:465`` (default draw), a lane's last rate stage valid during reset
+     - One rate register of the lane loads once more in the first cycle after reset. Every node writes all three rate registers of a lane before its costs use them.
+   * - ``clock_gate.sv:12`` (seed 2), the output gate of a lane always open
+     - The lane's cost register loads at every edge instead of only at the end of a node. The cost select takes it at the next edge, when it still holds the value loaded at the end of the node.
+   * - ``search_seq.sv:122`` (default draw, control), the walk gate always open
+     - A clock gate that is always open changes power alone.
+   * - ``skid_buffer.sv:69`` (default draw, control), the term ``~port_synced`` of the first beat test stuck at 0
+     - The beat count stays 0 until the buffer is synchronized, so the other term already covers the case.
+   * - ``satd_lane.sv:113`` (both draws), the gate of a lane's vector difference opens on every beat except the node start
+     - The broadcast holds the vector difference for the whole node. The lane takes it one beat late, which is still before its first use two cycles into the node.
+   * - ``sram_128x64.sv:59`` (seed 2), the output register of the best bank also loads after a write
+     - The register then holds an undefined value until the next read, and the merge only uses it after a read of its own.
+   * - ``skid_buffer.sv:59`` (default draw, control), the reference buffer is taken as empty while its head entry is full
+     - A first beat is taken only when its bank may be written, and the head entry is then written in the cycle after each beat. The head entry is therefore never full while the empty test is read, except behind a ``tuser`` inside a strip, where the row start test does not use it.
+
+The remaining control survivors of the second draw (``skid_buffer.sv:126``, ``bcast_stage.sv:65``, ``skid_buffer.sv:96`` and ``satd_lane.sv:464``) and ``satd_lane.sv:465`` with ``row_valid`` in the default draw change a reset value or a gate term in the lanes and stream buffers. No run shows an output change, and they have not been analysed further.

@@ -44,9 +44,11 @@
     row_start = 1'b0;
     together = 1'b1;
     for (int s = 0; s < 3; s++) begin
+      bit user;
       moved[s] = stream_valid[s] && ready[s];
-      if (moved[s] && stream_beat[s].user) row_start = 1'b1;
-      if (!(moved[s] && stream_beat[s].user)) together = 1'b0;
+      user = stream_beat[s].user && beats_sent[s] != streams[s].stray_user;
+      if (moved[s] && user) row_start = 1'b1;
+      if (!(moved[s] && user)) together = 1'b0;
     end
     if (row_start && !together) begin
       fail($sformatf("row start taken alone (mv %0d, src %0d, ref %0d)",
@@ -123,10 +125,12 @@
   longint core_fall_cycle = 0;
   longint core_rise_cycle = 0;
 
+  // The ports close at an edge and the logic enters reset one edge later, both within the four edges
+  // that follow the fall of the reset, so the ports must be low from the fourth edge on.
   always @(posedge clk) begin
     if (rst_n) core_edges_high++;
     else core_edges_low++;
-    if ((!rst_n && core_edges_low >= 5) || (rst_n && core_edges_high <= 2)) begin
+    if ((!rst_n && core_edges_low >= 4) || (rst_n && core_edges_high <= 2)) begin
       if (mv_tready !== 1'b0 || src_tready !== 1'b0 || ref_tready !== 1'b0 || cu_tvalid !== 1'b0) begin
         fail($sformatf("stream port open while the core is in reset (tready %b%b%b, cu_tvalid %b)",
                        mv_tready, src_tready, ref_tready, cu_tvalid));
@@ -151,7 +155,7 @@
     bit window;
     if (cfg_rst_n) cfg_edges_high++;
     else cfg_edges_low++;
-    window = (!cfg_rst_n && cfg_edges_low >= 5) || (cfg_rst_n && cfg_edges_high <= 2);
+    window = (!cfg_rst_n && cfg_edges_low >= 4) || (cfg_rst_n && cfg_edges_high <= 2);
     if (window && cfg_ack !== 1'b0) fail("cfg_ack high while the register port is in reset");
     if (cfg_rst_n && cfg_edges_high > 2) begin
       if ($isunknown(cfg_ack)) fail("unknown cfg_ack");
@@ -205,6 +209,7 @@
   longint      access_ack_cycle = 0;
   bit          access_abandoned = 1'b0;
   bit          access_met_core_reset = 1'b0;
+  int          request_hold = 0;
 
   // Serve every access from one process, so that the simulator compiler keeps one copy of the handshake
   initial begin
@@ -242,6 +247,12 @@
         access_value = cfg_rdata;
         access_ack_cycle = cycle;
         if (!access_write && $isunknown(access_value)) fail($sformatf("unknown read data from 0x%02h", access_address));
+      end
+
+      // Keep the request up for a while if asked, also across a reset, so that the reset alone must lower cfg_ack
+      repeat (request_hold) begin
+        @(posedge cfg_clk);
+        #1.0;
       end
       cfg_req = 1'b0;
 

@@ -122,9 +122,20 @@
     picture.set_motion_random(6, 25);
     picture.make_source(2);
     picture.make_vectors(6, 2, 0);
+
+    // Raise SPLIT_THRESHOLD to its largest value so that no node is forced to split
+    config_write(8'h08, 32'h7FFF);
     schedule_row(0, 4);
     schedule_row(1, 1);
     drain(200);
+
+    // Check that every node was searched
+    foreach (records[i]) begin
+      foreach (records[i].model.nodes[n]) begin
+        if (!records[i].model.nodes[n].searched) fail($sformatf("CTU %0d skipped node %0d of the full load", i, n));
+      end
+    end
+    $display("bench: every CTU searched all %0d nodes at %0d lanes", NODE_COUNT, lanes);
 
     for (int i = 1; i < records.size(); i++) begin
       longint span = records[i].last_cu_cycle - records[i - 1].last_cu_cycle;
@@ -321,6 +332,56 @@
     end
   endtask
 
+  // Beats that a stream may still take into its buffer after a row start inside a transfer
+  localparam int STOP_SLACK = 16;
+
+  // Put a row start inside a transfer, wait for input to stop, then reset the core
+  task automatic stray_row_start(int stream, int number, int beat);
+    string names[3] = '{"vector", "source", "reference"};
+    int index = records[number].first_beat[stream] + beat;
+    longint progress;
+    int quiet = 0;
+    int waited = 0;
+    streams[stream].set_stray_user(index);
+    wait_beats(stream, index + 1, 40000);
+    $display("bench: row start on %s beat %0d of CTU %0d taken at cycle %0d", names[stream], beat, number,
+             streams[stream].taken_at(index));
+
+    // Wait for the CTU before it, until nothing moves, then check that it stays so
+    wait_checked(number, 40000);
+    progress = beats_sent[MV] + beats_sent[SRC] + beats_sent[REF] + cu_beats;
+    while (quiet < 2000) begin
+      tick();
+      waited++;
+      quiet++;
+      if (beats_sent[MV] + beats_sent[SRC] + beats_sent[REF] + cu_beats != progress) begin
+        progress = beats_sent[MV] + beats_sent[SRC] + beats_sent[REF] + cu_beats;
+        quiet = 0;
+      end
+      if (waited > 30000) fail($sformatf("input still taken %0d cycles after a row start inside a transfer", waited));
+    end
+    wait_cycles(4000);
+    if (beats_sent[MV] + beats_sent[SRC] + beats_sent[REF] + cu_beats != progress) begin
+      fail("input taken again after it had stopped on a row start inside a transfer");
+    end
+    if (beats_sent[stream] > index + 1 + STOP_SLACK) begin
+      fail($sformatf("%0d %s beats taken after a row start inside a transfer", beats_sent[stream] - index - 1,
+                     names[stream]));
+    end
+    while (completed.size() != 0 || checker_busy) tick();
+    if (expect_index != number || receiving.words.size() != 0) begin
+      fail($sformatf("CUs of CTU %0d or later sent after a row start inside its transfer", number));
+    end
+    $display("bench: input stopped at mv beat %0d, src beat %0d, ref beat %0d, CTUs up to %0d sent", beats_sent[MV],
+             beats_sent[SRC], beats_sent[REF], number - 1);
+
+    // Resume at the next CTU row
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    realign_after_core_reset();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     int resets = 0;
@@ -402,6 +463,20 @@
     end
     if (shadow.lambda != 12'h010) fail("LAMBDA not restored by the core reset");
     drain(200);
+
+    // Stop on a row start inside a transfer, first on the source stream, then on the reference stream
+    schedule_row(1, 3);
+    schedule_row(0, 1);
+    stray_row_start(SRC, 11, 100);
+    resets++;
+    if (expect_index != 13) fail($sformatf("work resumes at CTU %0d, expected CTU 13", expect_index));
+    drain(200);
+    schedule_row(1, 2);
+    schedule_row(0, 1);
+    stray_row_start(REF, 15, 200);
+    resets++;
+    if (expect_index != 16) fail($sformatf("work resumes at CTU %0d, expected CTU 16", expect_index));
+    drain(200);
     check_status(resets, 1'b1, "at the end");
     finish_run();
   endtask
@@ -458,6 +533,23 @@
     join
     resolve_config();
     if (shadow.split_threshold != 15'h030) fail("an acknowledged write was lost to a cfg reset");
+
+    // Reset while the request and the acknowledge are both held high, so that the reset alone must lower cfg_ack
+    request_hold = 8;
+    fork
+      config_write(8'h08, 32'h038);
+      begin
+        while (cfg_ack !== 1'b1) cfg_tick();
+        cfg_reset_assert();
+        $display("bench: cfg reset with cfg_req and cfg_ack high");
+        repeat (5) cfg_tick();
+        while (cfg_req !== 1'b0) cfg_tick();
+        cfg_reset_release();
+      end
+    join
+    request_hold = 0;
+    resolve_config();
+    if (shadow.split_threshold != 15'h038) fail("a write acknowledged before a cfg reset was lost");
 
     // Reset during a read while the CU stream runs
     wait_checked(2, 30000);
@@ -562,6 +654,10 @@
 
   task automatic test_quadtree();
     config_t settings = CONFIG_RESET;
+    int at_threshold[4] = '{-8, 8, 0, 0};
+    int over_threshold[4] = '{-5, 12, -4, -3};
+    logic [3:0] near_depths[4] = '{4'hF, 4'hE, 4'hC, 4'hF};
+    int near_cus[4] = '{1, 4, 16, 64};
     start_up();
     picture.make_reference(256, 128, 100);
     picture.set_motion_random(4, 45);
@@ -579,9 +675,16 @@
     picture.set_motion_region(64, 40, 8, 2, -1);
     picture.set_motion_region(72, 40, 8, 0, 2);
     picture.set_motion_region(96, 32, 32, -3, 2);
+
+    // Move the second row as one block, with vector spreads at and just over the threshold
+    for (int column = 0; column < 4; column++) picture.set_motion_region(64 * column, 64, 64, 2, -1);
     picture.make_source(0);
     picture.make_vectors(2, 0, 0);
+    for (int column = 0; column < 4; column++) begin
+      picture.set_spread_region(64 * column, 64, 64, 8, -4, (column < 3) ? at_threshold : over_threshold);
+    end
     schedule_row(0, 4);
+    schedule_row(1, 4);
 
     settings.split_threshold = 15'h7FFF;
     stream_limit[MV] = records[0].first_beat[MV] + 1;
@@ -591,7 +694,14 @@
     settings.split_threshold = 15'h0020;
     settings.depth_enable = 4'h6;
     config_write_all(settings);
-    stream_limit[MV] = NO_LIMIT;
+
+    // Set a threshold that a spread of 16 keeps and one of 17 splits
+    settings.split_threshold = 15'd16;
+    for (int number = 4; number < 8; number++) begin
+      stream_limit[MV] = records[number].first_beat[MV] + 1;
+      settings.depth_enable = near_depths[number - 4];
+      configure_before(number, settings);
+    end
     drain(200);
 
     for (int d = 0; d < 4; d++) begin
@@ -602,6 +712,13 @@
       if (kept_nodes[d] == 0 || split_nodes[d] == 0) fail($sformatf("no mixed merge decisions at depth %0d", d));
     end
     if (emitted_nodes[3] == 0) fail("no 8x8 CU");
+    for (int number = 4; number < 8; number++) begin
+      $display("bench: CTU %0d with the spread near the threshold: %0d CUs", number, records[number].words.size());
+      if (records[number].words.size() != near_cus[number - 4]) begin
+        fail($sformatf("CTU %0d has %0d CUs, the threshold case needs %0d", number, records[number].words.size(),
+                       near_cus[number - 4]));
+      end
+    end
     finish_run();
   endtask
 
@@ -800,6 +917,12 @@
     register_expect(8'h18, 32'h3, "CTU_COUNT after three CTUs");
     register_read(8'h14, value);
     if (value[2:1] !== 2'b01) fail($sformatf("STATUS 0x%08h after the traffic, expected FRAME_ERROR 1 and BUSY 0", value));
+
+    // Count past 32 CTUs, searching 8x8 alone to keep them short
+    config_write(8'h04, 32'h8);
+    for (int row = 0; row < 8; row++) schedule_row(row % 2, (row < 7) ? 4 : 2);
+    drain(200);
+    register_expect(8'h18, 32'd33, "CTU_COUNT after 33 CTUs");
 
     // Saturate RESET_COUNT
     for (int i = resets; i < 256; i++) begin

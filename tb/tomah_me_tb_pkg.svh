@@ -32,6 +32,7 @@ package tomah_me_tb_pkg;
   class stream_record;
     beat_t  beats[$];
     longint cycles[$];
+    int     stray_user = -1;
 
     function void add_beat(beat_t word);
       beats.push_back(word);
@@ -51,6 +52,12 @@ package tomah_me_tb_pkg;
 
     function void set_last(int index, bit last);
       beats[index].last = last;
+    endfunction
+
+    // Put a row start on a beat inside a transfer, which the row start check then allows
+    function void set_stray_user(int index);
+      beats[index].user = 1'b1;
+      stray_user = index;
     endfunction
 
     // Cycle at which a beat was taken, or -1 before it is
@@ -220,6 +227,15 @@ package tomah_me_tb_pkg;
           int error_x = draw_range(-error, error);
           int error_y = draw_range(-error, error);
           vectors[by][bx] = vector_word(vx + error_x, vy + error_y, index);
+        end
+      end
+    endfunction
+
+    // Repeat four vertical offsets in every 8x8, so that every node of the region has the same spread
+    function void set_spread_region(int x, int y, int size, int vx, int vy, int offsets[4]);
+      for (int by = y / 4; by < (y + size) / 4; by++) begin
+        for (int bx = x / 4; bx < (x + size) / 4; bx++) begin
+          vectors[by][bx] = vector_word(vx, vy + offsets[2 * (by % 2) + bx % 2], 0);
         end
       end
     endfunction
