@@ -9,6 +9,11 @@ RUN_SYNTHESIS = $(SYNTHESIS) $(SYNTH_SCRIPT)
 LAYOUT := laypnr
 RUN_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
+# Clock tree limits beyond OpenROAD's options: the builder aims at 60 ps of slew at the registers, and without a
+# skew bound it spends skew on timing, which moves port registers off the mean arrival
+TREE_OPTIONS := -max_slew 60 -max_skew 30
+export TREE_OPTIONS
+
 # Simulation and equivalence
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
