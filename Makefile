@@ -59,10 +59,10 @@ FINAL_DIR := $(BUILD)/final
 ECO_DIR := $(BUILD)/eco
 FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
-CTS_SCRIPTS := flow/open.tcl flow/settings.tcl flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl tools/tools.mk
-ROUTE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/route.tcl flow/timing_report.tcl flow/marker_count.tcl
-ECO_SCRIPTS := flow/open.tcl flow/settings.tcl flow/eco.tcl flow/timing_report.tcl flow/marker_count.tcl
-FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
+CTS_SCRIPTS := flow/open.tcl flow/settings.tcl flow/cts.tcl flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/route.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl
+ECO_SCRIPTS := flow/open.tcl flow/settings.tcl flow/eco.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl
+FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
 VIEW_SCRIPTS := flow/open.tcl flow/settings.tcl flow/views.tcl
 
 .PHONY: all synth floorplan place cts route final eco views picture check_layout check_layout_fault clean FORCE
@@ -73,8 +73,8 @@ floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
 place: $(PLACE_DIR)/3_place.odb
 cts: $(CTS_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/5_route.odb
-final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).gds views picture
-eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/views/$(DESIGN).lef
+final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds views picture
+eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef
 views: $(FINAL_DIR)/views/$(DESIGN).lef
 picture: $(FINAL_DIR)/layout.png
 
@@ -108,7 +108,7 @@ $(PLACE_DIR)/3_place.odb: $(PLACE_DIR)/inputs.sha256
 
 # Clock tree, its repair and its report
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/3_place.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(CTS_SCRIPTS) $(CORNER_VIEWS)
+	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS) $(CORNER_VIEWS)
 
 $(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha256
 	@RESULT_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/3_place.odb \
@@ -117,7 +117,7 @@ $(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha256
 
 # Global and detailed routing, repair and fill
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/4_cts.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(ROUTE_SCRIPTS) $(CORNER_VIEWS)
+	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) $(CORNER_VIEWS)
 
 $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/inputs.sha256
 	@RESULT_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/4_cts.odb \
@@ -126,7 +126,7 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/inputs.sha256
 
 # Repair of the last violations on the routed database
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/5_route.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(ECO_SCRIPTS) $(CORNER_VIEWS)
+	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(CORNER_VIEWS)
 
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/inputs.sha256
 	@RESULT_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/5_route.odb \
@@ -143,7 +143,7 @@ $(1)/6_final.odb: $(1)/inputs.sha256
 	  scripts/run_stage.sh final $(1)/final.log $$(RUN_LAYOUT) flow/final.tcl
 	@python3 scripts/check_log.py $(1)/final.log $$(LAYOUT_LOG_FAULTS)
 
-$(1)/$(DESIGN).gds: $(1)/6_final.odb scripts/merge_gds.py $(KIT_GDS) $(LAYER_MAP)
+$(1)/6_final.gds: $(1)/6_final.odb scripts/merge_gds.py $(KIT_GDS) $(LAYER_MAP)
 	@python3 scripts/merge_gds.py --def $(1)/6_final.def --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(KIT_GDS) --out $$@
 
@@ -183,3 +183,30 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include tools/equivalence.mk
+include scripts/checks.mk
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff_sources signoff_early ci
+signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(FINAL_DIR)/layout.png
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
+	$(MAKE) checks CHECK_STAGE=final
+
+# Sources alone: lock, design, bench, coverage and mutants
+signoff_sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources -j $(THREADS)
+
+# Constraints and taps on the placed design
+signoff_early: $(PLACE_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# Continuous integration, 14 steps that need no routing: the sources, the flow through placement, equivalence,
+# early sign-off, the layout check and the own checks, each with its fault where it has one
+ci: signoff_sources place equivalence signoff_early check_layout check_layout_fault
+	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state
+	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault
+	@echo "ci: 14 passed, 0 failed"

@@ -94,6 +94,16 @@ proc report_clock_arrivals {file_name stage} {
       puts $report [format "%-8s %-8s %-10s %6d %8.1f %8.1f %8.1f %8.1f %8s" $clock $corner all $count $least $most $mean $spread -]
       lappend figures "$clock $corner insertion [format %.0f $mean] ps skew [format %.0f $spread] ps"
 
+      # Show each bank's clock against the mean, since the banks hang on the tree by hand
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          set arrival [clock_arrival [get_pins [$inst getName]/clk] $clock $corner]
+          if {$arrival ne ""} {
+            puts $report [format "%-8s %-8s %-10s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $corner [$inst getName] 1 $arrival $arrival $arrival 0 [expr {$arrival - $mean}]]
+          }
+        }
+      }
+
       # Hold each interface's port registers against the clock's mean
       dict for {interface names} $port_registers {
         set values [lmap name $names {expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}}]
@@ -107,6 +117,18 @@ proc report_clock_arrivals {file_name stage} {
       }
     }
   }
+  # Find the slowest edge at a register clock pin, at the corner that gives it
+  set slowest 0.0
+  set slowest_pin ""
+  foreach {name pin} $register_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set slowest_pin $name
+    }
+  }
+  puts $report "# slowest clock pin edge [format %.1f $slowest] ps at $slowest_pin"
+  lappend figures "slowest clock pin edge [format %.1f $slowest] ps at $slowest_pin"
   close $report
   foreach line $figures {
     puts "$stage: $line"

@@ -35,7 +35,8 @@ proc free_x {x y} {
   return $x
 }
 
-# Lay the clk trunk from the west pin to the middle of the core, one buffer a step
+# Lay the clk trunk from the west pin to the middle of the core, one buffer a step. Every net made here is named apart
+# from its driver, because a SPEF reader takes a net that shares its driver's name for that cell and drops its wire.
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / $micron}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $micron}]
@@ -54,7 +55,7 @@ for {set step 0} {$step <= $steps} {incr step} {
   set y [expr {$step == 0 ? $port_y : $centre_y}]
   set x [free_x $x $y]
   set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driven
   [$buffer findITerm Y] connect $net
@@ -70,13 +71,15 @@ foreach iterm $sinks {
 global_connect
 detailed_placement
 set_dont_touch [get_cells $trunk_names]
-set_dont_touch [get_nets [lrange $trunk_names 0 end-1]]
+set_dont_touch [get_nets [lmap name [lrange $trunk_names 0 end-1] {string cat $name _out}]]
 puts "cts: clk trunk of [llength $trunk_names] buffers to [format %.1f [free_x $centre_x $centre_y]] um"
 
 # Take the tree builder's limits on slew and skew, where the layout tool has them
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : {}}]
 
-# Build the trees behind the clock gates first, so that the trees above them can balance against their delay
+# Build the trees behind the clock gates first, so that the trees above them can balance against their delay. The
+# cluster diameter is kept under a channel's width, because a leaf whose registers lie on both sides of a bank routes
+# around or over it and misses the clock slew limit.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -86,11 +89,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 
 # Build the trees below the trunk and on cfg_clk
 clock_tree_synthesis -clk_nets [list [$driven getName] [[[$block findBTerm cfg_clk] getNet] getName]] \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 
 # Delay the cfg_clk tree to the mean insertion of the clk tree, one buffer at a time at its root, because in shift mode
 # both clocks come from one tester edge and the register port's crossings then need hold like any other path
@@ -101,7 +105,7 @@ set gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival cfg_clk
 while {$gap > $clock_match_tolerance} {
   set name cfg_clk_delay_$delay_buffers
   set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
@@ -153,7 +157,7 @@ foreach bank $banks {
   }
   set name clk_bank_$bank_index
   set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] $name]
-  set bank_net [odb::dbNet_create $block $name]
+  set bank_net [odb::dbNet_create $block ${name}_out]
   $bank_net setSigType CLOCK
   [$buffer findITerm A] connect $nearest
   [$buffer findITerm Y] connect $bank_net
@@ -167,15 +171,15 @@ set_dont_touch [get_cells clk_bank_*]
 global_connect
 detailed_placement
 
-# Time the built tree, with the port budgets counted from the mean arrival
+# Time the built tree in both modes, with the port budgets counted from the mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
+read_constraints
 report_clock_arrivals $result_dir/clock_built.rpt cts
 report_stage_timing cts _built
 
-# Repair setup, then hold at both corners, and legalize
+# Repair setup, then hold in every scene, and legalize
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,18 +7,14 @@ source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] marker_count.tcl]
 set block [ord::get_db_block]
 
-# Time the routed wires as extracted, with the port budgets from the mean arrival. The parasitics are read again
-# after the constraints, because the timer keeps the reduced nets that it made before a later set_load.
+# Time the routed wires as extracted in both modes, with the port budgets from the mean arrival. The parasitics are
+# read again after the constraints, because the timer keeps the reduced nets that it made before a later set_load.
+source [file join [file dirname [info script]] modes.tcl]
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $result_dir/routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $result_dir/routed.spef
-}
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $result_dir/routed.spef
-}
+read_parasitics $result_dir/routed.spef
+read_constraints
+read_parasitics $result_dir/routed.spef
 report_stage_timing eco _routed
 
 # Take each net's pins, their cells and places, to find later the nets whose wires no longer fit
@@ -38,7 +34,8 @@ proc net_pins {} {
   return $pins
 }
 
-# Repair slew, capacitance, setup and hold on the routed wires
+# Repair what misses on the routed wires: slew and capacitance, then setup, then hold. A repair with nothing to mend
+# is left out, because it would still resize cells for area and send their nets back to the router.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -46,9 +43,15 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Legalize the new and resized cells alone, with every other cell locked where it stands
 set locked {}
@@ -77,7 +80,8 @@ dict for {name members} $pins_after {
     incr rerouted
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or resized, $rerouted nets to route again"
+set changed [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName] ? [continue] : 1}}]]
+puts "eco: $changed cells new or resized, $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $result_dir/eco_drc.rpt
@@ -95,7 +99,5 @@ write_def $result_dir/5_eco.def
 # Time the repaired wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $result_dir/repaired.spef
-foreach corner $corners {
-  read_spef -corner $corner $result_dir/repaired.spef
-}
+read_parasitics $result_dir/repaired.spef
 report_stage_timing eco

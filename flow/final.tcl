@@ -36,20 +36,17 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 foreach corner $corners {
   write_spef $result_dir/${design}_$corner.spef
 }
-foreach corner $corners {
-  read_spef -corner $corner $result_dir/${design}_$corner.spef
-}
 
-# Time both corners with the port budgets from the mean arrival. The parasitics are read again after the
-# constraints, because the timer keeps the reduced nets that it made before a later set_load.
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $result_dir/${design}_$corner.spef
-}
+# Time both modes at both corners with the port budgets from the mean arrival. The parasitics are read again after
+# the constraints, because the timer keeps the reduced nets that it made before a later set_load.
+source [file join [file dirname [info script]] modes.tcl]
+read_parasitics $result_dir/${design}_slow.spef
+read_constraints
+read_parasitics $result_dir/${design}_slow.spef
 report_clock_arrivals $result_dir/clock.rpt final
 report_stage_timing final
-write_sdc $result_dir/${design}_func_resolved.sdc
+write_sdc -mode func $result_dir/${design}_func_resolved.sdc
+write_sdc -mode shift $result_dir/${design}_shift_resolved.sdc
 
 # Report area and wire
 report_design_area > $result_dir/area.rpt

@@ -8,11 +8,13 @@ global_placement -density $place_density
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Buffer scan_en by location
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
-
-# Place again for timing
+# Place again for timing, with scan_en kept whole, because its tree is built on the flops' final places
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets scan_en]
+
+# Buffer scan_en by location; the tree is kept from later repairs
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Drop the lane guides, because the legalizer would treat them as fences against repair and scan buffers
 set block [ord::get_db_block]

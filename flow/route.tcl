@@ -6,11 +6,11 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] marker_count.tcl]
 
-# Time the tree as built, with the port budgets from its mean arrival
+# Time the tree as built in both modes, with the port budgets from its mean arrival
+source [file join [file dirname [info script]] modes.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # Route globally; an overflow stops the stage with the crowded places in the congestion report
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,6 +33,12 @@ check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing route _repaired
+
+# Stop before detailed routing if setup is still far from met, because the routed repair closes only near misses
+set worst [sta::worst_slack -max]
+if {$worst < $setup_target} {
+  error "route: worst setup slack [format %.1f $worst] ps on the global routes misses the target of $setup_target ps"
+}
 
 # Repair antennas by the technology rules
 set antenna_faults [check_antennas -report_file $result_dir/antenna_global.rpt]
@@ -59,4 +65,6 @@ write_def $result_dir/5_route.def
 
 # Time the routed wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $result_dir/routed.spef
+read_parasitics $result_dir/routed.spef
 report_stage_timing route

@@ -72,8 +72,10 @@ set scan_balance 0.05
 set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1_ASAP7_75t_R
 set first_stage_pattern {*stage1*}
-set scan_buffer_cell BUFx4_ASAP7_75t_R
-set scan_buffer_fanout 24
+set scan_leaf_buffer_cell BUFx4_ASAP7_75t_R
+set scan_buffer_cell BUFx8_ASAP7_75t_R
+set scan_buffer_fanout 16
+set scan_buffer_span 60.0
 
 # Placement
 set place_density 0.60
@@ -86,9 +88,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_R
 set trunk_step 60.0
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_diameter 16.0
 set bank_clock_buffer BUFx6f_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set clock_match_tolerance 10
+set clock_match_tolerance 20
 set interface_ports {mv mv_* src src_* ref ref_* cu cu_* cfg {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}}
 set cts_setup_margin 10
 set hold_margin 10

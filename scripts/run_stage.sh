@@ -12,7 +12,7 @@ start=$(date +%s)
 "$@" 2>&1 | tee "$log" | grep --line-buffered -E '^(synthesis|floorplan|scan|place|check|cts|route|eco|final|views|picture):'
 status=${PIPESTATUS[0]}
 seconds=$(( $(date +%s) - start ))
-echo "$stage $seconds" > "$(dirname "$log")/runtime.txt"
+echo "$stage $seconds" > "$(dirname "$log")/runtime_$stage.txt"
 
 if [ "$status" -ne 0 ]; then
   tail -n 20 "$log"

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a layout that sign-off timed with ``--only slack,electrical`` (and ``clocks`` where noted), at ``LANES=10``. Slacks are sign-off's worst over the modes and corners that it timed, in ns, and the area is the flow's cell and macro area without fillers. Global routing ended without overflow and detailed routing without router markers in every run. The runs are told in the record 02_clock_tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - worst hold
+     - area (um2)
+     - outcome
+   * - first routed layout, ``func`` repaired alone
+     - route
+     - 0 (+0.033)
+     - 0
+     - -0.052
+     - 19,734
+     - ``shift`` hold failed at the register port crossings
+   * - ``cfg_clk`` delayed to the ``clk`` insertion, after the routed repair
+     - eco
+     - 0 (+0.026)
+     - 0
+     - -0.130
+     - 19,863
+     - ``clocks`` passed; ``shift`` hold failed from ``scan_in[0]``; 30 clock gate test enables over the slew limit
+   * - both modes repaired, clock gates on the scan enable tree
+     - final
+     - 0 (+0.027)
+     - 0
+     - -0.043
+     - 19,817
+     - ``clocks`` passed; ``shift`` hold failed on nets that sign-off read without wire
+   * - nets named apart from their drivers
+     - final
+     - 0 (+0.027)
+     - 0
+     - +0.0075
+     - 19,817
+     - slack passed; 52 scan enable pins over the slew limit
+   * - scan enable tree of BUFx8 with 60 um leaf clusters
+     - final
+     - 0 (+0.034)
+     - 0
+     - +0.0076
+     - 19,825
+     - 7 scan enable pins over the slew limit, on a leaf cut before timed placement
+   * - scan enable tree built after timed placement
+     - final
+     - 0 (+0.032)
+     - 0
+     - +0.0055
+     - 19,744
+     - slack and electrical passed
