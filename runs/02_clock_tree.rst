@@ -96,4 +96,4 @@ Result
      - 27.7 ps
      -
 
-These are the flow's own figures on the extracted wires of the routed layout. The port registers are not on branches of their own; the balanced tree keeps them within 26 ps of the mean. Sign-off's ``slack`` and ``electrical`` checks passed on the same layout in both modes at the three corners. The hold repair inserted 9,997 buffers in 5,219 strings. Of these, 2,663 end at scan inputs, 2,529 at data inputs or the logic ahead of them, and 27 at bank pins.
+These are the flow's own figures on the extracted wires of the routed layout. The port registers are not on branches of their own, but the balanced tree keeps them within 26 ps of the mean. Sign-off's ``slack``, ``electrical`` and ``clocks`` checks passed on the same layout in both modes at the three corners, with 39 ps of setup slack, 4 ps of hold slack, port registers at most 26 ps off the mean and 20.8 ps of clock slew at the typical corner. The hold repair inserted 9,997 buffers in 5,219 strings. Of these, 2,663 end at scan inputs, 2,529 at data inputs or the logic ahead of them, and 27 at bank pins.

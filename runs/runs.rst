@@ -26,21 +26,21 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - 0
      - -0.130
      - 19,863
-     - ``clocks`` passed; ``shift`` hold failed from ``scan_in[0]``; 30 clock gate test enables over the slew limit
+     - ``clocks`` passed, ``shift`` hold failed from ``scan_in[0]``, and 30 clock gate test enables were over the slew limit
    * - both modes repaired, clock gates on the scan enable tree
      - final
      - 0 (+0.027)
      - 0
      - -0.043
      - 19,817
-     - ``clocks`` passed; ``shift`` hold failed on nets that sign-off read without wire
+     - ``clocks`` passed, but ``shift`` hold failed on nets that sign-off read without wire
    * - nets named apart from their drivers
      - final
      - 0 (+0.027)
      - 0
      - +0.0075
      - 19,817
-     - slack passed; 52 scan enable pins over the slew limit
+     - slack passed, but 52 scan enable pins were over the slew limit
    * - scan enable tree of BUFx8 with 60 um leaf clusters
      - final
      - 0 (+0.034)
@@ -54,4 +54,18 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - 0
      - +0.0055
      - 19,744
-     - slack and electrical passed
+     - slack and electrical passed, with the placed utilization at 52.0%, the floorplan check's bound
+   * - scan enable leaves of BUFx4
+     - final
+     - 0 (+0.020)
+     - 0
+     - +0.0047
+     - 19,802
+     - slack and electrical passed, but ``clocks`` failed the 60 ps clock slew at 13 pins (81.5 ps)
+   * - clock clusters within 16 um
+     - final
+     - 0 (+0.039)
+     - 0
+     - +0.0040
+     - 20,170
+     - slack, electrical and ``clocks`` passed, with 26 ps of port skew and 20.8 ps of clock slew
