@@ -1,7 +1,7 @@
 Tomah-ME interface
 ==================
 
-Tomah-ME takes the decoded H.264 motion vectors, the source luma and the reference luma of one 64x64 CTU at a time, and returns the HEVC CU quadtree of that CTU with one refined vector and one cost for each CU. This document gives everything that you can see at the ports and registers. The build parameter ``LANES`` (N, 8 in this release) sets the horizontal search range. You can read it back from the INFO register.
+Tomah-ME takes the decoded H.264 motion vectors, the source luma and the reference luma of one 64x64 CTU at a time, and returns the HEVC CU quadtree of that CTU with one refined vector and one cost for each CU. This document gives everything that you can see at the ports and registers. The build parameter ``LANES`` (N, 10 in this release) sets the horizontal search range. You can read it back from the INFO register.
 
 Ports
 -----

@@ -58,7 +58,7 @@ Units
      - ``sram_256x128``, ``sram_256x32``, ``sram_128x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``
      - the kit's macros and cells, each in one place
 
-``LANES`` (N) is the sizing parameter, accepted from 6 to 12. It was set from the first synthesis to the value whose cell count came nearest 50,000 (see the run records). Lane k searches dx = k - N/2.
+``LANES`` (N) is the sizing parameter, accepted from 6 to 12. It was set from the first synthesis to 10, the value whose cell count came nearest 50,000 (see the run records), so lane k searches dx = k - 5, from -5 to +4.
 
 Memories
 --------
@@ -142,7 +142,7 @@ Throughput is measured by the testbench's sustained run as the largest number of
 Cost and merge
 --------------
 
-Each lane adds its own rate term to its three SATDs and saturates, because the rate depends only on the lane's dx, the offset and the node's seed-to-predictor difference, all known when the node starts. Cost select therefore compares full costs. The minimum chain runs from each end of the block towards the centre, one register for each lane, and the centre compare prefers the western result on equal cost, which keeps the tie order of the specification.
+Each lane adds its own rate term to its three SATDs, because the rate depends only on the lane's dx, the offset and the node's seed-to-predictor difference, all known when the node starts. Cost select therefore compares full costs. A 64x64 node's SATD is at most 4,177,920 and the rate term at most 16,891, so a cost never reaches the saturation value 0xFFFFFF and the lanes carry no clamp. The minimum chain runs from each end of the block towards the centre, one register for each lane, and the centre compare prefers the western result on equal cost, which keeps the tie order of the specification.
 
 The merge keeps one running sum for each parent depth, because siblings are not adjacent in post-order above 16x16. The bank output is registered first, and the compare of the node's own cost against the children's sum is made beside both possible running sums, so the loop is one 24-bit saturating add and a select. Because the smallest enabled depth is always searched, every subtree has a searched cover with a cost below 0xFFFFFF, and an unsearched node always splits.
 

@@ -9,9 +9,9 @@ export PYTHONDONTWRITEBYTECODE := 1
 CHECK_STAGE ?= place
 CHECK_DIR := $(BUILD)/checks/$(CHECK_STAGE)
 ifeq ($(CHECK_STAGE),final)
-CHECK_DB := $(FINAL_DIR)/6_final.odb
-CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN).v
-CHECK_SPEF := $(FINAL_DIR)/$(DESIGN)_slow.spef
+CHECK_DB := $(ECO_DIR)/final/6_final.odb
+CHECK_NETLIST := $(ECO_DIR)/final/$(DESIGN).v
+CHECK_SPEF := $(ECO_DIR)/final/$(DESIGN)_slow.spef
 else
 CHECK_DB := $(PLACE_DIR)/3_place.odb
 CHECK_NETLIST := $(PLACE_DIR)/3_place.v
