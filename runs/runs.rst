@@ -69,3 +69,17 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0040
      - 20,170
      - slack, electrical and ``clocks`` passed, with 26 ps of port skew and 20.8 ps of clock slew
+   * - first whole sign-off (record 03), layout of 19:38
+     - final, ECO
+     - 0 (+0.034)
+     - 0
+     - +0.0076
+     - 19,817
+     - 26 checks passed; gate-level simulation, slew (7 scan enable pins) and the figure record failed; DRC 0 outside stock rules, LVS pass, IR drop 1.53%
+   * - layout of commit d6f1f56 (record 04)
+     - final, ECO
+     - 0 (+0.039)
+     - 0
+     - +0.0040
+     - 20,170
+     - slack, electrical and ``clocks`` passed; own checks passed
