@@ -119,6 +119,7 @@ Readings of the specification
 * A write of 1 to RESET_SEEN that arrives during a core reset completes after it and clears the bit that the reset set.
 * The four edges after a reset falls are read as covering both steps of the Resets section. The ports close at an edge and the logic enters reset one edge later, so the ports must be low from the fourth edge on. This holds for ``cfg_ack`` in the ``cfg_clk`` domain as well.
 * After a ``tuser`` inside a transfer, the stream can still take the beats that are on their way into its buffer. The testbench allows 16, and it requires that all input then stops until a core reset.
+* The CU port starts in any state at power-up, so the receiver takes no beat until ``rst_n`` has first been seen high. Before that fix, every run failed on the netlists from one of sign-off's random start states, because a random ``cu_tvalid`` was counted as CUs during the power-up reset.
 
 Not covered
 -----------
@@ -126,6 +127,7 @@ Not covered
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
 * A ``tuser`` inside a vector transfer is not tested, nor is the bound of three cycles on the acceptance of a row start.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
+* Several RTL assertions are disabled only by the synchronous reset, so from a random start they can fire at the first clock edge, before the synchronizers have carried the reset. Runs in four states and from zeros are not affected.
 
 Throughput
 ----------

@@ -42,6 +42,6 @@ The first whole sign-off ran on the ECO stage's final layout of 19:38, built fro
 
 The seven slew misses sit on one leaf of the ``scan_en`` tree that was cut before timed placement moved its loads. The scan enable tree is now built after timed placement (commit 03ee18c), and that layout passed ``slack`` and ``electrical`` in the flow's own sign-off runs (see the table of runs).
 
-Every run of the bench fails on both netlists from the second of sign-off's three random start states, and passes from the other two and from all ones. Two symptoms show: CUs come out with no CTU sent, and the first CTU matches no register state. The RTL passes from random starts in Verilator where the run gets past the first clock edge (RTL assertions that are disabled only by the reset fire at the first edge, before the synchronizers have carried the reset). The cause is not found yet. Some state that the netlist does not reset, or resets only through a closed clock gate, is the likely place to look. It stands open in the pending list.
+Every run of the bench fails on both netlists from the second of sign-off's three random start states, and passes from the other two and from all ones. Two symptoms show: CUs come out with no CTU sent, and the first CTU matches no register state. The RTL passes from random starts in Verilator where the run gets past the first clock edge (RTL assertions that are disabled only by the reset fire at the first edge, before the synchronizers have carried the reset). The cause is not found yet. Some state that the netlist does not reset, or resets only through a closed clock gate, is the likely place to look. It stood open in the pending list until record 06 found it in the testbench.
 
 The record check needs a row in ``runs/signoff.csv``, which only a whole run with ``--record`` writes. It stays open until the first run that is worth recording.

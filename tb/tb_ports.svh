@@ -89,7 +89,12 @@
     return (cu_state % 100) < 32'(cu_ready_percent);
   endfunction
 
+  // Ignore the CU port until the power-up reset has acted, since it starts in any state
+  bit cu_port_live = 1'b0;
+
   always @(posedge clk) begin
+    if (rst_n === 1'b1) cu_port_live = 1'b1;
+
     // Check the hold rule
     if (rst_n !== 1'b1) begin
       cu_waiting = 1'b0;
@@ -99,7 +104,7 @@
     cu_waiting = (cu_tvalid === 1'b1) && !cu_tready;
     cu_waiting_beat = {cu_tdata, cu_tlast, cu_tuser};
 
-    if (cu_tvalid === 1'b1 && cu_tready) begin
+    if (cu_port_live && cu_tvalid === 1'b1 && cu_tready) begin
       if (receiving.words.size() == 0) receiving.first_cycle = cycle;
       receiving.words.push_back(cu_tdata);
       receiving.users.push_back(cu_tuser === 1'b1);
@@ -111,7 +116,7 @@
         receiving = new();
         last_offered = 1'b0;
       end
-    end else if (cu_tvalid === 1'b1 && cu_tlast === 1'b1 && !last_offered) begin
+    end else if (cu_port_live && cu_tvalid === 1'b1 && cu_tlast === 1'b1 && !last_offered) begin
       receiving.last_offered_cycle = cycle;
       last_offered = 1'b1;
     end

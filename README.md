@@ -5,7 +5,7 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-The block is **not signed off**. The last whole sign-off (run 03) ended in SIGNOFF FAIL, with gate-level simulation, slew and the figure record failing. Rows marked run 04 and own check come from the layout that `make` builds at commit d6f1f56. Rows marked run 03 come from the first whole sign-off, on the layout built just before commit 03ee18c, whose scan enable tree has since been rebuilt to clear the slew misses. The run records under `runs/` hold the report lines.
+The block is **not signed off**. The last whole sign-off (run 03) ended in SIGNOFF FAIL, with gate-level simulation, slew and the figure record failing. Slew and gate-level simulation pass since (runs 04 and 06), but no whole run has confirmed it yet. Rows marked run 04 and own check come from the layout that `make` builds at commit d6f1f56. Rows marked run 03 come from the first whole sign-off, on the layout built just before commit 03ee18c, whose scan enable tree has since been rebuilt to clear the slew misses. The run records under `runs/` hold the report lines.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
@@ -25,18 +25,17 @@ The block is **not signed off**. The last whole sign-off (run 03) ended in SIGNO
 | pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check and sign-off routing pass | run 03, `make check_layout` | met |
 | DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | run 03 | met |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 15 of 20 | run 03 | met |
-| gate-level simulation | every run from three random starts and all ones | fails from one of the three random starts | run 03 | **open** |
+| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | run 06 | met |
 | record of figures | `runs/signoff.csv` | not written yet | run 03 | **open** |
 
 Open items
 ----------
 
-* Gate-level simulation fails from one of sign-off's three random start states on both netlists, while the RTL passes from random starts. The cause is not found (runs/03_first_signoff.rst).
 * The 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank (design review DR-3). The floorplan starts at 50.3%.
 * DRC, LVS, power, IR drop and the equivalence and RTL proofs were last run on the layout of run 03, not on the layout of commit d6f1f56. A whole `make signoff` on it is the next step, and its run writes `runs/signoff.csv`.
 * The abstract LEF and Liberty views are written but not yet read back by any tool.
 
-The RTL is frozen at commit b931cde; it has not changed since. A later RTL change needs a reason from a report, a review or a failing test, such as the gate-level miss above.
+The RTL is frozen at commit b931cde; it has not changed since. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
 
 Documents
 ---------
