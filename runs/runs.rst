@@ -83,3 +83,10 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0040
      - 20,170
      - slack, electrical and ``clocks`` passed; own checks passed
+   * - second whole sign-off (record 07), layout of commit d6f1f56
+     - final, ECO
+     - 0 (+0.039)
+     - 0
+     - +0.0040
+     - 20,170
+     - 28 checks passed; only the stale pending row of the record failed; DRC 0 outside stock rules, LVS pass, IR drop 1.58%

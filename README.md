@@ -5,34 +5,35 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-The block is **not signed off**. The last whole sign-off (run 03) ended in SIGNOFF FAIL, with gate-level simulation, slew and the figure record failing. Slew and gate-level simulation pass since (runs 04 and 06), but no whole run has confirmed it yet. Rows marked run 04 and own check come from the layout that `make` builds at commit d6f1f56. Rows marked run 03 come from the first whole sign-off, on the layout built just before commit 03ee18c, whose scan enable tree has since been rebuilt to clear the slew misses. The run records under `runs/` hold the report lines.
+The block is **not signed off**. The second whole sign-off (run 07), on the layout that `make` builds at commit d6f1f56, passed all 28 checks that apply and failed only on its own pending row for the figure record, which that run made stale by writing `runs/signoff.csv`. The row is now removed, and the next whole run is expected to end in SIGNOFF PASS. The starting utilization stays an open target of the project's own (see Open items). The run records under `runs/` hold the report lines.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +38.8 ps at SS, hold slack +4.0 ps at FF | run 04 | met |
-| register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | run 04 | met |
-| scan shift mode `shift` | 10 ns on every clock | setup slack +370 ps | run 04 | met |
-| port budgets from the mean clock arrival | 400 ps in and out, 450 ps on `cu_`, 4 ns on `cfg_` | SDC, constrained and clocks checks pass; port registers at most 26 ps off their mean | runs 03 and 04 | met |
-| throughput | at most 8,000 cycles per CTU | 7,170 (first CTU of a row), 6,706 steady | run 03 | met |
+| core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +38.8 ps at SS, hold slack +4.0 ps at FF | run 07 | met |
+| register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | run 07 | met |
+| scan shift mode `shift` | 10 ns on every clock | setup slack +370 ps | run 07 | met |
+| port budgets from the mean clock arrival | 400 ps in and out, 450 ps on `cu_`, 4 ns on `cfg_` | SDC, constrained and clocks checks pass; port registers at most 26 ps off their mean | run 07 | met |
+| throughput | at most 8,000 cycles per CTU | 7,170 (first CTU of a row), 6,706 steady | run 07 | met |
 | cells | about 50,000 (ceiling 100,000) | 50,467 synthesized at ten lanes | run 01 | met |
 | scan | 16 chains balanced within 5% | 16 chains of 924 to 925 flops (0.11%), shift simulation passes through all | own check on commit d6f1f56 | met |
 | clock gating | at least 90% of flops behind gates | 99.45% | own check on commit d6f1f56 | met |
 | SLVT | at most 25% of cells | 6.81% | own check on commit d6f1f56 | met |
 | idle power, standard cells at SS | at most 15% of full load | 9.1% (2.65 of 29.28 mW) | own check on commit d6f1f56 | met |
 | quarter-load power, standard cells at SS | at most 40% of full load | 16.4% (4.80 of 29.28 mW) | own check on commit d6f1f56 | met |
-| static IR drop | at most 2% per rail | 1.53% | run 03 | met |
+| static IR drop | at most 2% per rail | 1.58% | run 07 | met |
 | outline | 5:1, 52% starting utilization | 432.0 x 86.4 um; 50.3% at the floorplan | floorplan record | **open**: the 84 um bank sets the core height (DR-3) |
-| pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check and sign-off routing pass | run 03, `make check_layout` | met |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | run 03 | met |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 15 of 20 | run 03 | met |
-| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | run 06 | met |
-| record of figures | `runs/signoff.csv` | not written yet | run 03 | **open** |
+| pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check and sign-off routing pass | run 07, `make check_layout` | met |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | run 07 | met |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 15 of 20 | run 07 | met |
+| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | runs 06 and 07 | met |
+| record of figures | `runs/signoff.csv` | written by run 07 | run 07 | met; its pending row was removed after the run |
 
 Open items
 ----------
 
 * The 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank (design review DR-3). The floorplan starts at 50.3%.
-* DRC, LVS, power, IR drop and the equivalence and RTL proofs were last run on the layout of run 03, not on the layout of commit d6f1f56. A whole `make signoff` on it is the next step, and its run writes `runs/signoff.csv`.
+* No whole run has yet been made since the record's pending row was removed, so SIGNOFF PASS is still to be shown.
+* The RTL proof leaves 916 of 45,958 points in the lanes to random cycles (run 07).
 * The abstract LEF and Liberty views are written but not yet read back by any tool.
 
 The RTL is frozen at commit b931cde; it has not changed since. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
