@@ -75,3 +75,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 8000
+
+# Outline at the specified 52% starting utilization: the cells (flops counted as their scan twins) and the eight
+# macros of the frozen RTL take about 18,210 um2 at the floorplan, which needs a core of about 35,030 um2; a 5:1 die
+# with 1.08 um core margins around it is about 425.0 x 85.0 um.
+[[goal]]
+figure = "die_area_um2"
+max = 36125
