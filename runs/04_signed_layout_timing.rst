@@ -52,4 +52,30 @@ The project's own checks ran on the same layout (``make checks CHECK_STAGE=final
      - ``core_reset`` and ``cfg_reset`` with no unknown control output after reset
      - none unknown
 
-Idle power is mostly the clock tree (2.16 mW) and leakage (1.49 mW), because the trunk and the gated trees' roots keep toggling while every gate is closed.
+The power figures come from the power check's reports at SS (0.63 V, 100 C) with the extracted wires of this layout. Full load is the load window of the ``workload`` run, and quarter load and idle are the two windows of the ``quarter`` run. The standard cells' power is the total less the macro group, whose estimate (22.55 to 22.85 mW) is kept apart. The clock group's leakage is part of both the clock column and the leakage column below, so the two columns overlap and don't add up to the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - standard cells
+     - clock group
+     - of which clock leakage
+     - leakage, all standard cells
+   * - full load
+     - 29.28 mW
+     - 11.34 mW
+     - 0.77 mW
+     - 1.06 mW
+   * - quarter load
+     - 4.80 mW
+     - 2.89 mW
+     - 1.04 mW
+     - 1.40 mW
+   * - idle
+     - 2.65 mW
+     - 2.16 mW
+     - 1.08 mW
+     - 1.49 mW
+
+At idle the clock group's 1.08 mW of switching and internal power is the trunk and the gated trees' roots, which keep toggling while every gate is closed. Leakage outside the clock cells adds 0.41 mW, and the switching and internal power of the other cells 0.09 mW. An earlier version of this record gave the clock group and the leakage as two parts of the idle figure, which double-counted the clock cells' leakage.
