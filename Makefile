@@ -65,7 +65,7 @@ ECO_SCRIPTS := flow/open.tcl flow/settings.tcl flow/eco.tcl flow/modes.tcl flow/
 FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
 VIEW_SCRIPTS := flow/open.tcl flow/settings.tcl flow/views.tcl
 
-.PHONY: all synth floorplan place cts route final eco views picture check_layout check_layout_fault clean FORCE
+.PHONY: all synth floorplan place cts route final eco views picture paths check_layout check_layout_fault clean FORCE
 .DELETE_ON_ERROR:
 all: check_layout
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -73,10 +73,10 @@ floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
 place: $(PLACE_DIR)/3_place.odb
 cts: $(CTS_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/5_route.odb
-final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds views picture
-eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef
+final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds views
+eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef picture
 views: $(FINAL_DIR)/views/$(DESIGN).lef
-picture: $(FINAL_DIR)/layout.png
+picture: $(ECO_DIR)/final/layout.png
 
 # Each stage reruns only when the stamp of its inputs' content changes
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -159,11 +159,23 @@ endef
 $(eval $(call final_outputs,$(FINAL_DIR),$(ROUTE_DIR)/5_route.odb))
 $(eval $(call final_outputs,$(ECO_DIR)/final,$(ECO_DIR)/5_eco.odb))
 
-# Layout pictures, a small one for the README and a large one
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/6_final.odb flow/picture.tcl
-	@RESULT_DIR=$(FINAL_DIR) DEF=$(FINAL_DIR)/6_final.def \
-	  scripts/run_stage.sh picture $(FINAL_DIR)/picture.log $(RUN_PICTURE) flow/picture.tcl
-	@test -s $(FINAL_DIR)/layout.png -a -s $(FINAL_DIR)/layout_large.png
+# Worst setup paths at SS and hold paths at FF of the final layout, by class
+PATHS_DIR := $(ECO_DIR)/final/paths
+paths: $(PATHS_DIR)/hold_classes_fast.rpt
+$(PATHS_DIR)/hold_classes_fast.rpt: $(ECO_DIR)/final/6_final.odb flow/path_classes.tcl
+	@for check in setup:slow hold:fast; do \
+	  corner=$${check#*:}; \
+	  RESULT_DIR=$(PATHS_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_$$corner.spef \
+	    CORNER=$$corner CHECK=$${check%:*} \
+	    scripts/run_stage.sh paths $(PATHS_DIR)/paths_$$corner.log $(RUN_LAYOUT) flow/path_classes.tcl || exit 1; \
+	  python3 scripts/check_log.py $(PATHS_DIR)/paths_$$corner.log $(LAYOUT_LOG_FAULTS) || exit 1; \
+	done
+
+# Pictures of the signed layout, a small one for the README and a large one
+$(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/6_final.odb flow/picture.tcl
+	@RESULT_DIR=$(ECO_DIR)/final DEF=$(ECO_DIR)/final/6_final.def \
+	  scripts/run_stage.sh picture $(ECO_DIR)/final/picture.log $(RUN_PICTURE) flow/picture.tcl
+	@test -s $(ECO_DIR)/final/layout.png -a -s $(ECO_DIR)/final/layout_large.png
 
 # Floorplan and scan targets of the placed design
 check_layout: $(PLACE_DIR)/3_place.odb
@@ -192,7 +204,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff_sources signoff_early ci
-signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(FINAL_DIR)/layout.png
+signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(ECO_DIR)/final/layout.png
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
 

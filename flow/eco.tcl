@@ -35,7 +35,8 @@ proc net_pins {} {
 }
 
 # Repair what misses on the routed wires: slew and capacitance, then setup, then hold. A repair with nothing to mend
-# is left out, because it would still resize cells for area and send their nets back to the router.
+# is left out, because it would still resize cells for area and send their nets back to the router. Hold is mended
+# up to its margin, because routing moves some scan paths below it and the chip's flat timing takes a few more ps.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -49,7 +50,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
