@@ -214,14 +214,15 @@ proc spread_pins {ports edge layer spans} {
   set step [expr {$length / [llength $ports]}]
   set offset [expr {$step / 2.0}]
   foreach port $ports {
+    set remaining $offset
     foreach span $spans {
       lassign $span start end
-      if {$offset < $end - $start} {
+      if {$remaining < $end - $start} {
         break
       }
-      set offset [expr {$offset - ($end - $start)}]
+      set remaining [expr {$remaining - ($end - $start)}]
     }
-    set along [expr {$start + $offset}]
+    set along [expr {$start + $remaining}]
     switch $edge {
       north { set location [list $along $die_height] }
       south { set location [list $along 0] }

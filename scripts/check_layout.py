@@ -288,6 +288,25 @@ def check_pins(checker, design, boxes, settings, limits):
     checker.report("pin layers", not high, f"every pin at or below M{top}" if not high else ", ".join(high[:5]))
 
 
+def check_pin_zones(checker, design, settings, zones):
+    # Each stream's pins must spread over the zones that take them, in shares that follow the zones' lengths
+    uneven = []
+    for side in ("north_pins", "south_pins"):
+        words = tcl_list(settings[side])
+        for prefix, zone_list in zip(words[0::2], words[1::2]):
+            names = tcl_list(zone_list)
+            spans = [zones[name] for name in names]
+            total = sum(end - start for start, end in spans)
+            places = [pin["location"][0] for name, pin in design["pins"].items()
+                      if name.startswith(prefix) and pin["location"] is not None]
+            for name, (start, end) in zip(names, spans):
+                count = sum(1 for x in places if start <= x <= end)
+                expected = len(places) * (end - start) / total
+                if abs(count - expected) > 1.5:
+                    uneven.append(f"{prefix} has {count} pins over {name}, not {expected:.0f}")
+    checker.report("pin zones", not uneven, "every stream's pins spread over its zones" if not uneven else "; ".join(uneven[:4]))
+
+
 def check_layers(checker, settings, limits):
     top = layer_number(limits["routing"]["top_layer"])
     faults = []
@@ -502,6 +521,7 @@ def main():
     check_utilization(checker, design, masters, settings, floorplan)
     boxes = check_macros(checker, design, masters, settings)
     check_pins(checker, design, boxes, settings, limits)
+    check_pin_zones(checker, design, settings, zones)
     check_layers(checker, settings, limits)
     check_lanes(checker, design, settings, zones)
     check_flavours(checker, design, settings)
