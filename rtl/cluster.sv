@@ -447,9 +447,22 @@ module cluster #(
     end
   end
 
-  // Check that a leaf never meets a parent in the emit register
-  emit_single : assert property (@(posedge clk) disable iff (rst) $onehot0({leaf_done, parent_due}));
-  emit_child  : assert property (@(posedge clk) disable iff (rst) (|parent_due) |-> !$past(emit_load));
+  // Arm the checks at the first reset, because the registers that they read start in any state.
+  // Nothing but the checks reads this flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check that a leaf never meets a parent in the emit register.
+  // The second check reads the cycle before, so it starts one cycle after the first.
+  emit_single : assert property (@(posedge clk) disable iff (rst)
+    checks_armed |-> $onehot0({leaf_done, parent_due}));
+  emit_child  : assert property (@(posedge clk) disable iff (rst)
+    (checks_armed && $past(checks_armed) && (|parent_due)) |-> !$past(emit_load));
 
   // Round the sums and derive the window limits
   assign depth_min = depth_enable[3] ? 2'd3 :

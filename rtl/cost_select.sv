@@ -278,12 +278,22 @@ module cost_select #(
     end
   end
 
+  // Arm the checks at the first reset, because the registers that they read start in any state.
+  // Nothing but the checks reads this flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that searched nodes are far enough apart for the held lane results and seed
   node_spacing : assert property (@(posedge clk) disable iff (rst)
-    (bc_valid && bc_node_end) |-> !(|searched_at));
+    (checks_armed && bc_valid && bc_node_end) |-> !(|searched_at));
 
   // Check that every enabled lane handed over its costs in the expected cycle
   lane_costs_on_time : assert property (@(posedge clk) disable iff (rst)
-    searched_at[RESULT_STAGE] |-> &(lane_cost_valid | ~lane_enable));
+    (checks_armed && searched_at[RESULT_STAGE]) |-> &(lane_cost_valid | ~lane_enable));
 
 endmodule

@@ -429,7 +429,18 @@ module cu_merge (
     end
   end
 
+  // Arm the checks at the first reset, because the registers that they read start in any state.
+  // Nothing but the checks reads this flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the read credit against the two entries
-  output_space : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cu_push && tail_valid));
+  output_space : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    checks_armed |-> !(cu_push && tail_valid));
 
 endmodule

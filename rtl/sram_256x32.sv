@@ -82,7 +82,18 @@ module sram_256x32 (
     rd_data <= macro_rdata;
   end
 
+  // Arm the checks at the first reset, because the registers that they read start in any state.
+  // Nothing but the checks reads this flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the single port
-  port_exclusive : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_en && rd_en));
+  port_exclusive : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    checks_armed |-> !(wr_en && rd_en));
 
 endmodule
