@@ -106,6 +106,56 @@ Checks in every run
    * - end of run
      - FRAME_ERROR and BUSY are 0, and CTU_COUNT equals the number of CTUs sent since the last core reset.
 
+RTL assertions
+--------------
+
+The RTL holds eight concurrent assertions, which act in every run in Verilator and in the four-state simulator, and which synthesis drops. The last column gives the number of the 200 random starts of ``+test=regs`` from which each assertion fired in Verilator before the change below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 45 15
+
+   * - assertion
+     - module
+     - rule
+     - fired before
+   * - ``emit_single``
+     - ``cluster``
+     - At most one of a leaf and the three parent depths loads the emit register in a cycle.
+     - 72
+   * - ``emit_child``
+     - ``cluster``
+     - A parent is never due in the cycle after the emit register loaded.
+     - 16
+   * - ``node_spacing``
+     - ``cost_select``
+     - A searched node never ends while an earlier one is still in the result pipeline.
+     - 36
+   * - ``lane_costs_on_time``
+     - ``cost_select``
+     - Every enabled lane has its costs valid when a searched node reaches the result stage.
+     - 37
+   * - ``output_space``
+     - ``cu_merge``
+     - No CU is pushed while the second output entry is full.
+     - 31
+   * - ``port_exclusive``
+     - ``sram_256x128``, ``sram_256x32``, ``sram_128x64``
+     - A bank is never read and written in the same cycle.
+     - 21
+
+Each assertion is disabled while the reset of its module is asserted. The reset reaches the logic through the two-flop synchronizer and the late flop of ``reset_sync``, and from a random start these three flops hold any value. ``rst`` can therefore read 0 at the first three ``clk`` edges, and ``rst_port`` at the first two, while every register still holds its start value. Before the change, every failure came at one of these edges.
+
+Every module with assertions now has its own flag ``checks_armed``, which starts at 0 and is set at the first edge at which its reset is 1. An assertion only checks once the flag is set, and ``emit_child``, which reads the cycle before, only once the flag was also set in the cycle before. The flag is built from the synchronizer output alone, so it doesn't depend on the testbench. After the first reset every assertion checks exactly what it checked before. Nothing but the assertions reads the flags, so synthesis removes them, and the synthesized netlist was identical before and after the change (50,467 cells).
+
+These runs were made after the change:
+
+* All twelve runs in Verilator from zeros, and from the random starts ``+verilator+rand+reset+2 +verilator+seed+N`` with N from 1 to 6, on a build with ``--x-initial unique``. Seeds 1 to 3 are those of sign-off's gate-level runs. Before the change, seeds 1, 4 and 5 failed in every run.
+* ``+test=regs`` from 200 random starts in Verilator, with no assertion firing.
+* All twelve runs in four states, and from random seeds 4, 5 and 6 in the two-state mode of the four-state simulator.
+
+To see that the assertions still act, a scratch copy of ``cluster`` loaded ``parent_due`` from ``emit_load`` instead of ``emit_valid``, and ``emit_child`` then fired at 1,428 ns in ``+test=workload`` from zeros and from a random start. A second scratch copy read and wrote the vector bank in the first cycle after its reset, and ``port_exclusive`` fired at that cycle.
+
 Register writes and the start of a CTU
 --------------------------------------
 
@@ -127,7 +177,6 @@ Not covered
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
 * A ``tuser`` inside a vector transfer is not tested, nor is the bound of three cycles on the acceptance of a row start.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
-* Several RTL assertions are disabled only by the synchronous reset, so from a random start they can fire at the first clock edge, before the synchronizers have carried the reset. Runs in four states and from zeros are not affected.
 
 Throughput
 ----------

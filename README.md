@@ -36,7 +36,7 @@ Open items
 * The RTL proof leaves 916 of 45,958 points in the lanes to random cycles (run 07).
 * The abstract LEF and Liberty views are written but not yet read back by any tool.
 
-The RTL is frozen at commit b931cde; it has not changed since. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
+The logic of the RTL is frozen at commit b931cde. Since then only its assertions have changed, so that they hold from a random start, and the synthesized netlist stayed identical. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
 
 Documents
 ---------
