@@ -41,3 +41,76 @@ equivalence: $(PLACE_DIR)/3_place.odb
 	  grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAILED with exit $$status"; exit 1; fi
 	@echo "equivalence: PASS"
+
+
+# Equivalence of the lane registers, one by one, in the placed netlist
+
+# The proof above leaves registers free, and the sign-off's register comparison leaves the sums and products of the
+# lanes and the cost select to random cycles. This job makes every other register an input of both designs and shows
+# each flop of these units at an output, so that the checker pairs them and proves each one's next state.
+LANES_DIR = $(realpath $(BUILD))/equivalence_lanes
+LANE_REGISTERS := g_lane[ u_cost_select.
+LANES_WALL_SECONDS ?= 2400
+LANES_FAULT_CELL := XOR2x2_ASAP7_75t_R
+LANES_FAULT_SWAP := XNOR2x2_ASAP7_75t_R
+
+# A job whose kept flops nothing reads passes with no register paired, so the pairs are counted as well
+COUNT_PAIRS = python3 -c 'import json, sys; paired = json.load(open(sys.argv[1]))["registers"]["paired"]; \
+  flops = len(open(sys.argv[2]).readlines()); \
+  print(f"equivalence_lanes: {paired} registers paired for {flops} kept flops"); sys.exit(paired < flops)'
+
+# Prove the lanes of a netlist in a folder: $(call prove_lanes,FOLDER,NETLIST)
+define prove_lanes
+	@echo "equivalence_lanes: writing the reference of the RTL"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@gatesyn ref --top $(DESIGN) $(foreach library,$(CELL_LIBS) $(MACRO_LIBS),--lib $(library)) \
+	  --remove-port scan_out --findings $(1)/findings.txt -o $(1)/ref.v $(RTL) > $(1)/ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+	@cp $(1)/ref.v.boxes $(1)/in/ref.v.boxes
+	@python3 scripts/drop_port.py $(2) scan_out $(1)/net.v
+	@python3 scripts/cut_registers.py --reference $(1)/ref.v --netlist $(1)/net.v --lib $(CELL_LIBS) \
+	  --keep $(foreach prefix,$(LANE_REGISTERS),'$(prefix)') --list $(1)/kept_flops.txt \
+	  --out-reference $(1)/in/ref.v --out-netlist $(1)/in/net.v
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(EQUIV_LIBS)]" \
+	  "registers: paired" \
+	  "mode: strict" \
+	  "polarity: either" \
+	  "controls: plain" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'cfg_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "budget_wall_s: $(LANES_WALL_SECONDS)" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equivalence.log'" > $(1)/job.yaml
+	@echo "equivalence_lanes: proving $$(wc -l < $(1)/kept_flops.txt) flops register by register"
+	@cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
+	  if [ $$status -ne 0 ]; then echo "equivalence_lanes: FAILED with exit $$status"; exit 1; fi
+	@$(COUNT_PAIRS) $(1)/report.json $(1)/kept_flops.txt
+endef
+
+.PHONY: equivalence_lanes equivalence_lanes_fault equivalence_lanes_run
+equivalence_lanes: $(PLACE_DIR)/3_place.odb
+	$(call prove_lanes,$(LANES_DIR),$(PLACE_DIR)/3_place.v)
+	@echo "equivalence_lanes: PASS"
+
+# The lane proof must fail on a placed netlist in which one gate of a lane's adder is swapped
+equivalence_lanes_fault: $(PLACE_DIR)/3_place.odb
+	@mkdir -p $(LANES_DIR)_fault
+	@python3 scripts/netlist_fault.py $(PLACE_DIR)/3_place.v $(LANES_DIR)_fault/swapped_gate.v \
+	  --cell $(LANES_FAULT_CELL) --instance 'g_lane[3].u_lane.*' --index 0 --swap $(LANES_FAULT_SWAP)
+	@python3 scripts/expect_failure.py --name $@ --expect '^Verdict: NOT-EQUIVALENT' --log $(LANES_DIR)_fault/check.log \
+	  -- $(MAKE) --no-print-directory equivalence_lanes_run LANES_RUN_DIR=$(LANES_DIR)_fault/run \
+	  LANES_RUN_NETLIST=$(LANES_DIR)_fault/swapped_gate.v
+
+equivalence_lanes_run:
+	$(call prove_lanes,$(LANES_RUN_DIR),$(LANES_RUN_NETLIST))
