@@ -33,7 +33,7 @@ Open items
 
 * The 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank (design review DR-3). The floorplan starts at 50.3%.
 * No whole run has yet been made since the record's pending row was removed, so SIGNOFF PASS is still to be shown.
-* The RTL proof leaves 916 of 45,958 points in the lanes to random cycles (run 07).
+* Sign-off's register comparison with the RTL leaves 916 of 45,958 points in the lanes and the cost select to random cycles (run 07). `make equivalence_lanes` proves these registers one by one on the placed netlist, and it also passed on the final netlist (run 08), but sign-off's own check still reports them.
 * The abstract LEF and Liberty views are written but not yet read back by any tool.
 
 The RTL is frozen at commit b931cde; it has not changed since. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
