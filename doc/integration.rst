@@ -1,0 +1,172 @@
+Tomah-ME integration notes
+==========================
+
+Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. It is not yet signed off (see Open items).
+
+``make handoff`` writes the views for placing the copies into ``views/``: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target. What the block does at its ports and registers is specified in the Tomah-ME interface.
+
+Each figure names the run record that it comes from. Figures marked "measured" were read off the final layout that ``make`` builds at commit 0c2e3cb, with ``scripts/layout_figures.py`` on ``build/tomah_me/eco/final/6_final.def`` and the macros' LEF. The records' timing, IR drop and power figures were taken on the layout of commit d6f1f56. The ECO stage has since mended hold up to its 10 ps margin with more hold buffers, and those figures have not been taken again on its layout. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+
+Outline and orientation
+-----------------------
+
+A copy is 432.0 um wide and 86.4 um high, a 5:1 rectangle with its long edges north and south. Its core of 312 rows (429.84 x 84.24 um) sits 1.08 um inside the die on every side, and every standard cell and tap is in the core. The eight macros stand upright between x = 104.49 um and x = 329.54 um, and the six 256x128 banks run the full core height from 1.10 um above the south edge. All of these figures are measured.
+
+=================  =======  ======================================================================
+orientation        allowed  effect
+=================  =======  ======================================================================
+R0 (N)             yes      as built, with the input streams north, the CU stream south, and clocks, resets, register port and scan west
+MY (FN)            yes      with SYMMETRY Y in the abstract, the west pins move to the east edge in the same south-to-north order, and the north and south pins keep their edges in reverse east-west order (``mv_`` then lies west of ``src_`` and ``ref_``)
+MX (FS), R180 (S)  no       the input streams would face the encoder and the CU stream the decoder
+R90, R270          no       a FinFET macro can't be turned by 90 degrees, and the macros' M4 supply pins run east to west
+=================  =======  ======================================================================
+
+The cells and macros allow MY, and the block already places its banks both as N and as FN. The abstract LEF that the flow writes declares no SYMMETRY, however, so a tool that honours it places a copy in R0 alone, and MY needs SYMMETRY Y added to it. No check has been run on a mirrored copy, so its DRC on the chip is yours to run.
+
+The block's own wires come within 0.04 um of the north and south edges and stay 1.09 um inside the west edge and 1.22 um inside the east edge (measured, at their centre lines). The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 475.2 um, which leaves a 43.2 um channel). A copy in MY has its M9 straps 10.16 um further west than a copy in R0 at the same origin, so move its origin 10.16 um east (modulo 43.2 um) against the R0 copies.
+
+Pins
+----
+
+Every signal pin is on the die edge, on M4 at the west edge and on M5 at the north and south edges, and no pin lies over a macro (measured). The abstract LEF gives the place of each pin. The tables give the spans that your routing must reach, in microns from the south-west corner of an R0 copy.
+
+.. table:: North and south edges, M5, pins 0.024 x 0.084 um
+
+   =====  ========  ====  ============  =========================================================
+   edge   ports     pins  pitch (um)    x span (um)
+   =====  ========  ====  ============  =========================================================
+   north  ``ref_``  132   0.096         129 from 122.364 to 136.188, 3 from 154.956 to 155.244
+   north  ``src_``  132   0.144         131 from 224.460 to 238.284, ``src_tdata[66]`` at 257.196
+   north  ``mv_``   36    0.624         290.124 to 311.484
+   south  ``cu_``   68    0.288         330.684 to 350.364
+   =====  ========  ====  ============  =========================================================
+
+The west edge holds 113 pins at a pitch of 0.720 um, from y = 2.460 um to y = 83.964 um (measured). They run from south to north in the order of the table, each bus from bit 0 upwards.
+
+.. table:: West edge, M4, pins 0.084 x 0.024 um
+
+   ================  ================================================================================
+   y span (um)       ports, south to north
+   ================  ================================================================================
+   2.460 to 5.340    ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_ack``
+   6.060 to 59.196   ``cfg_addr[7:0]``, ``cfg_rdata[31:0]``, ``cfg_req``, ``cfg_wdata[31:0]``, ``cfg_we``
+   59.916 to 83.964  ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]``
+   ================  ================================================================================
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its grid has M1 and M2 rails, straps on M5 to M7, and straps on M8 and M9. The supply pins are the M9 straps, which run the full height of the die, so your M9 straps continue them straight across the slot from the decoder to the encoder. The M8 straps end between 1.8 um and 8.4 um inside the east and west edges, so your M8 can't join them. The macros' M4 supply pins are joined by M5 straps laid over them.
+
+=======  =================  ======  ==========  =================  ==========
+net      layer              straps  width (um)  centres (um)       pitch (um)
+=======  =================  ======  ==========  =================  ==========
+``VDD``  M9 pin, vertical   10      1.6         x = 26.68 + 43.2k  43.2
+``VSS``  M9 pin, vertical   10      1.6         x = 5.08 + 43.2k   43.2
+``VDD``  M8, horizontal     4       1.6         y = 13.88 + 21.6k  21.6
+``VSS``  M8, horizontal     4       1.6         y = 3.08 + 21.6k   21.6
+=======  =================  ======  ==========  =================  ==========
+
+The figures are measured, and they match the layout settings. Over each copy your M9 straps must lie exactly on the block's, at a pitch of 43.2 um for each net.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static analysis of the second whole sign-off feeds both rails ideally at their M9 pins and loads the grid with the full-load power at TT (73.1 mW, macros included) at a supply of 0.70 V. The 2% limit on each rail is split between the block and the chip, because their drops add. These figures are estimates, since the macros' power is.
+
+=======  =================  ======================  =======================
+rail     drop in the block  from                    left to the chip's grid
+=======  =================  ======================  =======================
+``VSS``  1.58% (11.0 mV)    record 07               0.42% (3.0 mV)
+``VDD``  1.39% (9.8 mV)     record 07's IR report   0.61% (4.2 mV)
+=======  =================  ======================  =======================
+
+The drop of your grid from the chip's supply to the M9 pins of each copy, with all four copies at full load, must stay within the last column.
+
+Clocks
+------
+
+===========  ==============================  ===================================  ==============  ==============  ================
+clock        ``func``                        ``shift``                            insertion, SS   insertion, FF   skew, SS / FF
+===========  ==============================  ===================================  ==============  ==============  ================
+``clk``      1.0 ns                          10 ns                                513 ps          299 ps          61 / 55 ps
+``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  519 ps          273 ps          7 / 8 ps
+===========  ==============================  ===================================  ==============  ==============  ================
+
+The insertion is the mean arrival over the registers of each clock, and comes from record 02. The flow's clock report of the layout of commit 0c2e3cb gives the same figures to within 0.5 ps. Sign-off gives 518 ps of latency and 84 ps of skew (record 07). Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 513 ps after the edge at the ``clk`` pin at SS and 299 ps at FF. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. The port registers of every interface lie within 26 ps of the mean (record 07). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion.
+
+=====================  =========================================  ===========  =========================  ===================
+interface              ports                                      clock        input                      output
+=====================  =========================================  ===========  =========================  ===================
+decoder streams        ``mv_``, ``src_``, ``ref_``                ``clk``      400 ps                     400 ps (``tready``)
+encoder stream         ``cu_``                                    ``clk``      450 ps (``cu_tready``)     450 ps
+register port          ``cfg_req``, ``cfg_we``, ``cfg_addr``,     ``cfg_clk``  4 ns                       4 ns
+                       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+scan, ``shift`` only   ``scan_in``, ``scan_out``                  ``clk``      2 ns                       2 ns
+=====================  =========================================  ===========  =========================  ===================
+
+The budgets are those of the SDC of both modes. An input budget is the latest time after the mean arrival at which the input may reach its pin. An output budget is the time that the block leaves you from its pin to your register, setup included. The least delay is 0 in every case, so you must hold an input until the mean arrival. The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input, the clocks and resets included, and that every output sees 10 fF.
+
+Resets
+------
+
+Both resets are active low and can be asserted and released at any time, because each passes a two-flop synchronizer in every domain that it resets. No flop has an asynchronous reset, so each clock must run while its reset is low, and ``clk`` must also run while ``cfg_rst_n`` is low. At power-up, assert both. What each reset alone does is specified in the Tomah-ME interface, section Resets.
+
+=============  =====================  ==========================================  ========================================================
+reset          least low time         ports that close                            what it resets
+=============  =====================  ==========================================  ========================================================
+``rst_n``      4 ``clk`` cycles       ``mv_tready``, ``src_tready``,              every CTU in flight, the ring base, the five search registers, FRAME_ERROR and CTU_COUNT, and it sets RESET_SEEN and counts in RESET_COUNT
+                                      ``ref_tready``, ``cu_tvalid``
+``cfg_rst_n``  4 ``cfg_clk`` cycles   ``cfg_ack``                                 the register port and its request in flight, RESET_SEEN and RESET_COUNT, on ``cfg_clk`` and through a synchronizer on ``clk``
+=============  =====================  ==========================================  ========================================================
+
+After ``rst_n`` falls, the ports close at a clock edge within four ``clk`` edges, and the logic behind them enters reset one cycle later. They open again no sooner than two edges after ``rst_n`` rises, one cycle after the logic has left reset. A core reset alone leaves the register port running, and an access in progress completes after it. The input streams then drop beats up to the next row start, and the next CU carries ``cu_tuser``. A register port reset alone leaves the core and the CU stream running. You can present a beat or start an access in the first cycle after either reset ends.
+
+Until the first reset has acted at power-up, ``cu_tvalid`` can be 1, as it was for the first three ``clk`` edges from one random start state (record 06). The encoder must take no CU beat until it has seen ``rst_n`` high.
+
+Scan
+----
+
+In functional use, hold ``scan_en`` and ``scan_mode`` at 0. For shift, hold both at 1 and run ``clk`` and ``cfg_clk`` at 100 MHz with the same waveform. ``scan_en`` selects the scan input of every flop and opens every clock gate through its test enable, over a buffer tree of the block's own. Nothing in the block reads ``scan_mode``, which is kept for the chip's test controller. The block is timed in the functional and shift modes, and in no separate capture mode.
+
+==========================================  ===========================================================  ======================
+figure                                      value                                                        from
+==========================================  ===========================================================  ======================
+chains                                      16, from ``scan_in[i]`` to ``scan_out[i]``
+chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 04, and measured
+chain 0                                     64 ``cfg_clk`` flops, the lockup latch ``scan_lockup_0``,     measured
+                                            then 861 ``clk`` flops
+shift simulation through all 16 chains      passes                                                       record 04
+setup slack in ``shift`` at SS              +370 ps                                                      record 07
+hold slack, both modes, worst at FF         +4.0 ps, and +11.6 ps after the hold mend of commit 0c2e3cb   record 07, and the flow's final timing
+==========================================  ===========================================================  ======================
+
+The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
+
+Power
+-----
+
+The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (record 04). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
+
+============  ==============  ===========  ========  ==================  =====
+workload      standard cells  clock group  leakage   share of full load  limit
+============  ==============  ===========  ========  ==================  =====
+full load     29.28 mW        11.34 mW     1.06 mW   100%
+quarter load  4.80 mW         2.89 mW      1.40 mW   16.4%               40%
+idle          2.65 mW         2.16 mW      1.49 mW   9.1%                15%
+============  ==============  ===========  ========  ==================  =====
+
+The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.85 mW at SS over the three workloads (record 04). The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 73.1 mW for a copy at full load, of which 39.8 mW are macros and 11.9 mW clock (record 07). Four copies at full load take 117.1 mW of standard cell power at SS, with the macros on top.
+
+Open items
+----------
+
+* The block is not signed off. The second whole sign-off (record 07) passed 28 checks and failed only on its own pending row for the figure record, which has since been removed. No whole run has been made since, so SIGNOFF PASS is still to be shown.
+* The outline misses the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height and starts at 50.3%, and the die is 37,324.8 um2 against the goal of 36,125 um2 (design review DR-3).
+* The equivalence of the final netlist with the RTL leaves 916 of 45,958 points in the lanes to random cycles (record 07).
+* The abstract LEF and the Liberty views are written but not yet read back by any tool, and the abstract declares no SYMMETRY for MY.
