@@ -45,6 +45,7 @@ Documents
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, stream framing, CU word, every result bit, registers, resets: the specification |
 | [doc/plan.rst](doc/plan.rst) | units, memories, cycle budget, floorplan, clocks, resets, scan and power |
+| [doc/integration.rst](doc/integration.rst) | outline, orientation, pins, supplies, IR share, clocks, port budgets, resets, scan and power for placing the four copies |
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan, each case with its fix and the run that covers it |
 | [doc/verification.rst](doc/verification.rst) | the reference model, the testbench runs, mutants and what is not covered |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
