@@ -153,8 +153,6 @@ $(1)/views/$(DESIGN).lef: $(1)/6_final.odb $(VIEW_SCRIPTS)
 	    scripts/run_stage.sh views $(1)/views/views_$$$$corner.log $$(RUN_LAYOUT) flow/views.tcl || exit 1; \
 	  python3 scripts/check_log.py $(1)/views/views_$$$$corner.log $$(LAYOUT_LOG_FAULTS) || exit 1; \
 	done
-	@cp $(FUNC_SDC) $(1)/views/$(DESIGN)_func.sdc
-	@cp $(SHIFT_SDC) $(1)/views/$(DESIGN)_shift.sdc
 endef
 $(eval $(call final_outputs,$(FINAL_DIR),$(ROUTE_DIR)/5_route.odb))
 $(eval $(call final_outputs,$(ECO_DIR)/final,$(ECO_DIR)/5_eco.odb))
@@ -176,6 +174,54 @@ $(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/6_final.odb flow/picture.tcl
 	@RESULT_DIR=$(ECO_DIR)/final DEF=$(ECO_DIR)/final/6_final.def \
 	  scripts/run_stage.sh picture $(ECO_DIR)/final/picture.log $(RUN_PICTURE) flow/picture.tcl
 	@test -s $(ECO_DIR)/final/layout.png -a -s $(ECO_DIR)/final/layout_large.png
+
+# Hand-off views of the final layout. The text views that integration reads carry a header naming this target and
+# are kept in views/, the GDS, netlist and parasitics stay in the build with their sizes and checksums.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SOURCE := $(ECO_DIR)/final
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+HANDOFF_PRODUCTS := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_PRODUCTS))
+CORNER_TITLES := slow:SS fast:FF
+corner_title = $(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_TITLES)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/release.txt
+
+# Copy the layout, netlist and parasitics
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_SOURCE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef: $(HANDOFF_SOURCE)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE)/$(@F) $@
+
+# Head the abstract and the timing views
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view_header.py
+	@mkdir -p $(@D)
+	@python3 scripts/view_header.py --comment '#' --title 'Abstract of $(DESIGN)' --target handoff $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view_header.py
+	@mkdir -p $(@D)
+	@python3 scripts/view_header.py --comment '/*' --title 'Timing view of $(DESIGN) at $(call corner_title,$*)' \
+	  --target handoff $(HANDOFF_SOURCE)/views/$(DESIGN)_$*.lib $@
+
+# Take the register that each clock's port budgets count from, then write each mode's constraints without the
+# sign-off procedures
+$(HANDOFF_DIR)/clock_edges.txt: $(HANDOFF_SOURCE)/6_final.odb flow/clock_edges.tcl flow/open.tcl flow/settings.tcl \
+  flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@RESULT_DIR=$(HANDOFF_DIR) INPUT_DB=$(HANDOFF_SOURCE)/6_final.odb SPEF=$(HANDOFF_SOURCE)/$(DESIGN)_slow.spef \
+	  scripts/run_stage.sh views $(HANDOFF_DIR)/clock_edges.log $(RUN_LAYOUT) flow/clock_edges.tcl
+	@python3 scripts/check_log.py $(HANDOFF_DIR)/clock_edges.log $(LAYOUT_LOG_FAULTS)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/clock_edges.txt scripts/standalone_sdc.py
+	@python3 scripts/standalone_sdc.py --sdc $< --mode $* --edges $(HANDOFF_DIR)/clock_edges.txt --target handoff \
+	  $(foreach title,$(CORNER_TITLES),--corner $(subst :,=,$(title))) --out $@
+
+# List sizes and checksums of every hand-off file for the release record
+$(HANDOFF_DIR)/release.txt: $(HANDOFF_FILES) scripts/release_record.py
+	@python3 scripts/release_record.py --out $@ $(HANDOFF_FILES)
 
 # Floorplan and scan targets of the placed design
 check_layout: $(PLACE_DIR)/3_place.odb
@@ -204,7 +250,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff_sources signoff_early ci
-signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(ECO_DIR)/final/layout.png
+signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(ECO_DIR)/final/layout.png handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
 
