@@ -223,6 +223,99 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/clock_edges.txt
 $(HANDOFF_DIR)/release.txt: $(HANDOFF_FILES) scripts/release_record.py
 	@python3 scripts/release_record.py --out $@ $(HANDOFF_FILES)
 
+# Read each hand-off view back with a tool other than the one that wrote it
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+HANDOFF_FAULT_DIR := $(HANDOFF_CHECK_DIR)/fault
+TIMER := sta -no_splash -exit
+PYTHON_EXE ?= python3
+SUPPLY_PIN_LAYER := M9
+CORNER_LIBS.slow := $(CELL_LIBS) $(MACRO_LIBS)
+CORNER_LIBS.fast := $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
+# The timing views must give each port figure of the final netlist within 2 ps, or be at most 20 ps (2% of the clk
+# period) more pessimistic
+TIMING_TOLERANCE := 2
+TIMING_PESSIMISM := 20
+
+HANDOFF_CHECKS := handoff_check_abstract handoff_check_timing_slow handoff_check_timing_fast handoff_check_netlist \
+  handoff_check_sdc_func handoff_check_sdc_shift handoff_check_gds
+.PHONY: handoff_check handoff_check_fault $(HANDOFF_CHECKS) $(HANDOFF_CHECKS:%=%_fault)
+handoff_check: $(HANDOFF_CHECKS)
+	@echo "handoff_check: $(words $(HANDOFF_CHECKS)) checks passed"
+handoff_check_fault: $(HANDOFF_CHECKS:%=%_fault)
+	@echo "handoff_check_fault: $(words $(HANDOFF_CHECKS)) checks failed on their damaged views"
+
+# Abstract against the final DEF: size, pins, directions, shapes, edges and layers
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(HANDOFF_SOURCE)/6_final.def --settings flow/settings.tcl \
+  --supply-layer $(SUPPLY_PIN_LAYER)
+
+handoff_check_abstract: $(HANDOFF_DIR)/$(DESIGN).lef
+	@$(ABSTRACT_CHECK) --lef $<
+
+handoff_check_abstract_fault: $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@python3 scripts/damage_view.py lef-pin mv_tvalid $< $(HANDOFF_FAULT_DIR)/pin_removed.lef
+	@python3 scripts/expect_failure.py --name $@ --expect 'pin mv_tvalid of the layout is missing' \
+	  --log $(HANDOFF_FAULT_DIR)/abstract.log -- $(ABSTRACT_CHECK) --lef $(HANDOFF_FAULT_DIR)/pin_removed.lef
+
+# Timing views in the timer, placed alone in a wrapper, against the final netlist with its parasitics
+TIMING_CHECK = python3 scripts/check_timing_view.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+  --config $(SIGNOFF_CONFIG) --tolerance $(TIMING_TOLERANCE) --pessimism $(TIMING_PESSIMISM) --timer "$(TIMER)"
+
+handoff_check_timing_slow handoff_check_timing_fast: handoff_check_timing_%: $(HANDOFF_FILES)
+	@$(TIMING_CHECK) --view $(HANDOFF_DIR)/$(DESIGN)_$*.lib --corner $* --lib $(CORNER_LIBS.$*) \
+	  --spef $(HANDOFF_DIR)/$(DESIGN)_$*.spef --work $(HANDOFF_CHECK_DIR)/timing_$*
+
+# Remove one input from the view. The netlist's figures of the check above are reused where it has run, because
+# timing the netlist takes minutes.
+handoff_check_timing_slow_fault handoff_check_timing_fast_fault: handoff_check_timing_%_fault: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@python3 scripts/damage_view.py lib-pin mv_tvalid $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_FAULT_DIR)/pin_removed_$*.lib
+	@figures=$(HANDOFF_CHECK_DIR)/timing_$*/netlist.txt; \
+	python3 scripts/expect_failure.py --name $@ --expect 'port mv_tvalid is missing from the view' \
+	  --log $(HANDOFF_FAULT_DIR)/timing_$*.log -- $(TIMING_CHECK) --view $(HANDOFF_FAULT_DIR)/pin_removed_$*.lib --corner $* \
+	  --lib $(CORNER_LIBS.$*) --spef $(HANDOFF_DIR)/$(DESIGN)_$*.spef --work $(HANDOFF_FAULT_DIR)/timing_$* \
+	  $$(test -s $$figures && echo --netlist-figures $$figures)
+
+# Netlist against the final DEF: ports, instances and the pins of every net
+NETLIST_CHECK = python3 scripts/check_netlist_view.py --def $(HANDOFF_SOURCE)/6_final.def --settings flow/settings.tcl
+
+handoff_check_netlist: $(HANDOFF_DIR)/$(DESIGN).v
+	@$(NETLIST_CHECK) --netlist $<
+
+handoff_check_netlist_fault: $(HANDOFF_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@python3 scripts/damage_view.py netlist-instance 'u_cu_merge.cu_tvalid$$_DFF_P_' $< $(HANDOFF_FAULT_DIR)/instance_removed.v
+	@python3 scripts/expect_failure.py --name $@ --expect 'instance u_cu_merge.cu_tvalid.* missing from the netlist' \
+	  --log $(HANDOFF_FAULT_DIR)/netlist.log -- $(NETLIST_CHECK) --netlist $(HANDOFF_FAULT_DIR)/instance_removed.v
+
+# Constraints in the timer with the final netlist: no warning, and the port delays that the final stage resolved
+SDC_CHECK = python3 scripts/check_sdc.py --lib $(CORNER_LIBS.slow) --netlist $(HANDOFF_DIR)/$(DESIGN).v --timer "$(TIMER)"
+
+handoff_check_sdc_func handoff_check_sdc_shift: handoff_check_sdc_%: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v
+	@$(SDC_CHECK) --sdc $< --mode $* --resolved $(HANDOFF_SOURCE)/$(DESIGN)_$*_resolved.sdc --work $(HANDOFF_CHECK_DIR)/sdc
+
+# Name a port that the block lacks
+handoff_check_sdc_func_fault handoff_check_sdc_shift_fault: handoff_check_sdc_%_fault: $(HANDOFF_DIR)/$(DESIGN)_%.sdc \
+  $(HANDOFF_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@python3 scripts/damage_view.py sdc-port rst_n:rst_x $< $(HANDOFF_FAULT_DIR)/port_renamed_$*.sdc
+	@python3 scripts/expect_failure.py --name $@ --expect '^sdc $*: timer: Warning' --log $(HANDOFF_FAULT_DIR)/sdc_$*.log \
+	  -- $(SDC_CHECK) --sdc $(HANDOFF_FAULT_DIR)/port_renamed_$*.sdc --mode $* \
+	  --resolved $(HANDOFF_SOURCE)/$(DESIGN)_$*_resolved.sdc --work $(HANDOFF_FAULT_DIR)/sdc
+
+# GDS in KLayout against the abstract: top cell, size and pin labels
+GDS_CHECK = $(PYTHON_EXE) scripts/check_gds.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --tech $(LAYER_MAP)
+
+handoff_check_gds: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+	@$(GDS_CHECK) --gds $<
+
+handoff_check_gds_fault: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@$(PYTHON_EXE) scripts/damage_view.py gds-top tomah_me_old $< $(HANDOFF_FAULT_DIR)/top_renamed.gds
+	@python3 scripts/expect_failure.py --name $@ --expect 'the top cell is tomah_me_old' --log $(HANDOFF_FAULT_DIR)/gds.log \
+	  -- $(GDS_CHECK) --gds $(HANDOFF_FAULT_DIR)/top_renamed.gds
+
 # Floorplan and scan targets of the placed design
 check_layout: $(PLACE_DIR)/3_place.odb
 	@python3 scripts/check_layout.py --def $(PLACE_DIR)/3_place.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
