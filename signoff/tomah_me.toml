@@ -14,6 +14,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Hand-off views that integration reads, as make handoff builds them
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/tomah_me/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/tomah_me/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/tomah_me/handoff/*.sdc"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

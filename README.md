@@ -34,7 +34,6 @@ Open items
 * The 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank (design review DR-3). The floorplan starts at 50.3%.
 * No whole run has yet been made since the record's pending row was removed, so SIGNOFF PASS is still to be shown.
 * Sign-off's register comparison with the RTL leaves 916 of 45,958 points in the lanes and the cost select to random cycles (run 07). `make equivalence_lanes` proves these registers one by one on the placed netlist, and it also passed on the final netlist (run 08), but sign-off's own check still reports them.
-* The abstract LEF and Liberty views are written but not yet read back by any tool.
 
 The logic of the RTL is frozen at commit b931cde. Since then only its assertions have changed, so that they hold from a random start, and the synthesized netlist stayed identical. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
 
@@ -49,6 +48,7 @@ Documents
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan, each case with its fix and the run that covers it |
 | [doc/verification.rst](doc/verification.rst) | the reference model, the testbench runs, mutants and what is not covered |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [views/](views/) | the abstract, the timing views at SS and FF and the standalone constraints of both modes that integration reads, as `make handoff` builds them; sign-off compares them with each new build |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 Building
@@ -66,7 +66,8 @@ It runs sign-off on the sources (lock, design, bench, coverage and mutants), the
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` | each stage, with a database (.odb and .def) in `build/tomah_me/STAGE/`; a stage reruns only when the content of its inputs changes |
 | `make build/tomah_me/eco/final/6_final.gds` | final netlists, SPEF at both corners, DEF and GDS of the repaired layout |
-| `make build/tomah_me/eco/final/views/tomah_me.lef` | abstract LEF, Liberty at the slow and fast corners, and the SDC of both modes |
+| `make handoff` | the hand-off in `build/tomah_me/handoff/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, standalone SDC of both modes, and `release.txt` with every file's size and SHA-256 |
+| `make handoff_check` | each hand-off view read back by another tool and held to the final layout; `make handoff_check_fault` shows each check failing on a damaged view |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout |
 | `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power and the four-state run |
 
