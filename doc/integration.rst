@@ -3,7 +3,7 @@ Tomah-ME integration notes
 
 Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. It is not yet signed off (see Open items).
 
-``make handoff`` writes the views for placing the copies into ``views/``: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target. What the block does at its ports and registers is specified in the Tomah-ME interface.
+``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (record 09). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
 Each figure names the run record that it comes from. Figures marked "measured" were read off the final layout that ``make`` builds at commit 0c2e3cb, with ``scripts/layout_figures.py`` on ``build/tomah_me/eco/final/6_final.def`` and the macros' LEF. The records' timing, IR drop and power figures were taken on the layout of commit d6f1f56. The ECO stage has since mended hold up to its 10 ps margin with more hold buffers, and those figures have not been taken again on its layout. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
@@ -98,7 +98,7 @@ The insertion is the mean arrival over the registers of each clock, and comes fr
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 513 ps after the edge at the ``clk`` pin at SS and 299 ps at FF. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. The port registers of every interface lie within 26 ps of the mean (record 07). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion.
+Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 513 ps after the edge at the ``clk`` pin at SS and 299 ps at FF. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. The port registers of every interface lie within 26 ps of the mean (record 07). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion. Their setup and hold arcs carry the block's 5% OCV derate, but their clock-to-output arcs do not, so you must derate the block's arcs as you derate your own cells. Without that, the block's outputs look up to 52 ps faster at SS than they are (record 09).
 
 =====================  =========================================  ===========  =========================  ===================
 interface              ports                                      clock        input                      output
@@ -110,7 +110,7 @@ register port          ``cfg_req``, ``cfg_we``, ``cfg_addr``,     ``cfg_clk``  4
 scan, ``shift`` only   ``scan_in``, ``scan_out``                  ``clk``      2 ns                       2 ns
 =====================  =========================================  ===========  =========================  ===================
 
-The budgets are those of the SDC of both modes. An input budget is the latest time after the mean arrival at which the input may reach its pin. An output budget is the time that the block leaves you from its pin to your register, setup included. The least delay is 0 in every case, so you must hold an input until the mean arrival. The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input, the clocks and resets included, and that every output sees 10 fF.
+The budgets are those of the SDC of both modes. The SDCs in ``views/`` stand alone: each port delay counts from the clock pin of one named register, the one nearest the mean arrival, so you read them with the block's netlist. An input budget is the latest time after the mean arrival at which the input may reach its pin. An output budget is the time that the block leaves you from its pin to your register, setup included. The least delay is 0 in every case, so you must hold an input until the mean arrival. The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input, the clocks and resets included, and that every output sees 10 fF.
 
 Resets
 ------
@@ -169,4 +169,4 @@ Open items
 * The block is not signed off. The second whole sign-off (record 07) passed 28 checks and failed only on its own pending row for the figure record, which has since been removed. No whole run has been made since, so SIGNOFF PASS is still to be shown.
 * The outline misses the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height and starts at 50.3%, and the die is 37,324.8 um2 against the goal of 36,125 um2 (design review DR-3).
 * The equivalence of the final netlist with the RTL leaves 916 of 45,958 points in the lanes to random cycles (record 07).
-* The abstract LEF and the Liberty views are written but not yet read back by any tool, and the abstract declares no SYMMETRY for MY.
+* The abstract declares no SYMMETRY for MY.
