@@ -343,8 +343,10 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff_sources signoff_early ci
+# Add SIGNOFF_OPTIONS=--record after a change that moves the figures, or --release for the release bars
+SIGNOFF_OPTIONS ?=
 signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(ECO_DIR)/final/layout.png handoff
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
 
 # Sources alone: lock, design, bench, coverage and mutants
