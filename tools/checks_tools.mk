@@ -15,3 +15,7 @@ POWER_RUN_OPTIONS := +verilator+rand+reset+2
 
 # Run the bench on RTL in four states, to which the script adds the plusargs: $(call run_four_state,FILE_LIST)
 run_four_state = $(SIMULATOR) sim --threads $(CHECK_THREADS) --top four_state_tb -f $(1)
+
+# Run the bench with the clock gate watch on RTL in four states, to which the script adds the plusargs:
+# $(call run_gate_activity,FILE_LIST)
+run_gate_activity = $(SIMULATOR) sim --threads $(CHECK_THREADS) --top gate_activity_tb -f $(1)
