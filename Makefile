@@ -216,9 +216,9 @@ signoff_sources:
 signoff_early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
-# Continuous integration, 16 steps that need no routing: the sources, the flow through placement, equivalence,
+# Continuous integration, 18 steps that need no routing: the sources, the flow through placement, equivalence,
 # the lane registers' proof, early sign-off, the layout check and the own checks, each with its fault where it has one
 ci: signoff_sources place equivalence equivalence_lanes equivalence_lanes_fault signoff_early check_layout check_layout_fault
-	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state
-	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault
-	@echo "ci: 16 passed, 0 failed"
+	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state check_gate_activity
+	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault check_gate_activity_fault
+	@echo "ci: 18 passed, 0 failed"

@@ -41,7 +41,7 @@ BENCH_FILES := $(call bench_field,files)
 BENCH_INCLUDES := $(call bench_field,inc)
 BENCH_SOURCES := $(BENCH_FILES) $(foreach folder,$(BENCH_INCLUDES),$(wildcard $(folder)/*))
 
-CHECKS := check_clock_gating check_slvt check_scan_shift check_power check_four_state
+CHECKS := check_clock_gating check_slvt check_scan_shift check_power check_four_state check_gate_activity
 .PHONY: checks checks_fault $(CHECKS) $(CHECKS:%=%_fault)
 .NOTPARALLEL: checks checks_fault
 checks: $(CHECKS)
@@ -132,3 +132,26 @@ check_four_state_fault: $(FOUR_STATE_DIR)/files.f
 	  --log $(FOUR_STATE_DIR)/fault.log \
 	  -- python3 scripts/four_state.py --simulate "$(call run_four_state,$<)" --run "+test=core_reset +inject_x=200" \
 	  --work $(FOUR_STATE_DIR)/fault
+
+# Clock gates of the lanes that LANE_MASK leaves out and of the idle block, watched on RTL
+GATE_DIR := $(BUILD)/checks/gate_activity
+GATE_RUNS := --run "+test=quarter" --run "+test=quarter +ctu_period=$(QUARTER_PERIOD)"
+
+$(GATE_DIR)/files.f: $(RTL) $(wildcard sim/*.sv) $(BENCH_SOURCES) tests/gate_activity_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(wildcard sim/*.sv) $(RTL) $(BENCH_FILES) tests/gate_activity_tb.sv) \
+	  $(BENCH_INCLUDES:%=+incdir+$(CURDIR)/%) > $@
+
+$(GATE_DIR)/fault.f: $(GATE_DIR)/files.f tests/gate_activity_fault.sv
+	@cp $< $@
+	@echo $(abspath tests/gate_activity_fault.sv) >> $@
+
+check_gate_activity: $(GATE_DIR)/files.f
+	@python3 scripts/gate_activity.py --simulate "$(call run_gate_activity,$<)" $(GATE_RUNS) --work $(GATE_DIR)/runs
+
+# Hold the output gate of a left-out lane open, then the walk gate of the sequencer
+check_gate_activity_fault: $(GATE_DIR)/fault.f
+	@python3 scripts/expect_failure.py --name $@ --expect '^gate_activity: FAIL, 2 of 2 runs failed' \
+	  --log $(GATE_DIR)/fault.log \
+	  -- python3 scripts/gate_activity.py --simulate "$(call run_gate_activity,$<)" \
+	  --run "+test=quarter +open_gate=lane" --run "+test=quarter +open_gate=walk" --work $(GATE_DIR)/fault
