@@ -26,6 +26,13 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# Clock gate watch, which binds into the design and so stays out of the gate-level runs
+[[extra_bench]]
+top = "gate_activity_tb"
+files = ["model/tomah_model_pkg.sv", "tb/tomah_me_tb.sv", "tests/gate_activity_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=quarter"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
