@@ -171,6 +171,30 @@ Readings of the specification
 * After a ``tuser`` inside a transfer, the stream can still take the beats that are on their way into its buffer. The testbench allows 16, and it requires that all input then stops until a core reset.
 * The CU port starts in any state at power-up, so the receiver takes no beat until ``rst_n`` has first been seen high. Before that fix, every run failed on the netlists from one of sign-off's random start states, because a random ``cu_tvalid`` was counted as CUs during the power-up reset.
 
+Clock gate watch
+----------------
+
+A clock gate that is held open changes power alone, so no run of the testbench can see it at the ports. The watch in ``tests/gate_activity_tb.sv`` wraps the testbench and binds a monitor to every clock gate cell of the design (266 at ten lanes). It follows the CTUs and register accesses at the ports, and a run fails when a gate passes a clock edge in one of these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - state
+     - when it holds
+   * - idle
+     - More than 64 cycles after the last beat offered on an input stream, the last CU and the last register access, with every CTU whose vectors went in sent out and no core or register port reset.
+   * - lane left out
+     - For each lane that a LANE_MASK write leaves out, from the acknowledge of that write to the next LANE_MASK write or reset. Only a write that is acknowledged while the streams are idle counts, because a write during a CTU may miss that CTU's start.
+
+The watch reaches inside the design, so it is kept out of the bench that ``design.json`` lists, which also runs on the netlists. It binds to the kit's gate cell rather than to ``clock_gate``, because only the cell keeps its instance when the RTL is flattened for sign-off's mutants. You run it with::
+
+   make check_gate_activity
+
+This runs the quarter-load run at CTU periods of 9,000 and 32,680 cycles in the four-state simulator. Besides the gate pulses, it fails unless the run's idle window (``idle_from_ns`` to ``idle_to_ns``) lies in one watched idle stretch and its quarter window (``quarter_from_ns`` to ``quarter_to_ns``) in one stretch with lanes left out. In the quarter-load run lanes 0 to 2 and 7 to 9 are left out from 329 ns to the end, and the block is idle for the 2,000 cycles at the end and in the gaps between CTUs. ``make check_gate_activity_fault`` adds ``tests/gate_activity_fault.sv``, which holds the output gate of lane 0 open in one run and the walk gate of the sequencer in another, and passes only if both runs fail. For Verilator, you add ``tests/gate_activity_tb.sv`` to the command above and give ``--top gate_activity_tb``.
+
+Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_bench]]`` in ``signoff/tomah_me.toml``) in its coverage and mutants checks. Extra benches do not count at a release.
+
 Not covered
 -----------
 
@@ -207,10 +231,10 @@ The full-load run gives these spans between the last CUs of successive CTUs.
 Mutation testing
 ----------------
 
-Sign-off's mutants check runs all twelve runs against each mutant that it draws. You start it with the first command below, and the second gives another draw::
+Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. You start it with the first command below, and the second gives another draw::
 
-   signoff run signoff/tomah_me.toml --only mutants -j 6
-   signoff run signoff/tomah_me.toml --only mutants -j 6 --seed 2
+   signoff run signoff/tomah_me.toml --only mutants -j 4
+   signoff run signoff/tomah_me.toml --only mutants -j 4 --seed 2
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +248,23 @@ Sign-off's mutants check runs all twelve runs against each mutant that it draws.
      - 24 of 30
      - 14 of 20
    * - default
-     - current
+     - twelve runs
      - 28 of 30
      - 15 of 20
+   * - default
+     - twelve runs and clock gate watch
+     - 29 of 30
+     - 17 of 20
    * - seed 2
-     - current
+     - twelve runs
      - 27 of 30
      - 16 of 20
+   * - seed 2
+     - twelve runs and clock gate watch
+     - 29 of 30
+     - 17 of 20
+
+At a release sign-off counts the design's own bench alone, so the rows of the twelve runs are what bind there. Note that the watch also changes which mutants of the seed-2 draw are counted. Without it, ``bcast_stage.sv:57`` is proved to change no output and ``sram_256x32.sv:28`` is set aside by sign-off's RAM rule, and both are replaced by mutants that the twelve runs catch. With the watch both are caught and stay in the 30, so sign-off's note that 83.3% fall to the design's own bench alone refers to that other set of 30.
 
 The additions to the runs above catch these mutants, which survived the earlier testbench.
 
@@ -260,7 +294,38 @@ The additions to the runs above catch these mutants, which survived the earlier 
      - ``regs``
      - CTU_COUNT returns to 0 after 31
 
-No run can catch the mutants below, because none of them changes an output under any input that the specification allows, and most of them under any input at all. Sign-off's proof did not finish within its time limit for them, so they count as survivors.
+The clock gate watch catches these mutants, which change no output at the ports and survive the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - mutant
+     - gate that pulses
+     - why no output changes
+   * - ``aligner.sv:151`` (default draw), the load stage gate misses the last stage
+     - the row gate of the last load stage, while idle
+     - When the last load of a burst reaches the last stage alone, the load stages stop and that stage stays valid. Its row register then reloads the same source word until the next load, because the source bank output changes only on a read, and the next read reaches it only after the next load has cleared the stage.
+   * - ``search_seq.sv:122`` (default draw, control), the walk gate always open
+     - the walk gate, while idle
+     - With no node offered and no beat in progress, the walk registers keep their values at the extra edges.
+   * - ``satd_lane.sv:465`` (default draw, control) and ``satd_lane.sv:464`` (seed 2, control), a lane's ``row_valid`` stuck at 1
+     - the lane's later stage and accumulator gates, while idle
+     - The lane's later stages keep loading while idle. No run shows an output change, and the reason has not been analysed further.
+   * - ``clock_gate.sv:12`` (seed 2), the output gate of lane 6 always open
+     - the output gate of lane 6, while idle
+     - The lane's cost register loads at every edge instead of only at the end of a node. The cost select takes it at the next edge, when it still holds the value loaded at the end of the node.
+   * - ``satd_lane.sv:113`` (seed 2), the vector difference gate of lane 8 opens in every cycle except a node start
+     - that gate, while idle and in the left-out lane 8
+     - The broadcast holds the vector difference for the whole node. The lane takes it one beat late, which is still before its first use two cycles into the node.
+   * - ``bcast_stage.sv:57`` (seed 2), the flag gate of the west broadcast stage always open
+     - that gate, while idle
+     - The flag registers also load in cycles without a beat or token. Sign-off's proof shows that no output changes.
+   * - ``sram_256x32.sv:28`` (seed 2), the request gate of the vector bank always open
+     - that gate, while idle
+     - The address register at the bank's pins also loads while the bank is not enabled. Sign-off's RAM rule sets this aside as a change of idle pins.
+
+Neither the runs nor the watch catch the mutants below, because none of them changes an output under any input that the specification allows, and most of them under any input at all, and none holds a gate open. Sign-off's proof did not finish within its time limit for them, so they count as survivors. At a release the mutants of the table above count as survivors too, for the reasons given there.
 
 .. list-table::
    :header-rows: 1
@@ -268,21 +333,15 @@ No run can catch the mutants below, because none of them changes an output under
 
    * - mutant
      - reason
-   * - ``aligner.sv:151`` (default draw), the load stage gate misses the last stage
-     - When the last load of a burst reaches the last stage alone, the load stages stop and that stage stays valid. Its row register then reloads the same source word until the next load, because the source bank output changes only on a read, and the next read reaches it only after the next load has cleared the stage.
    * - ``satd_lane.sv:465`` (default draw), a lane's last rate stage valid during reset
      - One rate register of the lane loads once more in the first cycle after reset. Every node writes all three rate registers of a lane before its costs use them.
-   * - ``clock_gate.sv:12`` (seed 2), the output gate of a lane always open
-     - The lane's cost register loads at every edge instead of only at the end of a node. The cost select takes it at the next edge, when it still holds the value loaded at the end of the node.
-   * - ``search_seq.sv:122`` (default draw, control), the walk gate always open
-     - A clock gate that is always open changes power alone.
    * - ``skid_buffer.sv:69`` (default draw, control), the term ``~port_synced`` of the first beat test stuck at 0
      - The beat count stays 0 until the buffer is synchronized, so the other term already covers the case.
-   * - ``satd_lane.sv:113`` (both draws), the gate of a lane's vector difference opens on every beat except the node start
+   * - ``satd_lane.sv:113`` (default draw), the gate of a lane's vector difference opens on every beat except the node start
      - The broadcast holds the vector difference for the whole node. The lane takes it one beat late, which is still before its first use two cycles into the node.
    * - ``sram_128x64.sv:59`` (seed 2), the output register of the best bank also loads after a write
      - The register then holds an undefined value until the next read, and the merge only uses it after a read of its own.
    * - ``skid_buffer.sv:59`` (default draw, control), the reference buffer is taken as empty while its head entry is full
      - A first beat is taken only when its bank may be written, and the head entry is then written in the cycle after each beat. The head entry is therefore never full while the empty test is read, except behind a ``tuser`` inside a strip, where the row start test does not use it.
 
-The remaining control survivors of the second draw (``skid_buffer.sv:126``, ``bcast_stage.sv:65``, ``skid_buffer.sv:96`` and ``satd_lane.sv:464``) and ``satd_lane.sv:465`` with ``row_valid`` in the default draw change a reset value or a gate term in the lanes and stream buffers. No run shows an output change, and they have not been analysed further.
+The remaining control survivors of the second draw (``skid_buffer.sv:126``, ``bcast_stage.sv:65`` and ``skid_buffer.sv:96``) change a reset value or a gate term in the stream buffers and the east broadcast stage. No run shows an output change, the watch sees no gate pulse, and they have not been analysed further.

@@ -68,6 +68,6 @@ It runs sign-off on the sources (lock, design, bench, coverage and mutants), the
 | `make build/tomah_me/eco/final/6_final.gds` | final netlists, SPEF at both corners, DEF and GDS of the repaired layout |
 | `make build/tomah_me/eco/final/views/tomah_me.lef` | abstract LEF, Liberty at the slow and fast corners, and the SDC of both modes |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout |
-| `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power and the four-state run |
+| `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power, the four-state run and the clock gate watch |
 
 The block is flat, so there is one sign-off level, `signoff/tomah_me.toml`, which includes the locked limits `signoff/tomah_me.limits.toml`. Open items stand in `signoff/pending`.
