@@ -50,6 +50,8 @@ def main():
         problems = []
         if status != 0:
             problems.append(f"exit {status}")
+        if any("%Error" in line or line.startswith("ERROR") for line in lines):
+            problems.append("errors reported")
         if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
             problems.append("no BENCH PASS")
         windows = ("quarter_from_ns", "quarter_to_ns", "idle_from_ns", "idle_to_ns")

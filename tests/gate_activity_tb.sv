@@ -22,6 +22,8 @@ module gate_activity_tb;
   logic        ack_before = 1'b0;
   longint      idle_from_ns = 0;
   longint      lanes_off_from_ns = 0;
+  bit          idle_seen = 1'b0;
+  bit          lanes_off_seen = 1'b0;
 
   // Watch every clock gate of the design. Bind to the kit's gate cell rather than to the wrapper, because only the
   // cell keeps its instance in the flattened RTL that sign-off's mutants run on.
@@ -73,6 +75,8 @@ module gate_activity_tb;
     ack_before = bench.cfg_ack;
 
     // Report each watched stretch as it ends
+    idle_seen |= idle;
+    lanes_off_seen |= (lanes_off != '0);
     if (idle && !was_idle) idle_from_ns = longint'($realtime);
     if (!idle && was_idle) $display("gate_activity: idle from %0d to %0d ns", idle_from_ns, longint'($realtime));
     if (lanes_off != was_off) begin
@@ -89,6 +93,12 @@ module gate_activity_tb;
       $display("gate_activity: lanes 0x%03h left out from %0d to %0d ns", lanes_off, lanes_off_from_ns, longint'($realtime));
     end
     $display("gate_activity: %0d gates watched, %0d pulses", gates, pulses);
+
+    // Fail a run that watched nothing, so that a renamed cell or a changed run can't pass unseen
+    if (gates == 0) $error("gate_activity: no clock gate cell to watch");
+    if (bench.test_name == "quarter" && !(idle_seen && lanes_off_seen)) begin
+      $error("gate_activity: the quarter-load run was never idle or left no lane out");
+    end
   end
 
 endmodule
