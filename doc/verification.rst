@@ -193,7 +193,7 @@ The watch reaches inside the design, so it is kept out of the bench that ``desig
 
 This runs the quarter-load run at CTU periods of 9,000 and 32,680 cycles in the four-state simulator. Besides the gate pulses, it fails unless the run's idle window (``idle_from_ns`` to ``idle_to_ns``) lies in one watched idle stretch and its quarter window (``quarter_from_ns`` to ``quarter_to_ns``) in one stretch with lanes left out. In the quarter-load run lanes 0 to 2 and 7 to 9 are left out from 329 ns to the end, and the block is idle for the 2,000 cycles at the end and in the gaps between CTUs. ``make check_gate_activity_fault`` adds ``tests/gate_activity_fault.sv``, which holds the output gate of lane 0 open in one run and the walk gate of the sequencer in another, and passes only if both runs fail. For Verilator, you add ``tests/gate_activity_tb.sv`` to the command above and give ``--top gate_activity_tb``.
 
-Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_bench]]`` in ``signoff/tomah_me.toml``) in its coverage and mutants checks. Extra benches do not count at a release.
+Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_bench]]`` in ``signoff/tomah_me.toml``) in its coverage and mutants checks. Sign-off reads only the run's verdict, so the watch itself raises an error when it finds no gate cell, or when the quarter-load run is never idle or leaves no lane out. Extra benches do not count at a release.
 
 Not covered
 -----------
