@@ -69,6 +69,6 @@ It runs sign-off on the sources (lock, design, bench, coverage and mutants), the
 | `make handoff` | the hand-off in `build/tomah_me/handoff/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, standalone SDC of both modes, and `release.txt` with every file's size and SHA-256 |
 | `make handoff_check` | each hand-off view read back by another tool and held to the final layout; `make handoff_check_fault` shows each check failing on a damaged view |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout |
-| `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power and the four-state run |
+| `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power, the four-state run and the clock gate watch |
 
 The block is flat, so there is one sign-off level, `signoff/tomah_me.toml`, which includes the locked limits `signoff/tomah_me.limits.toml`. Open items stand in `signoff/pending`.
