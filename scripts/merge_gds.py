@@ -55,7 +55,10 @@ def main():
         if cell.cell_index() not in used:
             layout.delete_cell(cell.cell_index())
 
-    layout.write(arguments.out)
+    # Write no time stamps, so that a rebuild gives the same bytes and the release checksum holds
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"gds: wrote {arguments.out}, top cell {top.name}, {len(used) - 1} cell layouts")
     return 0
 
