@@ -1,11 +1,11 @@
 Tomah-ME integration notes
 ==========================
 
-Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. It is not yet signed off (see Open items).
+Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. Its closing sign-off ends in SIGNOFF OPEN, with the outline goal as the only open item (see Open items).
 
 ``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (record 09). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
-Each figure names the run record that it comes from. Figures marked "measured" were read off the final layout that ``make`` builds at commit 0c2e3cb, with ``scripts/layout_figures.py`` on ``build/tomah_me/eco/final/6_final.def`` and the macros' LEF. The records' timing, IR drop and power figures were taken on the layout of commit d6f1f56. The ECO stage has since mended hold up to its 10 ps margin with more hold buffers, and those figures have not been taken again on its layout. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+Each figure names the run record that it comes from. Unless a figure names another record, it was taken on the final layout of release 1.0 (commit b2a8a3c, record 11). Figures marked "measured" were read off that layout with ``scripts/layout_figures.py`` on ``build/tomah_me/eco/final/6_final.def`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
 Outline and orientation
 -----------------------
@@ -16,12 +16,12 @@ A copy is 432.0 um wide and 86.4 um high, a 5:1 rectangle with its long edges no
 orientation        allowed  effect
 =================  =======  ======================================================================
 R0 (N)             yes      as built, with the input streams north, the CU stream south, and clocks, resets, register port and scan west
-MY (FN)            yes      with SYMMETRY Y in the abstract, the west pins move to the east edge in the same south-to-north order, and the north and south pins keep their edges in reverse east-west order (``mv_`` then lies west of ``src_`` and ``ref_``)
+MY (FN)            untried  with SYMMETRY Y added to the abstract, the west pins move to the east edge in the same south-to-north order, and the north and south pins keep their edges in reverse east-west order (``mv_`` then lies west of ``src_`` and ``ref_``)
 MX (FS), R180 (S)  no       the input streams would face the encoder and the CU stream the decoder
 R90, R270          no       a FinFET macro can't be turned by 90 degrees, and the macros' M4 supply pins run east to west
 =================  =======  ======================================================================
 
-The cells and macros allow MY, and the block already places its banks both as N and as FN. The abstract LEF that the flow writes declares no SYMMETRY, however, so a tool that honours it places a copy in R0 alone, and MY needs SYMMETRY Y added to it. No check has been run on a mirrored copy, so its DRC on the chip is yours to run.
+Place every copy in R0. The cells and macros would allow MY, and the block already places its banks both as N and as FN, but the abstract declares no SYMMETRY, so a placer that honours it keeps a copy in R0. No check has been run on a mirrored copy.
 
 The block's own wires come within 0.04 um of the north and south edges and stay 1.09 um inside the west edge and 1.22 um inside the east edge (measured, at their centre lines). The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 475.2 um, which leaves a 43.2 um channel). A copy in MY has its M9 straps 10.16 um further west than a copy in R0 at the same origin, so move its origin 10.16 um east (modulo 43.2 um) against the R0 copies.
 
@@ -32,14 +32,17 @@ Every signal pin is on the die edge, on M4 at the west edge and on M5 at the nor
 
 .. table:: North and south edges, M5, pins 0.024 x 0.084 um
 
-   =====  ========  ====  ============  =========================================================
-   edge   ports     pins  pitch (um)    x span (um)
-   =====  ========  ====  ============  =========================================================
-   north  ``ref_``  132   0.096         129 from 122.364 to 136.188, 3 from 154.956 to 155.244
-   north  ``src_``  132   0.144         131 from 224.460 to 238.284, ``src_tdata[66]`` at 257.196
-   north  ``mv_``   36    0.624         290.124 to 311.484
-   south  ``cu_``   68    0.288         330.684 to 350.364
-   =====  ========  ====  ============  =========================================================
+   =====  ========  ====  ==========  =================================================================
+   edge   ports     pins  pitch (um)  x span (um), lowest bit first
+   =====  ========  ====  ==========  =================================================================
+   north  ``ref_``  132   0.336       40 from 122.364 to 135.948, 52 from 155.052 to 172.812,
+                                      40 from 191.868 to 205.452
+   north  ``src_``  132   0.192       66 from 224.460 to 238.236, 66 from 257.196 to 270.972
+   north  ``mv_``   36    0.624       290.124 to 311.484
+   south  ``cu_``   68    0.288       330.684 to 350.364
+   =====  ========  ====  ==========  =================================================================
+
+Each stream's pins are spread over the channels and zones whose logic takes them, and they skip the banks between them. The pitch is the most common step between neighbouring pins, which lie on the M5 tracks.
 
 The west edge holds 113 pins at a pitch of 0.720 um, from y = 2.460 um to y = 83.964 um (measured). They run from south to north in the order of the table, each bus from bit 0 upwards.
 
@@ -72,13 +75,13 @@ The figures are measured, and they match the layout settings. Over each copy you
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The static analysis of the second whole sign-off feeds both rails ideally at their M9 pins and loads the grid with the full-load power at TT (73.1 mW, macros included) at a supply of 0.70 V. The 2% limit on each rail is split between the block and the chip, because their drops add. These figures are estimates, since the macros' power is.
+The static analysis of the closing sign-off feeds both rails ideally at their M9 pins and loads the grid with the full-load power at TT (73.5 mW, macros included) at a supply of 0.70 V. The 2% limit on each rail is split between the block and the chip, because their drops add. These figures are estimates, since the macros' power is.
 
 =======  =================  ======================  =======================
 rail     drop in the block  from                    left to the chip's grid
 =======  =================  ======================  =======================
-``VSS``  1.58% (11.0 mV)    record 07               0.42% (3.0 mV)
-``VDD``  1.39% (9.8 mV)     record 07's IR report   0.61% (4.2 mV)
+``VSS``  1.62% (11.3 mV)    record 11               0.38% (2.7 mV)
+``VDD``  1.40% (9.8 mV)     record 11               0.60% (4.2 mV)
 =======  =================  ======================  =======================
 
 The drop of your grid from the chip's supply to the M9 pins of each copy, with all four copies at full load, must stay within the last column.
@@ -89,16 +92,16 @@ Clocks
 ===========  ==============================  ===================================  ==============  ==============  ================
 clock        ``func``                        ``shift``                            insertion, SS   insertion, FF   skew, SS / FF
 ===========  ==============================  ===================================  ==============  ==============  ================
-``clk``      1.0 ns                          10 ns                                513 ps          299 ps          61 / 55 ps
-``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  519 ps          273 ps          7 / 8 ps
+``clk``      1.0 ns                          10 ns                                512 ps          300 ps          48 / 46 ps
+``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  537 ps          283 ps          6 / 4 ps
 ===========  ==============================  ===================================  ==============  ==============  ================
 
-The insertion is the mean arrival over the registers of each clock, and comes from record 02. The flow's clock report of the layout of commit 0c2e3cb gives the same figures to within 0.5 ps. Sign-off gives 518 ps of latency and 84 ps of skew (record 07). Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
+The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from the flow's clock report of the final layout. The macros' clock pins are not counted, and arrive up to 114 ps before the mean at SS. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 513 ps after the edge at the ``clk`` pin at SS and 299 ps at FF. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. The port registers of every interface lie within 26 ps of the mean (record 07). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion. Their setup and hold arcs carry the block's 5% OCV derate, but their clock-to-output arcs do not, so you must derate the block's arcs as you derate your own cells. Without that, the block's outputs look up to 52 ps faster at SS than they are (record 09).
+Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 512 ps after the edge at the ``clk`` pin at SS and 300 ps at FF. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. The port registers of every interface lie within 18.7 ps of the mean at SS (record 11). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion. Their setup and hold arcs carry the block's 5% OCV derate, but their clock-to-output arcs do not, so you must derate the block's arcs as you derate your own cells. Without that, the block's outputs look up to 52 ps faster at SS than they are (record 09).
 
 =====================  =========================================  ===========  =========================  ===================
 interface              ports                                      clock        input                      output
@@ -138,12 +141,12 @@ In functional use, hold ``scan_en`` and ``scan_mode`` at 0. For shift, hold both
 figure                                      value                                                        from
 ==========================================  ===========================================================  ======================
 chains                                      16, from ``scan_in[i]`` to ``scan_out[i]``
-chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 04, and measured
+chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 11, and measured
 chain 0                                     64 ``cfg_clk`` flops, the lockup latch ``scan_lockup_0``,     measured
                                             then 861 ``clk`` flops
-shift simulation through all 16 chains      passes                                                       record 04
-setup slack in ``shift`` at SS              +370 ps                                                      record 07
-hold slack, both modes, worst at FF         +4.0 ps, and +11.6 ps after the hold mend of commit 0c2e3cb   record 07, and the flow's final timing
+shift simulation through all 16 chains      passes                                                       record 11
+setup slack in ``shift`` at SS              +362 ps                                                      record 11
+hold slack, both modes, worst at FF         +10.9 ps                                                     record 11
 ==========================================  ===========================================================  ======================
 
 The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
@@ -151,22 +154,21 @@ The lockup latch keeps chain 0 whole across the two clock trees. The chains are 
 Power
 -----
 
-The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (record 04). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
+The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (record 11). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
 
 ============  ==============  ===========  ========  ==================  =====
 workload      standard cells  clock group  leakage   share of full load  limit
 ============  ==============  ===========  ========  ==================  =====
-full load     29.28 mW        11.34 mW     1.06 mW   100%
-quarter load  4.80 mW         2.89 mW      1.40 mW   16.4%               40%
-idle          2.65 mW         2.16 mW      1.49 mW   9.1%                15%
+full load     29.67 mW        11.77 mW     1.06 mW   100%
+quarter load  4.96 mW         3.06 mW      1.43 mW   16.7%               40%
+idle          2.81 mW         2.31 mW      1.52 mW   9.5%                15%
 ============  ==============  ===========  ========  ==================  =====
 
-The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.85 mW at SS over the three workloads (record 04). The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 73.1 mW for a copy at full load, of which 39.8 mW are macros and 11.9 mW clock (record 07). Four copies at full load take 117.1 mW of standard cell power at SS, with the macros on top.
+The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.82 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 73.5 mW for a copy at full load, of which 39.8 mW are macros and 12.4 mW clock. Four copies at full load take 118.7 mW of standard cell power at SS, with the macros on top.
 
 Open items
 ----------
 
-* The block is not signed off. The second whole sign-off (record 07) passed 28 checks and failed only on its own pending row for the figure record, which has since been removed. No whole run has been made since, so SIGNOFF PASS is still to be shown.
-* The outline misses the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height and starts at 50.3%, and the die is 37,324.8 um2 against the goal of 36,125 um2 (design review DR-3).
-* The equivalence of the final netlist with the RTL leaves 916 of 45,958 points in the lanes to random cycles (record 07).
-* The abstract declares no SYMMETRY for MY.
+* The outline misses the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height and starts at 50.3%, and the die is 37,324.8 um2 against the goal of 36,125 um2 (design review DR-3). This is the one item that keeps the closing sign-off open.
+* Sign-off's own comparison of the final netlist with the RTL leaves 916 of 45,958 points in the lanes to random cycles. ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08).
+* The abstract declares no SYMMETRY, and no mirrored copy has been checked.

@@ -134,7 +134,7 @@ The committed views in ``views/`` equal the built ones, and sign-off's ``rebuilt
 Release record
 --------------
 
-``build/tomah_me/handoff/release.txt`` lists each file's SHA-256 and size in bytes. The two SPEF files are equal, because the kit has one set of extraction rules.
+``build/tomah_me/handoff/release.txt`` lists each file's SHA-256 and size in bytes. The two SPEF files are equal, because the kit has one set of extraction rules. The GDS was still written with time stamps here, so its checksum below changes with every build. Commit b2a8a3c leaves them out, and the release record gives the checksums that a rebuild repeats.
 
 .. list-table::
    :header-rows: 1

@@ -90,3 +90,17 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0040
      - 20,170
      - 28 checks passed; only the stale pending row of the record failed; DRC 0 outside stock rules, LVS pass, IR drop 1.58%
+   * - hold mended to its margin in the ECO stage, commit 0c2e3cb (record 10)
+     - final, ECO
+     - 0 (+0.040)
+     - 0
+     - +0.0129
+     - 20,292
+     - slack, electrical and ``clocks`` passed; a whole run from a clean checkout ended in SIGNOFF OPEN with the outline goal alone failing
+   * - pins spread over their zones, commit b2a8a3c (records 10 and 11)
+     - final, ECO
+     - 0 (+0.038)
+     - 0
+     - +0.0109
+     - 20,087
+     - closing whole sign-off from a clean checkout: 28 checks passed, SIGNOFF OPEN with the outline goal alone failing; DRC 0 outside stock rules, LVS pass, IR drop 1.62%

@@ -5,37 +5,42 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-The block is **not signed off**. The second whole sign-off (run 07), on the layout that `make` builds at commit d6f1f56, passed all 28 checks that apply and failed only on its own pending row for the figure record, which that run made stale by writing `runs/signoff.csv`. The row is now removed, and the next whole run is expected to end in SIGNOFF PASS. The starting utilization stays an open target of the project's own (see Open items). The run records under `runs/` hold the report lines.
+Release 1.0 is the commit tagged `v1.0`. Its closing whole sign-off (record 11), made by `make signoff` from a clean checkout of commit b2a8a3c, ended in **SIGNOFF OPEN**: 28 checks passed and the one failing item is the outline goal, which the upright 84 um bank makes unreachable (design review DR-3) and which stands in `signoff/pending`. The block is therefore not signed off, and `signoff run --release` fails while that row stands (record 12). The figures below come from record 11 on the layout of commit b2a8a3c unless the row names another run; the run records under `runs/` hold the report lines.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +38.8 ps at SS, hold slack +4.0 ps at FF | run 07 | met |
-| register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | run 07 | met |
-| scan shift mode `shift` | 10 ns on every clock | setup slack +370 ps | run 07 | met |
-| port budgets from the mean clock arrival | 400 ps in and out, 450 ps on `cu_`, 4 ns on `cfg_` | SDC, constrained and clocks checks pass; port registers at most 26 ps off their mean | run 07 | met |
-| throughput | at most 8,000 cycles per CTU | 7,170 (first CTU of a row), 6,706 steady | run 07 | met |
-| cells | about 50,000 (ceiling 100,000) | 50,467 synthesized at ten lanes | run 01 | met |
-| scan | 16 chains balanced within 5% | 16 chains of 924 to 925 flops (0.11%), shift simulation passes through all | own check on commit d6f1f56 | met |
-| clock gating | at least 90% of flops behind gates | 99.45% | own check on commit d6f1f56 | met |
-| SLVT | at most 25% of cells | 6.81% | own check on commit d6f1f56 | met |
-| idle power, standard cells at SS | at most 15% of full load | 9.1% (2.65 of 29.28 mW) | own check on commit d6f1f56 | met |
-| quarter-load power, standard cells at SS | at most 40% of full load | 16.4% (4.80 of 29.28 mW) | own check on commit d6f1f56 | met |
-| static IR drop | at most 2% per rail | 1.58% | run 07 | met |
-| outline | 5:1, 52% starting utilization | 432.0 x 86.4 um; 50.3% at the floorplan | floorplan record | **open**: the 84 um bank sets the core height (DR-3) |
-| pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check and sign-off routing pass | run 07, `make check_layout` | met |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | run 07 | met |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 15 of 20 | run 07 | met |
-| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | runs 06 and 07 | met |
-| record of figures | `runs/signoff.csv` | written by run 07 | run 07 | met; its pending row was removed after the run |
+| core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +38.3 ps at SS, hold slack +10.9 ps at FF | record 11 | met |
+| register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | record 11 | met |
+| scan shift mode `shift` | 10 ns on every clock | setup slack +362 ps | record 11 | met |
+| port budgets from the mean clock arrival | 400 ps in and out, 450 ps on `cu_`, 4 ns on `cfg_` | SDC, constrained and clocks checks pass; port registers at most 18.7 ps off their mean | record 11 | met |
+| throughput | at most 8,000 cycles per CTU | 7,170 (first CTU of a row) | record 11 | met |
+| cells | about 50,000 (ceiling 100,000) | 50,467 synthesized at ten lanes | record 11 | met |
+| scan | 16 chains balanced within 5% | 16 chains of 924 to 925 flops (0.11%), shift simulation passes through all | own check, record 11 | met |
+| clock gating | at least 90% of flops behind gates | 99.45% | own check, record 11 | met |
+| SLVT | at most 25% of cells | 7.07% | own check, record 11 | met |
+| idle power, standard cells at SS | at most 15% of full load | 9.5% (2.81 of 29.67 mW) | own check, record 11 | met |
+| quarter-load power, standard cells at SS | at most 40% of full load | 16.7% (4.96 of 29.67 mW) | own check, record 11 | met |
+| power at TT, full load | none | 73.5 mW, of which 39.8 mW are the macros' estimate | record 11 | recorded |
+| static IR drop | at most 2% per rail | 1.62% on VSS, 1.40% on VDD | record 11 | met |
+| outline | 5:1 at 52% starting utilization, die at most 36,125 um2 | 432.0 x 86.4 um, 37,324.8 um2, 50.3% at the floorplan | record 11 | **open**: the best outline with the 84 um bank upright; the bank sets the core height (DR-3) |
+| pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check (pins spread over their zones) and sign-off routing pass | record 11, `make check_layout` | met |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | record 11 | met |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 17 of 20 (28 and 15 by the design's own bench) | record 11 | met |
+| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | record 11 | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL | proved; the RTL comparison leaves 916 lane points to random cycles, which `make equivalence_lanes` proves | records 08 and 11 | met |
+| hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC, read back | `make handoff_check` passes 7 checks; sign-off's `rebuilt` compares the committed views | records 09 and 11 | met |
+| record of figures | `runs/signoff.csv` | written by record 11 | record 11 | met |
 
 Open items
 ----------
 
-* The 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank (design review DR-3). The floorplan starts at 50.3%.
-* No whole run has yet been made since the record's pending row was removed, so SIGNOFF PASS is still to be shown.
-* Sign-off's register comparison with the RTL leaves 916 of 45,958 points in the lanes and the cost select to random cycles (run 07). `make equivalence_lanes` proves these registers one by one on the placed netlist, and it also passed on the final netlist (run 08), but sign-off's own check still reports them.
+* The outline goal (die at most 36,125 um2) and the 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank, which is not turned (design review DR-3). The floorplan starts at 50.3% and the die is 37,324.8 um2. Both stand in `signoff/pending`, so the closing sign-off is OPEN and the release run fails (record 12).
+* Sign-off's own RTL comparison still rests on random cycles for 916 of 45,958 points in the lanes and the cost select. `make equivalence_lanes`, which CI runs, proves those registers one by one on the placed netlist (record 08).
+* The timing views' clock-to-output arcs leave out the 5% OCV derate, so integration must derate them (record 09). The views are compared with the layout at one table point, and the standalone SDCs count from named register pins, so they are read with the block's netlist.
+* The abstract declares no SYMMETRY, and no mirrored copy has been checked. Copies are placed in R0.
+* Sign-off's DRC ran on a sample of 80 of the die's 396 windows, as it states, and the SRAMs' timing and power are estimates from typical views.
 
-The logic of the RTL is frozen at commit b931cde. Since then only its assertions have changed, so that they hold from a random start, and the synthesized netlist stayed identical. A later RTL change needs a reason from a report, a review or a failing test, and the testbench fix of run 06 changed no RTL.
+The logic of the RTL is frozen at commit b931cde. Since then only its assertions have changed, so that they hold from a random start, and the synthesized netlist stayed identical.
 
 Documents
 ---------
@@ -60,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, each with its fault run. It took 16 minutes on 8 threads at commit d6f1f56.
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder took 17 minutes 45 seconds on 8 threads at commit 7781d65, on a machine that a whole sign-off shared.
 
 | target | result |
 |---|---|
@@ -68,7 +73,9 @@ It runs sign-off on the sources (lock, design, bench, coverage and mutants), the
 | `make build/tomah_me/eco/final/6_final.gds` | final netlists, SPEF at both corners, DEF and GDS of the repaired layout |
 | `make handoff` | the hand-off in `build/tomah_me/handoff/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, standalone SDC of both modes, and `release.txt` with every file's size and SHA-256 |
 | `make handoff_check` | each hand-off view read back by another tool and held to the final layout; `make handoff_check_fault` shows each check failing on a damaged view |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout (51 minutes on 8 threads in record 11); `SIGNOFF_OPTIONS=--record` or `--release` is passed to sign-off |
+| `make paths` | the worst setup paths at SS and hold paths at FF of the final layout, by class (record 10) |
+| `make equivalence`, `make equivalence_lanes` | the proof of the placed netlist against the RTL, and of the lane and cost select registers one by one |
 | `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power, the four-state run and the clock gate watch |
 
 The block is flat, so there is one sign-off level, `signoff/tomah_me.toml`, which includes the locked limits `signoff/tomah_me.limits.toml`. Open items stand in `signoff/pending`.
