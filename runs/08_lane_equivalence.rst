@@ -101,4 +101,6 @@ Before and after
 What is not covered
 -------------------
 
-The job takes each other register's value as an input, so it proves the kept flops only where those registers hold what the RTL gives them, with QN as its complement (synthesis keeps every register's polarity, and the register record gives QN as the complement for all 14,798 flops). Those registers' own next states are proved by sign-off's register comparison, not by this job. As in the flow's equivalence target, the scan inputs are held at 0 and glitches on clocks and resets are not looked for. Sign-off's own check still reports the 916 points as random cycles, since it runs its own solver. The target is not in ``make ci``.
+The job takes each other register's value as an input, so it proves the kept flops only where those registers hold what the RTL gives them, with QN as its complement (synthesis keeps every register's polarity, and the register record gives QN as the complement for all 14,798 flops). Those registers' own next states are proved by sign-off's register comparison, not by this job. As in the flow's equivalence target, the scan inputs are held at 0 and glitches on clocks and resets are not looked for. Sign-off's own check still reports the 916 points as random cycles, since it runs its own solver.
+
+The proof was made on the placement of commit 9048025. After the pins were spread (record 10), ``make equivalence_lanes`` passed again on the placed netlist of commit 7d5b9b4, whose layout is the one of the release, with the same 9,212 pairs for 9,023 kept flops. CI now runs the target and its fault.
