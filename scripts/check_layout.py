@@ -289,7 +289,7 @@ def check_pins(checker, design, boxes, settings, limits):
 
 
 def check_pin_zones(checker, design, settings, zones):
-    # Each stream's pins must spread over the zones that take them, in shares that follow the zones' lengths
+    # Count each stream's pins over its zones, against shares that follow the zones' lengths
     uneven = []
     for side in ("north_pins", "south_pins"):
         words = tcl_list(settings[side])
