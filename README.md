@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder took 17 minutes 45 seconds on 8 threads at commit 7781d65, on a machine that a whole sign-off shared.
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 18 steps in 19 minutes 59 seconds on 8 threads at commit 704d114.
 
 | target | result |
 |---|---|
