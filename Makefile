@@ -317,18 +317,23 @@ handoff_check_gds_fault: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).l
 	  -- $(GDS_CHECK) --gds $(HANDOFF_FAULT_DIR)/top_renamed.gds
 
 # Floorplan and scan targets of the placed design
+LAYOUT_CHECK = python3 scripts/check_layout.py --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl \
+  --floorplan $(FLOORPLAN_DIR)/floorplan.rpt --zones $(FLOORPLAN_DIR)/zones.rpt --limits signoff/$(DESIGN).limits.toml
 check_layout: $(PLACE_DIR)/3_place.odb
-	@python3 scripts/check_layout.py --def $(PLACE_DIR)/3_place.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --settings flow/settings.tcl --floorplan $(FLOORPLAN_DIR)/floorplan.rpt --zones $(FLOORPLAN_DIR)/zones.rpt \
-	  --limits signoff/$(DESIGN).limits.toml
+	@$(LAYOUT_CHECK) --def $(PLACE_DIR)/3_place.def --pending signoff/pending
 
-# The layout check must fail on a placed design with one pin moved to the wrong edge
+# The layout check must fail on a placed design with one pin moved to the wrong edge or onto an M5 strap, and on
+# the starting utilization's miss once its pending row is gone
 check_layout_fault: $(PLACE_DIR)/3_place.odb
 	@python3 scripts/move_pin.py $(PLACE_DIR)/3_place.def $(BUILD)/fault/moved_pin.def mv_tvalid south
-	@if python3 scripts/check_layout.py --def $(BUILD)/fault/moved_pin.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --settings flow/settings.tcl --floorplan $(FLOORPLAN_DIR)/floorplan.rpt --zones $(FLOORPLAN_DIR)/zones.rpt \
-	  --limits signoff/$(DESIGN).limits.toml; then echo "check_layout_fault: FAIL, the moved pin passed"; exit 1; \
-	  else echo "check_layout_fault: PASS, the moved pin was caught"; fi
+	@python3 scripts/expect_failure.py --name $@ --expect 'pin sides +MISS mv_tvalid on south' --log $(BUILD)/fault/moved_pin.log \
+	  -- $(LAYOUT_CHECK) --def $(BUILD)/fault/moved_pin.def --pending signoff/pending
+	@python3 scripts/move_pin.py $(PLACE_DIR)/3_place.def $(BUILD)/fault/strap_pin.def ref_tdata[0] strap
+	@python3 scripts/expect_failure.py --name $@ --expect 'pin straps +MISS 1 pins, such as ref_tdata\[0\]' --log $(BUILD)/fault/strap_pin.log \
+	  -- $(LAYOUT_CHECK) --def $(BUILD)/fault/strap_pin.def --pending signoff/pending
+	@mkdir -p $(BUILD)/fault && { grep -v '^start_utilization ' signoff/pending || true; } > $(BUILD)/fault/pending_without_start
+	@python3 scripts/expect_failure.py --name $@ --expect 'start util +MISS .*not a listed pending row' --log $(BUILD)/fault/unlisted.log \
+	  -- $(LAYOUT_CHECK) --def $(PLACE_DIR)/3_place.def --pending $(BUILD)/fault/pending_without_start
 
 clean:
 	rm -rf $(BUILD)

@@ -181,7 +181,36 @@ Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with th
 Floorplan
 ---------
 
-The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. The utilization then starts below 52%, and the measured figure is recorded as a miss with this cause. The banks are not split to lower the height, because the block has exactly eight macros.
+The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3%, and the measured figure is recorded as a miss with this bound. The banks are not split to lower the height, because the block has exactly eight macros.
+
+Each edge's margin between die and core is derived from what that edge carries, because a 5:1 die of height H has an area of 5 x H x H, which stays within the goal of 36,125 um2 only while H is at most 85.0 um. Over the 84.24 um core that leaves 0.76 um for the north and south margins together.
+
+* Grids. The M2 tracks repeat every row from the die's south edge, so the core's south edge lies a whole number of rows above it. The sites and the M1 and M3 tracks repeat every two sites (0.108 um) from the west edge, so the core's west edge lies a whole number of 0.108 um east of it. A die that is whole rows high and whole sites wide keeps a copy's edges on the chip's row and site grids.
+* Rows and taps. The M1 and M2 rails of the first and last rows reach 0.009 um past the core, half their width, and the cells' own layers up to 0.022 um above and below their row. At the west and east ends the rails stop at the core's edge, and the end-cap taps and the cells keep every layer inside their outline.
+* Power grid. The M5 and M6 straps reach 0.023 um below the core and 0.104 um above it. The M9 straps, which are the supply pins, run to the north and south edges at a pitch of 43.2 um from the core's west edge, so copies at a multiple of that pitch share one chip grid. With the core's west and east ends on the die edges, the grid ran its M6 and M8 straps out to those edges and made the M8 straps supply pins there as well (seen on the first layout of the new outline). With any margin there, the straps stop at their last via, at least 0.24 um inside the core's ends, and the supply pins are the M9 straps alone.
+* Pins. Each pin is 0.024 x 0.084 um, from the die edge inwards. On M5 at the north and south edges, a one-row margin leaves 0.08 to 0.16 um between a pin's inner end and a strap's end, too little to turn a wire round the strap, so these pins sit on M5 tracks a track pitch clear of every M5 strap and run straight into the core. The 113 west pins are on M4, which carries no supply, so their wires run straight east over the rows.
+* Banks. The banks run the full core height. Each is raised from the core's edge to the first place that puts its M4 pins on the M4 tracks, 0.018 um higher, and the stacked north macro is lowered to the last such place under the core's top. No bank wire or strap leaves the bank's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - margin (um)
+     - what sets it
+   * - south
+     - 0.27
+     - one row: the least whole number of rows that holds the rails, the cells' layers and the straps' 0.023 um
+   * - north
+     - 0.27
+     - one row: holds the straps' 0.104 um and keeps the die a whole number of rows high (314)
+   * - west
+     - 0.108
+     - the least margin above zero on the 0.108 um grid, so that the straps stop inside the die
+   * - east
+     - 0.054
+     - one site, the least margin above zero, so that the straps stop inside the die; 5 x 84.78 um is 423.90 um, exactly 7,850 sites, so whole sites leave nothing more
+
+The die is then 423.90 x 84.78 um (35,938 um2) and the core 423.738 x 84.24 um, 7,847 sites by 312 rows.
 
 The six 256x128 banks run the full height of the core. No row passes above or below them, M2 and M4 can't cross them, and east-west signals cross them on M6 alone. Logic between banks sits in channels wide enough for taps on both well rows (at least 14 um), and pins sit over channels and lanes, never over a bank.
 

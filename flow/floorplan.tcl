@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die for the target utilization by solving (aspect * H - 2 * margin) * (H - 2 * margin) = area for its height H
+# Size the core for the target utilization at the die's aspect by solving
+# aspect * h^2 + (aspect * (south + north) - (west + east)) * h = area for the core height h
 foreach library [$db getLibs] {
   set site [$library findSite $site_name]
   if {$site ne "NULL"} {
@@ -36,23 +37,22 @@ foreach library [$db getLibs] {
 set row_height [expr {[$site getHeight] / $micron}]
 set site_width [expr {[$site getWidth] / $micron}]
 set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set linear [expr {2.0 * $core_margin * ($die_aspect + 1.0)}]
-set constant [expr {4.0 * $core_margin * $core_margin - $needed_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $die_aspect * $constant)) / (2.0 * $die_aspect)}]
-set sized_core_height [expr {$die_height - 2.0 * $core_margin}]
+set linear [expr {$die_aspect * ($south_margin + $north_margin) - ($west_margin + $east_margin)}]
+set sized_core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $needed_area)) / (2.0 * $die_aspect)}]
 
-# Raise the core to whole rows over the bank height, because the banks must stand upright
+# Raise the core to whole rows over the bank height, because the banks must stand upright, and keep the die at
+# its aspect around it. The core takes whole sites of the width, and the east margin takes the rest
 set bank_height [expr {[[$db findMaster $bank_master] getHeight] / $micron}]
 set core_rows [expr {int(ceil(max($sized_core_height, $bank_height) / $row_height - 1e-6))}]
 set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set core_sites [expr {int(floor(($die_aspect * $die_height - 2.0 * $core_margin) / $site_width + 1e-6))}]
+set die_height [expr {$south_margin + $core_height + $north_margin}]
+set die_width [expr {round($die_aspect * $die_height * $micron) / $micron}]
+set core_sites [expr {int(floor(($die_width - $west_margin - $east_margin) / $site_width + 1e-6))}]
 set core_width [expr {$core_sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_margin + $core_width}]
-set core_ury [expr {$core_margin + $core_height}]
+set core_llx $west_margin
+set core_lly $south_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -67,9 +67,13 @@ puts $record "needed_core_area_um2 [format %.2f $needed_area]"
 puts $record "sized_core_height_um [format %.3f $sized_core_height]"
 puts $record "bank_height_um [format %.3f $bank_height]"
 puts $record "core_rows $core_rows"
+puts $record "site_um [format %.3f $site_width] [format %.3f $row_height]"
 puts $record "core_um [format %.3f $core_width] [format %.3f $core_height]"
 puts $record "die_um [format %.3f $die_width] [format %.3f $die_height]"
+puts $record "core_box_um [format %.3f $core_llx] [format %.3f $core_lly] [format %.3f $core_urx] [format %.3f $core_ury]"
+puts $record "margins_um [format %.3f $south_margin] [format %.3f $north_margin] [format %.3f $core_llx] [format %.3f [expr {$die_width - $core_urx}]]"
 puts $record "utilization [format %.4f $utilization]"
+puts $record "utilization_bound [format %.4f [expr {($cell_area + $macro_area) / ($die_aspect * $core_height * $core_height)}]]"
 close $record
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, core $core_rows rows, utilization [format %.1f [expr {100 * $utilization}]]%"
 
@@ -117,13 +121,36 @@ proc place_bank {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-# Place the centre from west to east; the column stacks its north bank on whole rows below the core top
+# Move a macro up or down to the nearest place that puts its first signal pin on a track of its layer. The
+# banks' other pins lie at whole track pitches from the first, so the router then reaches every pin on a track
+proc on_pin_tracks {name y direction} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  set grid [$block findTrackGrid [$box getTechLayer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set target [expr {$origin - ([$box yMin] + [$box yMax]) / 2}]
+  set y [expr {round($y * $micron)}]
+  if {$direction eq "up"} {
+    set y [expr {$y + (($target - $y) % $step + $step) % $step}]
+  } else {
+    set y [expr {$y - (($y - $target) % $step + $step) % $step}]
+  }
+  return [expr {double($y) / $micron}]
+}
+
+# Place the centre from west to east, with the column's north bank under the core top
 set zones [dict create]
 set x [expr {$core_llx + $west_end_width + $west_lanes * $lane_width}]
 foreach {kind name detail} $centre_layout {
   switch $kind {
     bank {
-      place_bank $name $x $core_lly $detail
+      place_bank $name $x [on_pin_tracks $name $core_lly up] $detail
       set x [expr {$x + [macro_width $name]}]
     }
     zone {
@@ -132,11 +159,11 @@ foreach {kind name detail} $centre_layout {
     }
     north {
       set height [expr {[[[$block findInst $name] getMaster] getHeight] / $micron}]
-      place_bank $name $x [expr {$core_lly + floor(($core_height - $height) / $row_height) * $row_height}] $detail
+      place_bank $name $x [on_pin_tracks $name [expr {$core_ury - $height}] down] $detail
       set column_width [macro_width $name]
     }
     south {
-      place_bank $name $x $core_lly $detail
+      place_bank $name $x [on_pin_tracks $name $core_lly up] $detail
       set x [expr {$x + max($column_width, [macro_width $name])}]
     }
   }
@@ -193,6 +220,12 @@ dict for {zone span} $zones {
 }
 close $record
 
+# Cut rows around the macros and insert taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source [file join [file dirname [info script]] power_grid.tcl]
+
 # List the ports that start with a prefix, in bus order
 proc ports_of {prefix} {
   set names {}
@@ -204,32 +237,72 @@ proc ports_of {prefix} {
   return [lsort -dictionary $names]
 }
 
-# Spread pins evenly over stretches of one edge
-proc spread_pins {ports edge layer spans} {
-  global die_width die_height
-  set length 0.0
-  foreach span $spans {
-    set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
+# Find the tracks of a pin layer, in microns along an edge, on which a pin keeps a track pitch clear of the
+# supply straps on that layer, because a margin of one row leaves no room to turn a wire round a strap's end
+proc free_tracks {layer edge} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+  set clear [expr {[$tech_layer getWidth] / 2 + [$tech_layer getPitch]}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        lappend straps [expr {$edge eq "west" ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+      }
+    }
   }
-  set step [expr {$length / [llength $ports]}]
-  set offset [expr {$step / 2.0}]
-  foreach port $ports {
-    set remaining $offset
-    foreach span $spans {
-      lassign $span start end
-      if {$remaining < $end - $start} {
+  set free {}
+  foreach track $tracks {
+    set clear_of_straps 1
+    foreach strap $straps {
+      if {$track + $clear > [lindex $strap 0] && $track - $clear < [lindex $strap 1]} {
+        set clear_of_straps 0
         break
       }
-      set remaining [expr {$remaining - ($end - $start)}]
     }
-    set along [expr {$start + $remaining}]
+    if {$clear_of_straps} {
+      lappend free [expr {double($track) / $micron}]
+    }
+  }
+  return $free
+}
+
+# Spread pins evenly over the free tracks in stretches of one edge
+proc spread_pins {ports edge layer spans} {
+  global die_width die_height
+  set free {}
+  foreach along [free_tracks $layer $edge] {
+    foreach span $spans {
+      if {$along >= [lindex $span 0] && $along <= [lindex $span 1]} {
+        lappend free $along
+        break
+      }
+    }
+  }
+  set count [llength $free]
+  set pins [llength $ports]
+  if {$count < $pins} {
+    error "floorplan: $pins pins on the $edge edge find only $count free $layer tracks"
+  }
+  set index 0
+  foreach port $ports {
+    set along [lindex $free [expr {int(($index + 0.5) * $count / $pins)}]]
     switch $edge {
       north { set location [list $along $die_height] }
       south { set location [list $along 0] }
       west { set location [list 0 $along] }
     }
     place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    set offset [expr {$offset + $step}]
+    incr index
   }
 }
 
@@ -242,7 +315,8 @@ proc zone_spans {zone_names} {
   }]
 }
 
-# Place the stream pins over the logic that takes them, the input streams north and the CU stream south
+# Place the stream pins over the logic that takes them, the input streams north and the CU stream south, now that
+# the straps that they keep clear of are laid
 dict for {prefix zone_names} $north_pins {
   spread_pins [ports_of $prefix] north $north_pin_layer [zone_spans $zone_names]
 }
@@ -260,12 +334,6 @@ foreach prefix $west_pins {
   }
 }
 spread_pins $west_ports west $west_pin_layer [list [list [expr {$core_lly + $pin_inset}] [expr {$core_ury - $pin_inset}]]]
-
-# Cut rows around the macros and insert taps
-tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-source [file join [file dirname [info script]] power_grid.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -8,7 +8,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFLQ*
 # Floorplan
 set target_utilization 0.52
 set die_aspect 5.0
-set core_margin 1.08
+# Least margin between each die edge and the core, derived in the specification's floorplan section
+set south_margin 0.27
+set north_margin 0.27
+set west_margin 0.108
+set east_margin 0.054
 set bank_master fakeram_256x128
 set least_channel 14.0
 set macro_halo 1.0

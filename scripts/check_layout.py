@@ -103,7 +103,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "die": None, "units": 1000.0}
+    design = {"components": {}, "pins": {}, "nets": {}, "die": None, "units": 1000.0, "straps": []}
     section = None
     statement = ""
     for line in open(path):
@@ -113,6 +113,9 @@ def read_def(path):
         elif stripped.startswith("DIEAREA"):
             numbers = [float(value) for value in re.findall(r"-?\d+", stripped)]
             design["die"] = [value / design["units"] for value in numbers]
+        elif re.search(r"\bM5 \d+ \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) \( (?:\*|\1) -?\d+ \)", stripped):
+            width, x = re.search(r"\bM5 (\d+) \+ SHAPE STRIPE \( (-?\d+)", stripped).groups()
+            design["straps"].append(((int(x) - int(width) / 2) / design["units"], (int(x) + int(width) / 2) / design["units"]))
         elif re.match(r"(COMPONENTS|PINS|NETS) \d+", stripped):
             section = stripped.split()[0]
             statement = ""
@@ -157,11 +160,18 @@ def layer_number(layer):
 class Checker:
     def __init__(self):
         self.misses = 0
+        self.listed = 0
 
-    def report(self, name, ok, detail):
-        print(f"check: {name:<14} {'ok  ' if ok else 'MISS'} {detail}")
-        if not ok:
+    def report(self, name, ok, detail, listed=False):
+        status = "ok  " if ok else "LIST" if listed else "MISS"
+        print(f"check: {name:<14} {status} {detail}")
+        if not ok and listed:
+            self.listed += 1
+        elif not ok:
             self.misses += 1
+
+    def note(self, name, detail):
+        print(f"check: {name:<14} info {detail}")
 
 
 def macro_box(component, masters):
@@ -170,21 +180,34 @@ def macro_box(component, masters):
     return (x, y, x + width, y + height)
 
 
-def check_utilization(checker, design, masters, settings, floorplan):
+def read_pending(path):
+    rows = set()
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            rows.add(words[0])
+    return rows
+
+
+def check_utilization(checker, design, masters, settings, floorplan, pending):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    margin = float(settings["core_margin"])
-    core_area = (die_width - 2 * margin) * (die_height - 2 * margin)
-    used = 0.0
-    for component in design["components"].values():
-        size = masters.get(component["master"], {}).get("size")
-        if size and not component["master"].startswith(("FILLER", "DECAP")):
-            used += size[0] * size[1]
-    utilization = used / core_area
+    core = floorplan["core_box_um"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     aspect = die_width / die_height
+    site_width = floorplan["site_um"][0]
     target = float(settings["target_utilization"])
-    checker.report("outline", abs(aspect - float(settings["die_aspect"])) < 0.01 and die_width > die_height,
+    checker.report("outline", abs(die_width - float(settings["die_aspect"]) * die_height) < site_width and die_width > die_height,
                    f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}, long edges north and south")
+
+    # Compare each margin with the one derived for its edge, the east one taking what whole sites leave
+    south, north = core[1] - die[1], die[3] - core[3]
+    west, east = core[0] - die[0], die[2] - core[2]
+    least = [float(settings[f"{edge}_margin"]) for edge in ("south", "north", "west", "east")]
+    exact = all(abs(measured - wanted) < 1e-4 for measured, wanted in zip((south, north, west), least))
+    checker.report("margins", exact and least[3] - 1e-4 <= east < least[3] + site_width - 1e-4,
+                   f"south {south:.3f}, north {north:.3f}, west {west:.3f}, east {east:.3f} um, "
+                   f"derived {least[0]:.3f}, {least[1]:.3f}, {least[2]:.3f}, {least[3]:.3f} um")
 
     # The core is the larger of the sized core and the bank column, so it may not exceed either
     needed = (floorplan["cell_area_um2"][0] + floorplan["macro_area_um2"][0]) / target
@@ -193,13 +216,30 @@ def check_utilization(checker, design, masters, settings, floorplan):
     sized_rows = math.ceil(max(floorplan["sized_core_height_um"][0], floorplan["bank_height_um"][0]) / row_height - 1e-6)
     checker.report("core rows", rows == sized_rows,
                    f"{rows:.0f} rows, sizing rule gives {sized_rows} for {needed:.0f} um2 at {target:.0%}")
-    checker.report("utilization", utilization <= target,
-                   f"{utilization:.1%} of the core after placement, target {target:.0%}")
+
+    # Judge the starting utilization against its target within half a point. A miss is listed only where no core
+    # of the die's aspect over the bank reaches the target and the pending rows name it
+    start = floorplan["utilization"][0]
+    bound = floorplan["utilization_bound"][0]
+    unreachable = bound < target - 0.005 and start <= bound + 1e-4
+    checker.report("start util", abs(start - target) <= 0.005,
+                   f"{start:.1%} of the core at the floorplan, target {target:.0%}, at most {bound:.1%} at "
+                   f"{float(settings['die_aspect']):.0f}:1 over the bank"
+                   + ("; listed pending row start_utilization" if unreachable and "start_utilization" in pending
+                      else "; not a listed pending row" if unreachable else "; reachable, so not a listed miss"),
+                   listed=unreachable and "start_utilization" in pending)
+
+    # Report the placed utilization without a bound, because the global route's overflow judges routability
+    used = 0.0
+    for component in design["components"].values():
+        size = masters.get(component["master"], {}).get("size")
+        if size and not component["master"].startswith(("FILLER", "DECAP")):
+            used += size[0] * size[1]
+    checker.note("placed util", f"{used / core_area:.1%} of the core after placement, bound by no figure; "
+                 "the global route's overflow judges routability")
 
 
-def check_macros(checker, design, masters, settings):
-    die = design["die"]
-    margin = float(settings["core_margin"])
+def check_macros(checker, design, masters, settings, core):
     halo = float(settings["macro_halo"])
     least = float(settings["least_channel"])
     macros = {name: component for name, component in design["components"].items()
@@ -214,7 +254,7 @@ def check_macros(checker, design, masters, settings):
                    f"{len(macros)} macros upright" if not turned and not missing else f"turned {turned}, missing {missing}")
 
     outside = [name for name, box in boxes.items()
-               if box[0] < die[0] + margin - 1e-6 or box[1] < die[1] + margin - 1e-6 or box[2] > die[2] - margin + 1e-6 or box[3] > die[3] - margin + 1e-6]
+               if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6]
     unfixed = [name for name, component in macros.items() if component["place"][0] not in ("FIXED", "FIRM")]
     checker.report("macro place", not outside and not unfixed,
                    "inside the core and fixed" if not outside and not unfixed else f"outside {outside} unfixed {unfixed}")
@@ -238,9 +278,9 @@ def check_macros(checker, design, masters, settings):
             if (pin_edge == "east" and other_box[0] >= box[2] and gap < least) or \
                (pin_edge == "west" and other_box[2] <= box[0] and gap < least):
                 facing.append(name)
-        if pin_edge == "west" and box[0] - least < die[0] + margin - 1e-6:
+        if pin_edge == "west" and box[0] - least < core[0] - 1e-6:
             facing.append(name)
-        if pin_edge == "east" and box[2] + least > die[2] - margin + 1e-6:
+        if pin_edge == "east" and box[2] + least > core[2] + 1e-6:
             facing.append(name)
     checker.report("channels", not narrow, f"every channel at least {least} um" if not narrow else "; ".join(sorted(set(narrow))))
     checker.report("pin edges", not facing, "every bank's pin edge faces a channel" if not facing else f"blocked: {sorted(set(facing))}")
@@ -285,6 +325,14 @@ def check_pins(checker, design, boxes, settings, limits):
             high.append(name)
     checker.report("pin sides", not wrong, f"{len(design['pins'])} pins on their edges" if not wrong else "; ".join(wrong[:5]))
     checker.report("pins off banks", not over_bank, "no north or south pin over a bank" if not over_bank else ", ".join(over_bank[:5]))
+    # Keep north and south pins a track pitch clear of the M5 straps, whose ends lie too near them to turn round
+    clear = 0.012 + 0.048
+    on_straps = [name for name, pin in design["pins"].items() if pin["location"] is not None and pin["layer"] == "M5"
+                 and any(pin["location"][0] + clear > low + 1e-6 and pin["location"][0] - clear < high - 1e-6
+                         for low, high in design["straps"])]
+    checker.report("pin straps", bool(design["straps"]) and not on_straps,
+                   f"every M5 pin a track pitch clear of the {len(design['straps'])} M5 straps" if design["straps"] and not on_straps
+                   else "no M5 strap read" if not design["straps"] else f"{len(on_straps)} pins, such as {on_straps[0]}")
     checker.report("pin layers", not high, f"every pin at or below M{top}" if not high else ", ".join(high[:5]))
 
 
@@ -507,6 +555,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--zones", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--pending", required=True, help="the project's pending rows")
     arguments = parser.parse_args()
 
     print(f"check: reading {arguments.def_file}")
@@ -518,8 +567,8 @@ def main():
     design = read_def(arguments.def_file)
 
     checker = Checker()
-    check_utilization(checker, design, masters, settings, floorplan)
-    boxes = check_macros(checker, design, masters, settings)
+    check_utilization(checker, design, masters, settings, floorplan, read_pending(arguments.pending))
+    boxes = check_macros(checker, design, masters, settings, floorplan["core_box_um"])
     check_pins(checker, design, boxes, settings, limits)
     check_pin_zones(checker, design, settings, zones)
     check_layers(checker, settings, limits)
@@ -529,7 +578,7 @@ def main():
     if checker.misses:
         print(f"check: FAIL, {checker.misses} misses")
         return 1
-    print("check: PASS")
+    print(f"check: PASS, {checker.listed} listed miss{'es' if checker.listed > 1 else ''}" if checker.listed else "check: PASS")
     return 0
 
 
