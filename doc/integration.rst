@@ -5,12 +5,12 @@ Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC
 
 ``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (record 09). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
-Each figure names the run record that it comes from. Unless a figure names another record, it was taken on the final layout of release 1.0 (commit b2a8a3c, record 11). Figures marked "measured" were read off that layout with ``scripts/layout_figures.py`` on ``build/tomah_me/eco/final/6_final.def`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+The outline, pin and supply figures were measured on the layout of commit ccf530f, and every other figure comes from the run record that it names or else from the final layout of release 1.0 (commit b2a8a3c, record 11). Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
 Outline and orientation
 -----------------------
 
-A copy is 432.0 um wide and 86.4 um high, a 5:1 rectangle with its long edges north and south. Its core of 312 rows (429.84 x 84.24 um) sits 1.08 um inside the die on every side, and every standard cell and tap is in the core. The eight macros stand upright between x = 104.49 um and x = 329.54 um, and the six 256x128 banks run the full core height from 1.10 um above the south edge. All of these figures are measured.
+A copy is 423.90 um wide and 84.78 um high (35,938 um2), a 5:1 rectangle with its long edges north and south. Its core of 312 rows (423.738 x 84.24 um) lies 0.27 um inside the north and south edges, 0.108 um inside the west edge and 0.054 um inside the east edge, and every standard cell and tap is in the core. The eight macros stand upright between x = 100.44 um and x = 325.49 um, and the six 256x128 banks run the full core height from y = 0.288 um to y = 84.288 um. All of these figures are measured.
 
 =================  =======  ======================================================================
 orientation        allowed  effect
@@ -23,7 +23,24 @@ R90, R270          no       a FinFET macro can't be turned by 90 degrees, and th
 
 Place every copy in R0. The cells and macros would allow MY, and the block already places its banks both as N and as FN, but the abstract declares no SYMMETRY, so a placer that honours it keeps a copy in R0. No check has been run on a mirrored copy.
 
-The block's own wires come within 0.04 um of the north and south edges and stay 1.09 um inside the west edge and 1.22 um inside the east edge (measured, at their centre lines). The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 475.2 um, which leaves a 43.2 um channel). A copy in MY has its M9 straps 10.16 um further west than a copy in R0 at the same origin, so move its origin 10.16 um east (modulo 43.2 um) against the R0 copies.
+The table gives how near the block's own metal comes to each edge (measured). Signal wires are taken at their centre lines and the power grid at the outer edges of its shapes. Inside the pins, the wires that end on them reach 0.012 um from the edge, and the first row leaves those ends out.
+
+.. table:: Least distance from the block's metal to each edge (um)
+
+   =============================  =====  =====  =====  =====
+   metal                          west   south  east   north
+   =============================  =====  =====  =====  =====
+   signal wires, M1 to M7         0.045  0.045  0.189  0.045
+   M1 and M2 rails                0.108  0.261  0.054  0.261
+   M3 and M4 pads of grid vias    0.356  0.253  2.240  0.253
+   M5 straps                      0.348  0.247  2.232  0.166
+   M6 straps                      0.348  0.626  1.320  0.166
+   M7 straps                      0.836  0.626  1.320  0.166
+   M8 straps                      0.836  1.470  1.320  6.110
+   M9 straps, the supply pins     3.308  0      8.592  0
+   =============================  =====  =====  =====  =====
+
+The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 432.0 um, which leaves a channel of 8.10 um, or 475.2 um, which leaves 51.30 um). A copy in MY has its M9 straps 16.316 um further west than a copy in R0 at the same origin, so move its origin 16.316 um east (modulo 43.2 um) against the R0 copies.
 
 Pins
 ----
@@ -35,40 +52,40 @@ Every signal pin is on the die edge, on M4 at the west edge and on M5 at the nor
    =====  ========  ====  ==========  =================================================================
    edge   ports     pins  pitch (um)  x span (um), lowest bit first
    =====  ========  ====  ==========  =================================================================
-   north  ``ref_``  132   0.336       40 from 122.364 to 135.948, 52 from 155.052 to 172.812,
-                                      40 from 191.868 to 205.452
-   north  ``src_``  132   0.192       66 from 224.460 to 238.236, 66 from 257.196 to 270.972
-   north  ``mv_``   36    0.624       290.124 to 311.484
-   south  ``cu_``   68    0.288       330.684 to 350.364
+   north  ``ref_``  132   0.336       40 from 118.332 to 131.916, 52 from 150.972 to 168.828,
+                                      40 from 187.884 to 201.468
+   north  ``src_``  132   0.192       66 from 220.476 to 234.252, 66 from 253.164 to 266.940
+   north  ``mv_``   36    0.576       286.044 to 307.500
+   south  ``cu_``   68    0.288       326.604 to 346.380
    =====  ========  ====  ==========  =================================================================
 
-Each stream's pins are spread over the channels and zones whose logic takes them, and they skip the banks between them. The pitch is the most common step between neighbouring pins, which lie on the M5 tracks.
+Each stream's pins are spread over the channels and zones whose logic takes them, and they skip the banks between them. The pitch is the most common step between neighbouring pins, which lie on the M5 tracks and keep a track (0.048 um) clear of the block's M5 straps.
 
-The west edge holds 113 pins at a pitch of 0.720 um, from y = 2.460 um to y = 83.964 um (measured). They run from south to north in the order of the table, each bus from bit 0 upwards.
+The west edge holds 113 pins at a pitch of 0.720 um, from y = 1.644 um to y = 83.148 um (measured). They run from south to north in the order of the table, each bus from bit 0 upwards.
 
 .. table:: West edge, M4, pins 0.084 x 0.024 um
 
    ================  ================================================================================
    y span (um)       ports, south to north
    ================  ================================================================================
-   2.460 to 5.340    ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_ack``
-   6.060 to 59.196   ``cfg_addr[7:0]``, ``cfg_rdata[31:0]``, ``cfg_req``, ``cfg_wdata[31:0]``, ``cfg_we``
-   59.916 to 83.964  ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]``
+   1.644 to 4.572    ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_ack``
+   5.292 to 58.428   ``cfg_addr[7:0]``, ``cfg_rdata[31:0]``, ``cfg_req``, ``cfg_wdata[31:0]``, ``cfg_we``
+   59.148 to 83.148  ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]``
    ================  ================================================================================
 
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its grid has M1 and M2 rails, straps on M5 to M7, and straps on M8 and M9. The supply pins are the M9 straps, which run the full height of the die, so your M9 straps continue them straight across the slot from the decoder to the encoder. The M8 straps end between 1.8 um and 8.4 um inside the east and west edges, so your M8 can't join them. The macros' M4 supply pins are joined by M5 straps laid over them.
+The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its grid has M1 and M2 rails, straps on M5 to M7, and straps on M8 and M9. The supply pins are the M9 straps, which run the full height of the die, so your M9 straps continue them straight across the slot from the decoder to the encoder. The M8 straps end between 0.84 um and 6.72 um inside the east and west edges, so your M8 can't join them. The macros' M4 supply pins are joined by M5 straps laid over them.
 
-=======  =================  ======  ==========  =================  ==========
-net      layer              straps  width (um)  centres (um)       pitch (um)
-=======  =================  ======  ==========  =================  ==========
-``VDD``  M9 pin, vertical   10      1.6         x = 26.68 + 43.2k  43.2
-``VSS``  M9 pin, vertical   10      1.6         x = 5.08 + 43.2k   43.2
-``VDD``  M8, horizontal     4       1.6         y = 13.88 + 21.6k  21.6
-``VSS``  M8, horizontal     4       1.6         y = 3.08 + 21.6k   21.6
-=======  =================  ======  ==========  =================  ==========
+=======  =================  ======  ==========  ==================  ==========
+net      layer              straps  width (um)  centres (um)        pitch (um)
+=======  =================  ======  ==========  ==================  ==========
+``VDD``  M9 pin, vertical   10      1.6         x = 25.708 + 43.2k  43.2
+``VSS``  M9 pin, vertical   10      1.6         x = 4.108 + 43.2k   43.2
+``VDD``  M8, horizontal     4       1.6         y = 13.07 + 21.6k   21.6
+``VSS``  M8, horizontal     4       1.6         y = 2.27 + 21.6k    21.6
+=======  =================  ======  ==========  ==================  ==========
 
 The figures are measured, and they match the layout settings. Over each copy your M9 straps must lie exactly on the block's, at a pitch of 43.2 um for each net.
 
@@ -169,6 +186,6 @@ The eight SRAM macros are kept apart, because their power is an estimate. Their 
 Open items
 ----------
 
-* The outline misses the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height and starts at 50.3%, and the die is 37,324.8 um2 against the goal of 36,125 um2 (design review DR-3). This is the one item that keeps the closing sign-off open.
+* The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height, where it can start at 51.3% at most, and the floorplan starts at 51.0% (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
 * Sign-off's own comparison of the final netlist with the RTL leaves 916 of 45,958 points in the lanes to random cycles. ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08).
 * The abstract declares no SYMMETRY, and no mirrored copy has been checked.
