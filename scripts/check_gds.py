@@ -54,7 +54,9 @@ def main():
           f"the abstract has {macro['name']}, {macro['size'][0]:g} x {macro['size'][1]:g} um")
     if top.name != macro["name"]:
         misses.append(f"the top cell is {top.name}, not {macro['name']}")
-    if (box.left, box.bottom, box.right, box.top) != (0.0, 0.0) + macro["size"]:
+    # Compare within half a database unit, because the GDS holds integers
+    corners = zip((box.left, box.bottom, box.right, box.top), (0.0, 0.0) + macro["size"])
+    if any(abs(measured - wanted) > layout.dbu / 2 for measured, wanted in corners):
         misses.append(f"the top cell spans {box}, not the abstract's 0 0 {macro['size'][0]:g} {macro['size'][1]:g}")
 
     # A label for every pin, on its layer's label datatype and inside one of its shapes there
