@@ -40,7 +40,7 @@ The table gives how near the block's own metal comes to each edge (measured). Si
    M9 straps, the supply pins     3.308  0      8.592  0
    =============================  =====  =====  =====  =====
 
-The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 432.0 um, which leaves a channel of 8.10 um, or 475.2 um, which leaves 51.30 um). A copy in MY has its M9 straps 16.316 um further west than a copy in R0 at the same origin, so move its origin 16.316 um east (modulo 43.2 um) against the R0 copies.
+The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 475.2 um, which leaves a 51.30 um channel). A copy in MY has its M9 straps 16.316 um further west than a copy in R0 at the same origin, so move its origin 16.316 um east (modulo 43.2 um) against the R0 copies.
 
 Pins
 ----

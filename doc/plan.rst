@@ -199,16 +199,16 @@ Each edge's margin between die and core is derived from what that edge carries, 
      - what sets it
    * - south
      - 0.27
-     - one row: the least whole number of rows that holds the rails, the cells' layers and the straps' 0.023 um
+     - one row, the least whole number of rows that holds the rails, the cells' layers and the straps' 0.023 um
    * - north
      - 0.27
-     - one row: holds the straps' 0.104 um and keeps the die a whole number of rows high (314)
+     - one row, which holds the straps' 0.104 um and keeps the die a whole number of rows high (314)
    * - west
      - 0.108
      - the least margin above zero on the 0.108 um grid, so that the straps stop inside the die
    * - east
      - 0.054
-     - one site, the least margin above zero, so that the straps stop inside the die; 5 x 84.78 um is 423.90 um, exactly 7,850 sites, so whole sites leave nothing more
+     - one site, the least margin above zero, so that the straps stop inside the die. The 5:1 width of 423.90 um is exactly 7,850 sites, so whole sites leave nothing more
 
 The die is then 423.90 x 84.78 um (35,938 um2) and the core 423.738 x 84.24 um, 7,847 sites by 312 rows.
 

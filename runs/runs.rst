@@ -104,3 +104,17 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0109
      - 20,087
      - closing whole sign-off from a clean checkout: 28 checks passed, SIGNOFF OPEN with the outline goal alone failing; DRC 0 outside stock rules, LVS pass, IR drop 1.62%
+   * - outline 423.90 x 84.78 um with no west and east margins (record 13)
+     - final, ECO
+     - 0 (+0.042)
+     - 0
+     - +0.0110
+     - not kept
+     - slack and electrical passed, but the grid ran its M6 and M8 straps to the west and east edges and made M8 supply pins there
+   * - margins of two sites west and one east, commit ccf530f (record 13)
+     - final, ECO
+     - 0 (+0.036)
+     - 0
+     - +0.0109
+     - 20,097
+     - slack and electrical passed; a whole run from a clean checkout of 4978229 passed all but the stale die area row and the figure record; DRC 0 outside stock rules, LVS pass, IR drop 1.68%
