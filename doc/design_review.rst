@@ -27,7 +27,7 @@ A second review of the plan added cases SR-1 to SR-6 after the RTL was started. 
    * - DR-3
      - The 52% core at 5:1 is lower than the 84 um bank. Macros of 9,139 um2 plus about 7,000 um2 of cells give a core of 78 to 81 um.
      - serious
-     - The core is 312 rows (84.24 um) at the bank's height with the die at 5:1 around it. The 52% starting utilization is out of reach: no 5:1 core of that height is smaller than 421.2 x 84.24 um, so the start is at most 51.3%, and the measured 51.0% is a listed miss. The die area goal is reached: the margin of each edge is derived from what it carries (one row north and south, two sites west and one east), which gives a die of 423.90 x 84.78 um, 35,938 um2 against 36,125. This row first held the die area unreachable as well, because release 1.0 kept a margin of 1.08 um on every side (a die of 432.0 x 86.4 um); that was wrong. The banks stay upright and whole, in full-height columns with channels of at least 14 um and no pins over them.
+     - The core is 312 rows (84.24 um) at the bank's height with the die at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the 52% starting utilization is out of reach (at most 51.3%), and the measured 51.0% is a listed miss. The die area goal is reached by margins derived for each edge (one row north and south, two sites west and one east), which give a die of 423.90 x 84.78 um, 35,938 um2 against 36,125. This row first held the die area unreachable as well, because release 1.0 kept a margin of 1.08 um on every side (a die of 432.0 x 86.4 um), and that was wrong. The banks stay upright and whole, in full-height columns with channels of at least 14 um and no pins over them.
      - starting utilization: the floorplan stage's record and the layout check (record 13); die area: sign-off's goals in the closing sign-off of release 1.1 (record 14)
    * - DR-4
      - Gated flops miss the synchronous reset, because enable registers reset to 0 and the gate never opens in reset. Skid and merge state stay unknown, and a reset in mid-traffic clears only the units that happened to be enabled.

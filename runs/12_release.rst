@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 hands the block to chip integration as the commit tagged ``v1.0``. Its layout is the one that ``make`` builds from commit b2a8a3c, and the commits after it up to the tag change only documents, run records, one comment in the layout check and ``runs/signoff.csv``, which sign-off compares but the build does not read. The block is not signed off, because the outline goal stands open.
+Release 1.0 hands the block to chip integration. Its layout is the one that ``make`` builds from commit b2a8a3c, and its release commit is ee63a71, which the release run judged. The commits after the layout commit up to 5446f8f, the last of this record, change only documents, run records, one comment in the layout check and ``runs/signoff.csv``, which sign-off compares but the build does not read. This record first named the release by a tag, which the repository does not carry. The block is not signed off, because the outline goal stands open.
 
 Runs
 ----

@@ -118,3 +118,10 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0109
      - 20,097
      - slack and electrical passed; a whole run from a clean checkout of 4978229 passed all but the stale die area row and the figure record; DRC 0 outside stock rules, LVS pass, IR drop 1.68%
+   * - closing whole sign-off of release 1.1 (records 14 and 15), layout of commit ccf530f
+     - final, ECO
+     - 0 (+0.036)
+     - 0
+     - +0.0109
+     - 20,097
+     - SIGNOFF PASS with 29 checks from a clean checkout of 1bc067e, and SIGNOFF PASS with 30 in the release run on fa94fa0; DRC 0 outside stock rules, LVS pass, IR drop 1.68%

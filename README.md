@@ -5,42 +5,62 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 1.0 is the commit tagged `v1.0`. Its closing whole sign-off (record 11), made by `make signoff` from a clean checkout of commit b2a8a3c, ended in **SIGNOFF OPEN**: 28 checks passed and the one failing item is the outline goal, which the upright 84 um bank makes unreachable (design review DR-3) and which stands in `signoff/pending`. The block is therefore not signed off, and `signoff run --release` fails while that row stands (record 12). The figures below come from record 11 on the layout of commit b2a8a3c unless the row names another run; the run records under `runs/` hold the report lines.
+Release 1.1 puts the outline at its goal: a 5:1 die of 423.90 x 84.78 um (35,938 um2), with the margin of each edge derived from what it carries. Its layout is the one that `make` builds from commit ccf530f. The closing whole sign-off (record 14), made by `make signoff` from a clean checkout of commit 1bc067e, ended in **SIGNOFF PASS**, with every check that applies passed, the outline goal among them, and the release run on its release commit fa94fa0 passed as well (record 15). The figures below come from record 14 unless the row names another run; the run records under `runs/` hold the report lines.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +38.3 ps at SS, hold slack +10.9 ps at FF | record 11 | met |
-| register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | record 11 | met |
-| scan shift mode `shift` | 10 ns on every clock | setup slack +362 ps | record 11 | met |
-| port budgets from the mean clock arrival | 400 ps in and out, 450 ps on `cu_`, 4 ns on `cfg_` | SDC, constrained and clocks checks pass; port registers at most 18.7 ps off their mean | record 11 | met |
-| throughput | at most 8,000 cycles per CTU | 7,170 (first CTU of a row) | record 11 | met |
-| cells | about 50,000 (ceiling 100,000) | 50,467 synthesized at ten lanes | record 11 | met |
-| scan | 16 chains balanced within 5% | 16 chains of 924 to 925 flops (0.11%), shift simulation passes through all | own check, record 11 | met |
-| clock gating | at least 90% of flops behind gates | 99.45% | own check, record 11 | met |
-| SLVT | at most 25% of cells | 7.07% | own check, record 11 | met |
-| idle power, standard cells at SS | at most 15% of full load | 9.5% (2.81 of 29.67 mW) | own check, record 11 | met |
-| quarter-load power, standard cells at SS | at most 40% of full load | 16.7% (4.96 of 29.67 mW) | own check, record 11 | met |
-| power at TT, full load | none | 73.5 mW, of which 39.8 mW are the macros' estimate | record 11 | recorded |
-| static IR drop | at most 2% per rail | 1.62% on VSS, 1.40% on VDD | record 11 | met |
-| outline | 5:1 at 52% starting utilization, die at most 36,125 um2 | 432.0 x 86.4 um, 37,324.8 um2, 50.3% at the floorplan | record 11 | **open**: the best outline with the 84 um bank upright; the bank sets the core height (DR-3) |
-| pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check (pins spread over their zones) and sign-off routing pass | record 11, `make check_layout` | met |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | record 11 | met |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 17 of 20 (28 and 15 by the design's own bench) | record 11 | met |
-| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | record 11 | met |
-| equivalence | final netlist equal to the synthesized one and to the RTL | proved; the RTL comparison leaves 916 lane points to random cycles, which `make equivalence_lanes` proves | records 08 and 11 | met |
-| hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC, read back | `make handoff_check` passes 7 checks; sign-off's `rebuilt` compares the committed views | records 09 and 11 | met |
-| record of figures | `runs/signoff.csv` | written by record 11 | record 11 | met |
+| core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +35.6 ps at SS, hold slack +10.9 ps at FF | record 14 | met |
+| register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | record 14 | met |
+| scan shift mode `shift` | 10 ns on every clock | setup slack +354 ps | record 14 | met |
+| port budgets from the mean clock arrival | 400 ps in and out, 450 ps on `cu_`, 4 ns on `cfg_` | SDC, constrained and clocks checks pass; port registers at most 14.8 ps off their mean at SS | record 14 | met |
+| throughput | at most 8,000 cycles per CTU | 7,170 (first CTU of a row) | record 14 | met |
+| cells | about 50,000 (ceiling 100,000) | 50,467 synthesized at ten lanes | record 14 | met |
+| scan | 16 chains balanced within 5% | 16 chains of 924 to 925 flops (0.11%), shift simulation passes through all | own check, record 14 | met |
+| clock gating | at least 90% of flops behind gates | 99.45% | own check, record 14 | met |
+| SLVT | at most 25% of cells | 7.93% | own check, record 14 | met |
+| idle power, standard cells at SS | at most 15% of full load | 9.9% (2.95 of 29.83 mW) | own check, record 14 | met |
+| quarter-load power, standard cells at SS | at most 40% of full load | 17.1% (5.10 of 29.83 mW) | own check, record 14 | met |
+| power at TT, full load | none | 73.7 mW, of which 39.9 mW are the macros' estimate | record 14 | recorded |
+| static IR drop | at most 2% per rail | 1.68% on VDD, 1.20% on VSS | record 14 | met |
+| outline, die area | 5:1, die at most 36,125 um2 | 423.90 x 84.78 um, 35,938 um2 | record 14 | met |
+| outline, starting utilization | 52% at the floorplan | 51.0%, at most 51.3% at 5:1 over the 84 um bank | floorplan record, `make check_layout`, record 13 | **open**: a listed row of `signoff/pending` (DR-3) |
+| pins and layers | streams north and south, the rest west; signals on M1 to M7 | layout check (pins over their zones and clear of the M5 straps) and sign-off routing pass | record 14, `make check_layout` | met |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS and routing pass | record 14 | met |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 17 of 20 (28 and 15 by the design's own bench) | record 14 | met |
+| gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | record 14 | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL | proved; the RTL comparison leaves 923 lane points to random cycles, which `make equivalence_lanes` proves | records 08 and 14 | met |
+| hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC, read back | `make handoff_check` passes 7 checks; sign-off's `rebuilt` compares the committed views | records 13 and 14 | met |
+| record of figures | `runs/signoff.csv` | written by record 14 | record 14 | met |
 
 Open items
 ----------
 
-* The outline goal (die at most 36,125 um2) and the 52% starting utilization can't be met at 5:1, because the 52% core would be lower than the 84 um bank, which is not turned (design review DR-3). The floorplan starts at 50.3% and the die is 37,324.8 um2. Both stand in `signoff/pending`, so the closing sign-off is OPEN and the release run fails (record 12).
-* Sign-off's own RTL comparison still rests on random cycles for 916 of 45,958 points in the lanes and the cost select. `make equivalence_lanes`, which CI runs, proves those registers one by one on the placed netlist (record 08).
+* The 52% starting utilization can't be met at 5:1. The core must be at least 312 rows (84.24 um) for the upright 84 um bank, and no 5:1 core of that height is smaller than 421.2 x 84.24 um, so the start can be at most 51.3%, and the floorplan starts at 51.0% (design review DR-3). It stands in `signoff/pending` as a row of the project's own, which the layout check lists. Sign-off judges only rows keyed by its own checks, so the closing and release runs both passed with this row open (records 14 and 15).
+* Sign-off's own RTL comparison still rests on random cycles for 923 of 45,959 points in the lanes and the cost select. `make equivalence_lanes`, which CI runs, proves those registers one by one on the placed netlist (record 08, and again on this layout).
 * The timing views' clock-to-output arcs leave out the 5% OCV derate, so integration must derate them (record 09). The views are compared with the layout at one table point, and the standalone SDCs count from named register pins, so they are read with the block's netlist.
 * The abstract declares no SYMMETRY, and no mirrored copy has been checked. Copies are placed in R0.
-* Sign-off's DRC ran on a sample of 80 of the die's 396 windows, as it states, and the SRAMs' timing and power are estimates from typical views.
+* Sign-off's DRC ran on a sample of 78 of the die's 387 windows, as it states, and the SRAMs' timing and power are estimates from typical views.
+* The thin north and south margins leave no room below and above the banks, so the wires that crossed the banks there now cross on M6 over them, and the routed wire grew 4.5% (record 13).
 
 The logic of the RTL is frozen at commit b931cde. Since then only its assertions have changed, so that they hold from a random start, and the synthesized netlist stayed identical.
+
+Releases
+--------
+
+A release is named by two commits. The layout commit is the one whose files `make` builds the layout from, and the release commit is the one that the release run judged. The commits between them change no input of the build, and the records of a release follow its release commit.
+
+| release | layout commit | release commit | closing sign-off | release run |
+|---|---|---|---|---|
+| 1.0 | b2a8a3c | ee63a71 | SIGNOFF OPEN, the outline goal open (record 11) | SIGNOFF FAIL on the outline goal (record 12) |
+| 1.1 | ccf530f | fa94fa0 | SIGNOFF PASS (record 14) | SIGNOFF PASS (record 15) |
+
+To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
+
+    git worktree add ../tomah_me-1.0 ee63a71
+    cd ../tomah_me-1.0
+    make handoff
+
+Every commit from a release's layout commit to its release commit builds the same bytes. Release 1.0 was rebuilt so from 5446f8f, the last commit of its records, and every hand-off file came out with the SHA-256 of record 12 (record 15).
 
 Documents
 ---------
@@ -73,7 +93,7 @@ It runs sign-off on the sources (lock, design, bench, coverage and mutants), the
 | `make build/tomah_me/eco/final/6_final.gds` | final netlists, SPEF at both corners, DEF and GDS of the repaired layout |
 | `make handoff` | the hand-off in `build/tomah_me/handoff/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, standalone SDC of both modes, and `release.txt` with every file's size and SHA-256 |
 | `make handoff_check` | each hand-off view read back by another tool and held to the final layout; `make handoff_check_fault` shows each check failing on a damaged view |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout (51 minutes on 8 threads in record 11); `SIGNOFF_OPTIONS=--record` or `--release` is passed to sign-off |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the final layout (61 minutes on 8 threads in record 14); `SIGNOFF_OPTIONS=--record` or `--release` is passed to sign-off |
 | `make paths` | the worst setup paths at SS and hold paths at FF of the final layout, by class (record 10) |
 | `make equivalence`, `make equivalence_lanes` | the proof of the placed netlist against the RTL, and of the lane and cost select registers one by one |
 | `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power, the four-state run and the clock gate watch |
