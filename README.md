@@ -30,7 +30,7 @@ Release 1.1 puts the outline at its goal: a 5:1 die of 423.90 x 84.78 um (35,938
 | gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | record 14 | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | proved; the RTL comparison leaves 923 lane points to random cycles, which `make equivalence_lanes` proves | records 08 and 14 | met |
 | hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC, read back | `make handoff_check` passes 7 checks; sign-off's `rebuilt` compares the committed views | records 13 and 14 | met |
-| record of figures | `runs/signoff.csv` | written by record 14 | record 14 | met |
+| record of figures | `runs/signoff.csv` | written by record 14, and 22 of 22 figures equal in the release run | records 14 and 15 | met |
 
 Open items
 ----------
@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 18 steps in 19 minutes 59 seconds on 8 threads at commit 704d114.
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 18 steps in 17 minutes 58 seconds on 8 threads at commit cef8519.
 
 | target | result |
 |---|---|
