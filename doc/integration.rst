@@ -187,5 +187,5 @@ Open items
 ----------
 
 * The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height, where it can start at 51.3% at most, and the floorplan starts at 51.0% (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
-* Sign-off's own comparison of the final netlist with the RTL leaves 916 of 45,958 points in the lanes to random cycles. ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08).
+* Sign-off's own comparison of the final netlist with the RTL leaves 923 of 45,959 points in the lanes to random cycles (record 14). ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08), and it passed on this layout too.
 * The abstract declares no SYMMETRY, and no mirrored copy has been checked.
