@@ -169,6 +169,55 @@ $(PATHS_DIR)/hold_classes_fast.rpt: $(ECO_DIR)/final/6_final.odb flow/path_class
 	  python3 scripts/check_log.py $(PATHS_DIR)/paths_$$corner.log $(LAYOUT_LOG_FAULTS) || exit 1; \
 	done
 
+# Clock tree by level at SS and FF, and the worst hold paths to sampled endpoints at FF, of the final layout
+ANALYSIS_DIR := $(BUILD)/analysis
+HOLD_SAMPLES ?= $(ANALYSIS_DIR)/hold_samples.txt
+FINAL_SPEFS := $(ECO_DIR)/final/$(DESIGN)_slow.spef $(ECO_DIR)/final/$(DESIGN)_fast.spef
+.PHONY: clock_tree clock_tree_fault hold_paths hold_paths_fault
+clock_tree: $(ANALYSIS_DIR)/clock_tree_fast.rpt
+hold_paths: $(ANALYSIS_DIR)/hold_paths_fast.rpt
+
+# The final stage writes the parasitics beside its database
+$(FINAL_SPEFS): $(ECO_DIR)/final/6_final.odb
+	@test -s $@ || { echo "analysis: FAIL, no parasitics $@"; exit 1; }
+
+$(ANALYSIS_DIR)/clock_tree_fast.rpt: $(ECO_DIR)/final/6_final.odb $(FINAL_SPEFS) flow/clock_tree_report.tcl flow/clock_report.tcl \
+  flow/open.tcl flow/settings.tcl $(FUNC_SDC)
+	@for corner in slow fast; do \
+	  RESULT_DIR=$(ANALYSIS_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_$$corner.spef CORNER=$$corner \
+	    scripts/run_stage.sh clock_tree $(ANALYSIS_DIR)/clock_tree_$$corner.log $(RUN_LAYOUT) flow/clock_tree_report.tcl || exit 1; \
+	  python3 scripts/check_log.py $(ANALYSIS_DIR)/clock_tree_$$corner.log $(LAYOUT_LOG_FAULTS) || exit 1; \
+	done
+
+$(ANALYSIS_DIR)/hold_paths_fast.rpt: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN)_fast.spef $(HOLD_SAMPLES) \
+  flow/hold_paths.tcl flow/open.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@RESULT_DIR=$(ANALYSIS_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CORNER=fast \
+	  HOLD_SAMPLES=$(HOLD_SAMPLES) scripts/run_stage.sh hold_paths $(ANALYSIS_DIR)/hold_paths_fast.log $(RUN_LAYOUT) flow/hold_paths.tcl
+	@python3 scripts/check_log.py $(ANALYSIS_DIR)/hold_paths_fast.log $(LAYOUT_LOG_FAULTS)
+
+# The clock tree report must fail on a register clock pin behind an inverter
+ANALYSIS_FAULT_DIR := $(ANALYSIS_DIR)/fault
+clock_tree_fault: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN)_slow.spef
+	@INPUT_DB=$(ECO_DIR)/final/6_final.odb OUTPUT_DB=$(ANALYSIS_FAULT_DIR)/inverted_clock.odb FAULT_REGISTER='u_cu_merge.cu_tvalid$$_DFF_P_' \
+	  scripts/run_stage.sh clock_tree $(ANALYSIS_FAULT_DIR)/inverted_clock_write.log $(RUN_LAYOUT) scripts/clock_fault.tcl
+	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ANALYSIS_FAULT_DIR)/inverted_clock.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_slow.spef CORNER=slow \
+	  python3 scripts/expect_failure.py --name $@ --expect '^clock_tree: FAIL, cannot place clock_fault_inverter' \
+	  --log $(ANALYSIS_FAULT_DIR)/inverted_clock.log -- $(RUN_LAYOUT) flow/clock_tree_report.tcl
+
+# The hold paths must fail on a sample line without a pin, and on a sample pin that the layout lacks
+hold_paths_fault: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN)_fast.spef tests/cases/hold_samples.txt
+	@mkdir -p $(ANALYSIS_FAULT_DIR)
+	@{ cat tests/cases/hold_samples.txt; echo 'scan'; } > $(ANALYSIS_FAULT_DIR)/samples_unreadable.txt
+	@{ cat tests/cases/hold_samples.txt; echo 'scan u_cu_merge.cu_tvalid$$_DFF_P_/SX'; } > $(ANALYSIS_FAULT_DIR)/samples_missing_pin.txt
+	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CORNER=fast \
+	  HOLD_SAMPLES=$(ANALYSIS_FAULT_DIR)/samples_unreadable.txt \
+	  python3 scripts/expect_failure.py --name $@ --expect '^hold_paths: FAIL, line [0-9]+ of .* is not a class and an instance pin: scan$$' \
+	  --log $(ANALYSIS_FAULT_DIR)/samples_unreadable.log -- $(RUN_LAYOUT) flow/hold_paths.tcl
+	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CORNER=fast \
+	  HOLD_SAMPLES=$(ANALYSIS_FAULT_DIR)/samples_missing_pin.txt \
+	  python3 scripts/expect_failure.py --name $@ --expect '^hold_paths: FAIL, no pin u_cu_merge.cu_tvalid\$$_DFF_P_/SX' \
+	  --log $(ANALYSIS_FAULT_DIR)/samples_missing_pin.log -- $(RUN_LAYOUT) flow/hold_paths.tcl
+
 # Pictures of the signed layout, a small one for the README and a large one
 $(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/6_final.odb flow/picture.tcl
 	@RESULT_DIR=$(ECO_DIR)/final DEF=$(ECO_DIR)/final/6_final.def \
