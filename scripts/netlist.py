@@ -276,6 +276,25 @@ def lef_classes(paths):
     return classes
 
 
+def lef_sizes(paths):
+    """Width and height of every macro, in microns"""
+    sizes = {}
+    macro = None
+    for path in paths:
+        with open_text(path) as lines:
+            for line in lines:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    if len(words) < 4 or words[2] != "BY":
+                        raise ViewError(f"{path}: cannot read the size of {macro}: '{line.strip()}'")
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and len(words) == 2 and words[0] == "END" and words[1] == macro:
+                    macro = None
+    return sizes
+
+
 def physical_cells(classes):
     """Taps, fill and decap, which carry no logic"""
     return {name for name, kind in classes.items() if kind.startswith(PHYSICAL_CLASSES)}

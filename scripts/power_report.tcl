@@ -29,3 +29,6 @@ report_activity_annotation > $result_dir/${workload}_annotation.rpt
 report_power -digits 4 > $result_dir/${workload}_power.rpt
 report_power -digits 4 -format json > $result_dir/${workload}_power.json
 report_power -highest_power_instances 20 -digits 4 > $result_dir/${workload}_instances.rpt
+
+# Dump every instance, for the power by group
+report_power -instances [get_cells *] -digits 6 > $result_dir/${workload}_instances_all.rpt

@@ -97,5 +97,6 @@ It runs sign-off on the sources (lock, design, bench, coverage and mutants), the
 | `make paths` | the worst setup paths at SS and hold paths at FF of the final layout, by class (record 10) |
 | `make equivalence`, `make equivalence_lanes` | the proof of the placed netlist against the RTL, and of the lane and cost select registers one by one |
 | `make checks CHECK_STAGE=final` | clock gating share, SLVT share, scan shift, power, the four-state run and the clock gate watch |
+| `make analysis` | power and area by cell group at TT, from sign-off's per-instance table (`SIGNOFF_POWER_TABLE`), and at SS, from the full load of `make check_power CHECK_STAGE=final`, with the clock buffers by tree level and the leaf buffers by master. It also writes the hold buffer strings by the pins that they end at, sampled endpoints in `hold_samples.txt` and a listing of every clock buffer and gate, all in `build/tomah_me/analysis/`. `make analysis_fault` shows each script failing on a bad input |
 
 The block is flat, so there is one sign-off level, `signoff/tomah_me.toml`, which includes the locked limits `signoff/tomah_me.limits.toml`. Open items stand in `signoff/pending`.
