@@ -1,6 +1,5 @@
 # Power by cell group and hold buffer strings of the final layout
 
-ANALYSIS_DIR := $(BUILD)/analysis
 ANALYSIS_SOURCE := $(ECO_DIR)/final
 ANALYSIS_DB := $(ANALYSIS_SOURCE)/6_final.odb
 ANALYSIS_DEF := $(ANALYSIS_SOURCE)/6_final.def
@@ -43,14 +42,14 @@ $(ANALYSIS_DIR)/hold_strings.rpt: $(ANALYSIS_DB) scripts/hold_strings.py $(ANALY
 	@mkdir -p $(@D)
 	@$(HOLD_STRINGS) --netlist $(ANALYSIS_NETLIST) --out $@ --samples $(ANALYSIS_DIR)/hold_samples.txt
 
+$(ANALYSIS_DIR)/hold_samples.txt: $(ANALYSIS_DIR)/hold_strings.rpt
+
 $(ANALYSIS_DIR)/clock_buffers.tsv: $(ANALYSIS_DB) $(ANALYSIS_SCRIPTS)
 	@mkdir -p $(@D)
 	@$(CLOCK_NETWORK) --netlist $(ANALYSIS_NETLIST) --listing $@
 
 # Drop one instance from the power table, then add one that the design lacks, take a leaf clock buffer off the clock,
 # and make a hold buffer an inverter in the netlist and the DEF
-ANALYSIS_FAULT_DIR := $(ANALYSIS_DIR)/fault
-
 analysis_fault: $(ANALYSIS_DB) $(CHECK_POWER_TABLE)
 	@mkdir -p $(ANALYSIS_FAULT_DIR)
 	@grep -v ' clk_trunk_0$$' $(CHECK_POWER_TABLE) > $(ANALYSIS_FAULT_DIR)/table_short.rpt
