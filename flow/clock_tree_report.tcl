@@ -70,7 +70,8 @@ proc is_clock_pin {iterm} {
 
 # Trace each clock from its port, passing buffers from input to output and clock gates from clock to gated clock.
 # Buffers that the flow placed itself carry a do-not-touch mark: in a single run from the port they form the root
-# chain, ahead of a macro they are bank buffers, and anywhere else the trace cannot place them.
+# chain, ahead of a macro they are bank buffers, behind a gate they belong to the gated trees that the flow keeps as
+# built, and anywhere else the trace cannot place them.
 set cells [dict create]
 set gates [dict create]
 set sinks {}
@@ -115,7 +116,7 @@ foreach clock [all_clocks] {
             dict set chains $clock_name end_pin [sta::db_to_sta_pin $output]
             lappend queue [list $driven $name $gate [expr {$depth + 1}] 0 0 1]
           } else {
-            if {![$inst isDoNotTouch]} {
+            if {![$inst isDoNotTouch] || $gate ne ""} {
               set role tree
             } elseif {[lsearch -exact [lmap load [loads $driven] {master_kind [[$load getInst] getMaster]}] macro] >= 0} {
               set role "bank buffers"
@@ -419,7 +420,10 @@ set largest_fanout_leaf ""
 dict for {name cell} $cells {
   set role [dict get $cell role]
   if {$role in {tree leaves {gated tree} {gated leaves}}} {
-    dict incr builder_masters [[[dict get $cell inst] getMaster] getName]
+    set side [expr {$role in {tree leaves} ? "above" : "behind"}]
+    set master_name [[[dict get $cell inst] getMaster] getName]
+    set count [expr {[dict exists $builder_masters $side $master_name] ? [dict get $builder_masters $side $master_name] : 0}]
+    dict set builder_masters $side $master_name [expr {$count + 1}]
   }
   if {$role in {leaves {gated leaves}}} {
     set sums {}
@@ -434,7 +438,7 @@ dict for {name cell} $cells {
     set span [expr {max([tcl::mathfunc::max {*}$sums] - [tcl::mathfunc::min {*}$sums],
       [tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences])}]
     incr leaf_count
-    if {$span > $clock_cluster_diameter} {
+    if {$span > ($role eq "leaves" ? $clock_cluster_diameter : $gated_cluster_diameter)} {
       incr wide_leaves
     }
     if {$span > $widest} {
@@ -485,18 +489,22 @@ puts $report [format "%-24s %-22s %s" "slew at registers" [option_value -max_sle
   "[format %.1f $slowest] ps at $slowest_pin"]
 puts $report [format "%-24s %-22s %s" skew [option_value -max_skew ps] [join [lmap clock_name $clock_names {
   string cat "$clock_name [format %.1f [dict get $figures $clock_name spread]] ps"}] ", "]]
-puts $report [format "%-24s %-22s %s" "cluster diameter" "$clock_cluster_diameter um" \
+puts $report [format "%-24s %-22s %s" "cluster diameter" "$clock_cluster_diameter um, $gated_cluster_diameter gated" \
   "[format %.1f $widest] um between two loads of $widest_leaf, $wide_leaves of $leaf_count leaves wider"]
 puts $report [format "%-24s %-22s %s" "leaf fanout" none "$largest_fanout at $largest_fanout_leaf"]
 puts $report [format "%-24s %-22s %s" "largest capacitance" "each driver's limit" $largest_line]
 puts $report [format "%-24s %-22s %s" "fullest driver" "each driver's limit" \
   "[format %.0f [expr {$fullest * 100}]]% of the limit, $fullest_line"]
-puts $report [format "%-24s %-22s %s" "root buffer" $clock_root_buffer \
-  [expr {[dict exists $builder_masters $clock_root_buffer] ? "used" : "not used"}]]
-puts $report [format "%-24s %s" "buffer list" $clock_buffers]
-dict for {master_name count} [lsort -stride 2 -index 1 -integer -decreasing $builder_masters] {
-  set listed [expr {$master_name in $clock_buffers ? "listed" : "not listed"}]
-  puts $report [format "%-24s %-22s %s" "  $master_name" $listed "$count cells"]
+foreach {side title root buffers} [list above "above the gates" $clock_root_buffer $clock_buffers \
+  behind "behind the gates" $gated_root_buffer [lsort -unique [concat $gated_buffers $gated_leaf_buffer]]] {
+  set masters [expr {[dict exists $builder_masters $side] ? [dict get $builder_masters $side] : {}}]
+  puts $report [format "%-24s %-22s %s" "root buffer $side" $root \
+    [expr {[dict exists $masters $root] ? "used" : "not used"}]]
+  puts $report [format "%-24s %s" "buffers $title" $buffers]
+  dict for {master_name count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
+    set listed [expr {$master_name in $buffers ? "listed" : "not listed"}]
+    puts $report [format "%-24s %-22s %s" "  $master_name" $listed "$count cells"]
+  }
 }
 close $report
 puts "clock_tree: slew [format %.1f $slowest] ps at registers, leaf fanout $largest_fanout,\

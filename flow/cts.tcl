@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -74,27 +75,54 @@ set_dont_touch [get_cells $trunk_names]
 set_dont_touch [get_nets [lmap name [lrange $trunk_names 0 end-1] {string cat $name _out}]]
 puts "cts: clk trunk of [llength $trunk_names] buffers to [format %.1f [free_x $centre_x $centre_y]] um"
 
+# Move each clock gate to the centre of its registers. Placement leaves the gates beside the logic of their enables,
+# up to 170 um from the registers, and the gated trees then start with that wire.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  lappend gated_nets [$gated getName]
+}
+detailed_placement
+
 # Take the tree builder's limits on slew and skew, where the layout tool has them
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : {}}]
 
-# Build the trees behind the clock gates first, so that the trees above them can balance against their delay. The
-# cluster diameter is kept under a channel's width, because a leaf whose registers lie on both sides of a bank routes
-# around or over it and misses the clock slew limit.
-set gated_nets {}
+# Build the trees behind the clock gates first, so that the trees above them can balance against their delay. They
+# hold nine in ten of the clock cells, so they are built of RVT cells sized for their load, and kept as built while
+# the trees above them balance; left free, the builder speeds them up with SLVT cells four times the size.
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $gated_buffers -root_buf $gated_root_buffer \
+  -sink_clustering_buffer $gated_leaf_buffer -sink_clustering_max_diameter $gated_cluster_diameter {*}$tree_options
+set gated_cells {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend gated_nets [$gated getName]
-    }
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend gated_cells [$inst getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+set_dont_touch [get_cells $gated_cells]
 
-# Build the trees below the trunk and on cfg_clk
+# Build the trees below the trunk and on cfg_clk. The cluster diameter is kept under a channel's width, because a leaf
+# whose registers lie on both sides of a bank routes around or over it and misses the clock slew limit.
 clock_tree_synthesis -clk_nets [list [$driven getName] [[[$block findBTerm cfg_clk] getNet] getName]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+puts "cts: [llength $gated_cells] cells behind the clock gates"
 
 # Delay the cfg_clk tree to the mean insertion of the clk tree, one buffer at a time at its root, because in shift mode
 # both clocks come from one tester edge and the register port's crossings then need hold like any other path
@@ -171,6 +199,9 @@ set_dont_touch [get_cells clk_bank_*]
 global_connect
 detailed_placement
 
+# Order the scan chains along the built tree, so that a register's scan input mostly comes from one on its own leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Time the built tree in both modes, with the port budgets counted from the mean arrival
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
@@ -181,7 +212,7 @@ report_stage_timing cts _built
 
 # Repair setup, then hold in every scene, and legalize
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

@@ -4,6 +4,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] marker_count.tcl]
 set block [ord::get_db_block]
 
@@ -51,7 +52,7 @@ if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 
 # Legalize the new and resized cells alone, with every other cell locked where it stands

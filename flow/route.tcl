@@ -4,6 +4,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] marker_count.tcl]
 
 # Time the tree as built in both modes, with the port budgets from its mean arrival
@@ -27,7 +28,7 @@ report_stage_timing route _global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -86,19 +86,24 @@ set place_density 0.60
 set setup_target -50
 set slvt_share_limit 0.25
 
-# Clock tree
+# Clock tree: SLVT on the trunk and above the clock gates, RVT behind them
 set clock_wire_layer M5
-set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 60.0
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_diameter 16.0
+set gated_root_buffer BUFx8_ASAP7_75t_R
+set gated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set gated_leaf_buffer BUFx4_ASAP7_75t_R
+set gated_cluster_diameter 20.0
 set bank_clock_buffer BUFx6f_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_match_tolerance 20
 set interface_ports {mv mv_* src src_* ref ref_* cu cu_* cfg {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}}
 set cts_setup_margin 10
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set layer_adjustment 0.25
