@@ -34,6 +34,20 @@ proc next_scan_pin {start} {
   return [lindex $found 0]
 }
 
+# Take the cell that drives a net, and count the pins and ports that it feeds
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - ([net_driver $net] eq "" ? 0 : 1) + [llength [$net getBTerms]]}]
+}
+
 # Take the net on a scan cell's output
 proc scan_output_net {inst} {
   set pin [$inst findITerm QN]
@@ -55,21 +69,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set iterm [next_scan_pin [scan_output_net $inst]]
   }
 
-  # Walk back from the scan output through its port buffer to the last cell
+  # Walk back from the scan output to the last cell. The pin to stitch again is the first one on the way that feeds
+  # the scan output alone, because repair may have hung logic on the buffers next to the last cell.
   set tail [$block findBTerm "scan_out\[$chain\]"]
   set net [$tail getNet]
+  set own 1
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![passes_data $driver]} {
       break
     }
-    set tail [$driver findITerm A]
-    set net [$tail getNet]
+    set own [expr {$own && [load_count $net] == 1}]
+    if {$own} {
+      set tail [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
   }
   if {$driver ne [lindex $cells end]} {
     error "scan: chain $chain ends on [[lindex $cells end] getName], but scan_out\[$chain\] reads [$net getName]"
