@@ -75,32 +75,16 @@ set_dont_touch [get_cells $trunk_names]
 set_dont_touch [get_nets [lmap name [lrange $trunk_names 0 end-1] {string cat $name _out}]]
 puts "cts: clk trunk of [llength $trunk_names] buffers to [format %.1f [free_x $centre_x $centre_y]] um"
 
-# Move each clock gate to the centre of its registers. Placement leaves the gates beside the logic of their enables,
-# up to 170 um from the registers, and the gated trees then start with that wire.
+# Take the nets behind the clock gates
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend gated_nets [$gated getName]
     }
   }
-  if {[llength $xs] > 0} {
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  }
-  lappend gated_nets [$gated getName]
 }
-detailed_placement
 
 # Take the tree builder's limits on slew and skew, where the layout tool has them
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : {}}]

@@ -13,6 +13,31 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en]
 
+# Move each clock gate to the centre of its registers. Placement leaves a gate beside the logic of its enable, up to
+# 200 um from its registers, and the gated tree would start with that wire. The scan_en tree then takes the gate
+# where it stands.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+
 # Buffer scan_en by location; the tree is kept from later repairs
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
