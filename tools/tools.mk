@@ -14,6 +14,11 @@ RUN_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 TREE_OPTIONS := -max_slew 60 -max_skew 30
 export TREE_OPTIONS
 
+# The trees behind the clock gates are clustered by place alone: timed clustering split lane gates of 22 registers into
+# eleven leaves of two
+GATED_TREE_OPTIONS := -no_timing
+export GATED_TREE_OPTIONS
+
 # Simulation and equivalence
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
