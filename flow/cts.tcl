@@ -86,14 +86,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the tree builder's limits on slew and skew, where the layout tool has them
+# Take the tree builder's limits on slew and skew, and its options for the gated trees, where the layout tool has them
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : {}}]
+set gated_options [expr {[info exists ::env(GATED_TREE_OPTIONS)] ? $::env(GATED_TREE_OPTIONS) : {}}]
 
 # Build the trees behind the clock gates first, so that the trees above them can balance against their delay. They
 # hold nine in ten of the clock cells, so they are built of RVT cells sized for their load, and kept as built while
 # the trees above them balance; left free, the builder speeds them up with SLVT cells four times the size.
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $gated_buffers -root_buf $gated_root_buffer \
-  -sink_clustering_buffer $gated_leaf_buffer -sink_clustering_max_diameter $gated_cluster_diameter {*}$tree_options
+  -sink_clustering_buffer $gated_leaf_buffer -sink_clustering_max_diameter $gated_cluster_diameter {*}$tree_options \
+  {*}$gated_options
 set gated_cells {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
