@@ -129,10 +129,21 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/inputs.sha256
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/5_route.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(CORNER_VIEWS)
 
+# Each round repairs the last one's result, until the extracted wires miss nothing or ECO_ROUNDS have run. The
+# last round's folder is the stage's result; a round that still misses leaves its reports for the run table.
+ECO_ROUNDS := 3
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/inputs.sha256
-	@RESULT_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/5_route.odb \
-	  scripts/run_stage.sh eco $(ECO_DIR)/eco.log $(RUN_LAYOUT) flow/eco.tcl
-	@python3 scripts/check_log.py $(ECO_DIR)/eco.log $(LAYOUT_LOG_FAULTS)
+	@rm -rf $(ECO_DIR)/round_*; input=$(ROUTE_DIR)/5_route.odb; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  RESULT_DIR=$(ECO_DIR)/round_$$round INPUT_DB=$$input \
+	    scripts/run_stage.sh eco $(ECO_DIR)/round_$$round/eco.log $(RUN_LAYOUT) flow/eco.tcl || exit 1; \
+	  python3 scripts/check_log.py $(ECO_DIR)/round_$$round/eco.log $(LAYOUT_LOG_FAULTS) || exit 1; \
+	  input=$(ECO_DIR)/round_$$round/5_eco.odb; \
+	  if [ "$$(cat $(ECO_DIR)/round_$$round/misses.txt)" = 0 ]; then break; fi; \
+	done; \
+	echo "eco: $$round rounds, result from $$input"; \
+	cp $(ECO_DIR)/round_$$round/*.rpt $(ECO_DIR)/round_$$round/*.txt $(ECO_DIR)/round_$$round/5_eco.def $(ECO_DIR); \
+	cp $$input $@
 
 # Final outputs of a routed database, given its folder and the database: parasitics, netlists, DEF, GDS and views
 define final_outputs

@@ -38,6 +38,8 @@ proc net_pins {} {
 # Repair what misses on the routed wires: slew and capacitance, then setup, then hold. A repair with nothing to mend
 # is left out, because it would still resize cells for area and send their nets back to the router. Hold is mended
 # up to its margin, because routing moves some scan paths below it and the chip's flat timing takes a few more ps.
+# The router may detour nets that it was not asked to touch around the new cells (one grew from 8 to 22 fF and broke
+# the slew limit), so the build runs this stage again on its own result while the extracted wires still miss.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -98,8 +100,14 @@ global_connect
 write_db $result_dir/5_eco.odb
 write_def $result_dir/5_eco.def
 
-# Time the repaired wires
+# Time the repaired wires, and count what still misses for the build to decide on another round
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $result_dir/repaired.spef
 read_parasitics $result_dir/repaired.spef
 report_stage_timing eco
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < $hold_margin - 0.05)}]
+set count [open $result_dir/misses.txt w]
+puts $count $misses
+close $count
+puts "eco: $misses misses left (slew and capacitance pins, setup, hold), another round if any"
