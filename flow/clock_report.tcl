@@ -46,14 +46,9 @@ proc mean_register_arrival {clock corner} {
   return [lindex [arrival_summary $arrivals] 3]
 }
 
-# Report insertion delay and skew of each clock at each corner, and the spread of each interface's port registers
-proc report_clock_arrivals {file_name stage} {
+# Find each interface's port registers, taking from inputs and launching outputs, as clock pin names by interface
+proc interface_registers {} {
   global interface_ports
-  set report [open $file_name w]
-  puts $report [format "%-8s %-8s %-10s %6s %8s %8s %8s %8s %8s" clock corner group registers least most mean spread worst_off]
-  set register_pins [register_clock_pins]
-
-  # Find each interface's port registers, taking from inputs and launching outputs
   set port_registers [dict create]
   dict for {interface ports} $interface_ports {
     set names {}
@@ -73,6 +68,16 @@ proc report_clock_arrivals {file_name stage} {
     }
     dict set port_registers $interface [lsort -unique $names]
   }
+  return $port_registers
+}
+
+# Report insertion delay and skew of each clock at each corner, and the spread of each interface's port registers
+proc report_clock_arrivals {file_name stage} {
+  set report [open $file_name w]
+  puts $report [format "%-8s %-8s %-10s %6s %8s %8s %8s %8s %8s" clock corner group registers least most mean spread worst_off]
+  set register_pins [register_clock_pins]
+
+  set port_registers [interface_registers]
 
   set figures {}
   foreach clock [lmap object [all_clocks] {get_name $object}] {

@@ -182,6 +182,75 @@ foreach bank $banks {
   incr bank_index
 }
 set_dont_touch [get_cells clk_bank_*]
+
+# Hang late port registers' leaves higher on the tree. The builder balances the ungated registers at SS against gated
+# branches of RVT cells and clock gates, which speed up more from SS to FF than its SLVT cells, so the ungated leaves
+# of the stream skid buffers landed 20 ps late at SS and 31 ps at FF, over the 30 ps that port registers may stand off
+# the mean. Each leaf whose port registers stand more than port_arrival_goal off it at either corner takes its input
+# from the net above, while that brings them nearer the mean at both corners and leaves the buffer above other loads.
+proc port_arrival_offset {pins means} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach corner {slow fast} {
+      set arrival [clock_arrival [get_pins $pin] clk $corner]
+      if {$arrival ne ""} {
+        set worst [expr {max($worst, abs($arrival - [dict get $means $corner]))}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set means [dict create slow [mean_register_arrival clk slow] fast [mean_register_arrival clk fast]]
+set leaf_pins [dict create]
+dict for {interface pins} [interface_registers] {
+  foreach pin $pins {
+    if {[port_arrival_offset [list $pin] $means] > $port_arrival_goal} {
+      set leaf [net_driver [[[$block findInst [get_name [get_cells -of_objects [get_pins $pin]]]] findITerm CLK] getNet]]
+      if {$leaf ne "" && [string match clkbuf_* [$leaf getName]]} {
+        dict lappend leaf_pins [$leaf getName] $pin
+      }
+    }
+  }
+}
+dict for {name pins} $leaf_pins {
+  set leaf [$block findInst $name]
+  set kept [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
+  set input [$leaf findITerm A]
+  set before [port_arrival_offset $pins $means]
+  set offset $before
+  while {$offset > $port_arrival_goal} {
+    set parent [net_driver [$input getNet]]
+    if {$parent eq "" || ![string match clkbuf_* [$parent getName]] || [llength [[[$parent findITerm Y] getNet] getITerms]] < 3} {
+      break
+    }
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [port_arrival_offset $pins $means]
+    if {$moved >= $offset} {
+      $input disconnect
+      $input connect $old_net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $moved
+  }
+  $leaf setDoNotTouch $kept
+  puts "cts: leaf $name of [llength $pins] late port registers, [format %.1f $before] ps off the mean, now [format %.1f $offset] ps"
+}
 global_connect
 detailed_placement
 

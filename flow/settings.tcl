@@ -100,6 +100,7 @@ set gated_cluster_diameter 20.0
 set bank_clock_buffer BUFx6f_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_match_tolerance 20
+set port_arrival_goal 15
 set interface_ports {mv mv_* src src_* ref ref_* cu cu_* cfg {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}}
 set cts_setup_margin 10
 set hold_margin 10
