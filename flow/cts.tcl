@@ -188,6 +188,8 @@ set_dont_touch [get_cells clk_bank_*]
 # of the stream skid buffers landed 20 ps late at SS and 31 ps at FF, over the 30 ps that port registers may stand off
 # the mean. Each leaf whose port registers stand more than port_arrival_goal off it at either corner takes its input
 # from the net above, while that brings them nearer the mean at both corners and leaves the buffer above other loads.
+# A move also loads the net above, so it stands only if no other port register then lands further off than the goal
+# or than it stood before: unguarded, moves under one gate in a trial pushed their neighbours 90 to 130 ps off.
 proc port_arrival_offset {pins means} {
   set worst 0.0
   foreach pin $pins {
@@ -213,8 +215,10 @@ proc net_driver {net} {
 estimate_parasitics -placement
 set means [dict create slow [mean_register_arrival clk slow] fast [mean_register_arrival clk fast]]
 set leaf_pins [dict create]
+set port_pins {}
 dict for {interface pins} [interface_registers] {
   foreach pin $pins {
+    lappend port_pins $pin
     if {[port_arrival_offset [list $pin] $means] > $port_arrival_goal} {
       set leaf [net_driver [[[$block findInst [get_name [get_cells -of_objects [get_pins $pin]]]] findITerm CLK] getNet]]
       if {$leaf ne "" && [string match clkbuf_* [$leaf getName]]} {
@@ -230,6 +234,8 @@ dict for {name pins} $leaf_pins {
   set input [$leaf findITerm A]
   set before [port_arrival_offset $pins $means]
   set offset $before
+  set others [lmap pin $port_pins {expr {$pin in $pins ? [continue] : $pin}}]
+  set others_bound [expr {max($port_arrival_goal, [port_arrival_offset $others $means])}]
   while {$offset > $port_arrival_goal} {
     set parent [net_driver [$input getNet]]
     if {$parent eq "" || ![string match clkbuf_* [$parent getName]] || [llength [[[$parent findITerm Y] getNet] getITerms]] < 3} {
@@ -240,7 +246,7 @@ dict for {name pins} $leaf_pins {
     $input connect [[$parent findITerm A] getNet]
     estimate_parasitics -placement
     set moved [port_arrival_offset $pins $means]
-    if {$moved >= $offset} {
+    if {$moved >= $offset || [port_arrival_offset $others $means] > $others_bound} {
       $input disconnect
       $input connect $old_net
       estimate_parasitics -placement
