@@ -174,7 +174,7 @@ Each reset is asserted and released through a two-flop synchronizer in its own d
 Scan and clock gating
 ---------------------
 
-There are 16 scan chains, balanced within 5%, stitched by placement after the first global placement. ASAP7's scan flops have no reset pin, which suits the synchronous resets. The ``cfg_clk`` segment joins its chain through a lockup latch, and no chain ends on a synchronizer's first stage.
+There are 16 scan chains, balanced within 5%. They are stitched by place after the first global placement, so that placement sees their wires, and stitched again once the clock tree is built. Each chain then takes a band of whole leaves from south to north and loops out from the west edge and back, so that most neighbours share a leaf and their scan paths need no hold cells. ASAP7's scan flops have no reset pin, which suits the synchronous resets. The ``cfg_clk`` segment joins its chain through a lockup latch, and no chain ends on a synchronizer's first stage.
 
 Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable driven by ``scan_en``. The wrapper also opens the gate while its domain's reset is asserted, so every gated flop sees the synchronous reset. Each lane stage, each ingress unit, the clustering unit, the aligner, cost select and the merge are gated by their own valid or active signal, so that at least 90% of the flops sit behind a gate. Gate enables, bank chip enables and the operand hold of idle lanes come from registers computed one cycle ahead, never from a bank output or a lane result in the same cycle.
 
@@ -230,7 +230,7 @@ The six 256x128 banks run the full height of the core. No row passes above or be
 
 The input stream pins sit on the north edge over the logic that takes them, and the CU stream pins on the south edge under the merge. The broadcast leaves the aligner through a register stage, is registered again halfway along each lane group, and once more at each lane's input. Lane results return to the centre as a registered minimum chain. Each bank's pin edge faces its channel, with room for the hold buffers that the macros' 50 ps hold needs.
 
-The clock enters at the west edge and runs on a trunk to the centre before the tree. The SRAMs' clock pins hang on the register tree beside the flops that read them. Port budgets count from the mean clock arrival at the port registers, so the trunk's delay is not charged to them, but each interface's port registers must arrive within 30 ps of their mean.
+The clock enters at the west edge and runs on a trunk to the centre before the tree. Each clock gate stands at the centre of its registers, and the trees behind the gates are built first, of RVT buffers sized for their load. The trunk and the tree above the gates, about 200 cells, are SLVT and balance against them. The SRAMs' clock pins hang on the register tree beside the flops that read them. Port budgets count from the mean clock arrival at the port registers, so the trunk's delay is not charged to them, but each interface's port registers must arrive within 30 ps of their mean. The builder balances at SS, and the RVT cells behind the gates speed up more from SS to FF than the SLVT cells above them, so an ungated leaf lands late at FF. Once the trees are built, a leaf whose port registers stand more than 15 ps off the mean at either corner takes its input one level higher, where that brings them nearer at both corners.
 
 The power grid has M1 and M2 rails, straps on M5 to M7, and M8 and M9 straps at the chip grid's pitch, with the supply pins on M9. The macros' M4 supply pins join M5 straps laid over them. Signals stay on M2 to M7.
 
@@ -249,4 +249,4 @@ Power
    * - idle
      - clock running, no CTU in flight
 
-Idle must stay at or below 15% and quarter load at or below 40% of full load, on standard cells alone at SS. Leakage at SS is several times that at TT and counts fully in idle. RVT is the base flavour for flops, clock buffers and most logic, and SLVT stays at or below 25% of cells. Static IR drop stays within 2% of the supply on each rail, with 2.5 mW for each 256x128 macro and 1.0 mW for each smaller one.
+Idle must stay at or below 15% and quarter load at or below 40% of full load, on standard cells alone at SS. Leakage at SS is several times that at TT and counts fully in idle. RVT is the base flavour for flops, the clock buffers behind the gates and most logic, and SLVT stays at or below 25% of cells. Hold is repaired with the kit's delay cells, which give a buffer's delay for half its power. Static IR drop stays within 2% of the supply on each rail, with 2.5 mW for each 256x128 macro and 1.0 mW for each smaller one.
