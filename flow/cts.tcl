@@ -139,9 +139,12 @@ if {$delay_buffers > 0} {
   set_dont_touch [get_cells cfg_clk_delay_*]
 }
 
-# Hang each bank's clock pin on the register tree, through a buffer of its own, at the nearest net that feeds clock
-# gates. The bank then sees its clock a little ahead of the gated registers around it, which eases its 50 ps hold,
-# and the buffer keeps the pin's 25 fF off the tree.
+# Hang each bank's clock pin on the register tree, through a buffer of its own at the pin, which keeps the pin's 25 fF
+# off the tree, from a net that feeds clock gates nearby (record 02). The bank should see its clock a little ahead of
+# the gated registers around it, which eases its 50 ps hold. Feeds lie at every depth of the tree above the gates, and
+# the nearest one clocked the window banks 14 ps after the mean, so that 685 hold strings ended at bank pins. Each
+# bank therefore takes, among the feeds within bank_feed_distance and the nets one level above them, the one that
+# brings its clock nearest to bank_clock_lead before the mean at both corners.
 set gate_feeds {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -153,34 +156,67 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets one level above the feeds arrive a buffer's delay earlier, and serve where every feed nearby is late
+foreach feed $gate_feeds {
+  set above [[[lindex $feed 0] findITerm A] getNet]
+  foreach iterm [$above getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend gate_feeds [list [$iterm getInst] $above]
+    }
+  }
+}
 set gate_feeds [lsort -unique $gate_feeds]
+estimate_parasitics -placement
+set bank_targets [dict create]
+foreach corner {slow fast} {
+  dict set bank_targets $corner [expr {[mean_register_arrival clk $corner] - $bank_clock_lead}]
+}
 set bank_index 0
 foreach bank $banks {
   set pin_box [[$bank findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set shortest inf
+  set candidates {}
   foreach feed $gate_feeds {
     lassign [[lindex $feed 0] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $shortest} {
-      set shortest $distance
-      set nearest [lindex $feed 1]
-    }
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [lindex $feed 1]]
   }
+  set candidates [lsort -real -index 0 $candidates]
   set name clk_bank_$bank_index
   set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] $name]
   set bank_net [odb::dbNet_create $block ${name}_out]
   $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect $nearest
   [$buffer findITerm Y] connect $bank_net
   [$bank findITerm clk] connect $bank_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "cts: [$bank getName] clocked from [$nearest getName] through $name, [format %.1f [expr {$shortest / $micron}]] um away"
+  set best ""
+  set best_score inf
+  foreach candidate $candidates {
+    lassign $candidate distance net
+    if {$best ne "" && $distance > $bank_feed_distance * $micron} {
+      break
+    }
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set score 0.0
+    foreach corner {slow fast} {
+      set arrival [clock_arrival [get_pins [$bank getName]/clk] clk $corner]
+      set score [expr {$arrival eq "" ? inf : max($score, abs($arrival - [dict get $bank_targets $corner]))}]
+    }
+    if {$score < $best_score} {
+      set best_score $score
+      set best $candidate
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best distance net
+  [$buffer findITerm A] connect $net
+  puts "cts: [$bank getName] clocked from [$net getName] through $name, [format %.1f [expr {$distance / $micron}]] um away,\
+    [format %.1f $best_score] ps off its target"
   incr bank_index
 }
+estimate_parasitics -placement
 set_dont_touch [get_cells clk_bank_*]
 
 # Hang late port registers' leaves higher on the tree. The builder balances the ungated registers at SS against gated
