@@ -1,11 +1,11 @@
 Tomah-ME integration notes
 ==========================
 
-Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. Its closing sign-off ends in SIGNOFF PASS, and the one open item is the project's own starting utilization (see Open items).
+Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. Its closing sign-off ends in SIGNOFF PASS, and two targets of the project's own stay open, the starting utilization and the clock buffer power at TT (see Open items).
 
 ``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (record 09). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
-Unless a figure names another record, it was taken on the final layout of release 1.1, which ``make`` builds from commit ccf530f (record 14). Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+Unless a figure names another record, it was taken on the final layout of release 1.2, which ``make`` builds from commit 01f505d (record 17). Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
 Outline and orientation
 -----------------------
@@ -92,13 +92,13 @@ The figures are measured, and they match the layout settings. Over each copy you
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The static analysis of the closing sign-off feeds both rails ideally at their M9 pins and loads the grid with the full-load power at TT (73.7 mW, macros included) at a supply of 0.70 V. The 2% limit on each rail is split between the block and the chip, because their drops add. These figures are estimates, since the macros' power is.
+The static analysis of the closing sign-off feeds both rails ideally at their M9 pins and loads the grid with the full-load power at TT (67.0 mW, macros included) at a supply of 0.70 V. The 2% limit on each rail is split between the block and the chip, because their drops add. These figures are estimates, since the macros' power is.
 
 =======  =================  ======================  =======================
 rail     drop in the block  from                    left to the chip's grid
 =======  =================  ======================  =======================
-``VSS``  1.20% (8.4 mV)     record 14               0.80% (5.6 mV)
-``VDD``  1.68% (11.8 mV)    record 14               0.32% (2.2 mV)
+``VSS``  1.18% (8.2 mV)     record 17               0.82% (5.8 mV)
+``VDD``  1.47% (10.3 mV)    record 17               0.53% (3.7 mV)
 =======  =================  ======================  =======================
 
 The drop of your grid from the chip's supply to the M9 pins of each copy, with all four copies at full load, must stay within the last column.
@@ -109,16 +109,16 @@ Clocks
 ===========  ==============================  ===================================  ==============  ==============  ================
 clock        ``func``                        ``shift``                            insertion, SS   insertion, FF   skew, SS / FF
 ===========  ==============================  ===================================  ==============  ==============  ================
-``clk``      1.0 ns                          10 ns                                516 ps          299 ps          43 / 42 ps
-``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  546 ps          287 ps          15 / 17 ps
+``clk``      1.0 ns                          10 ns                                435 ps          270 ps          66 / 58 ps
+``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  445 ps          236 ps          5 / 24 ps
 ===========  ==============================  ===================================  ==============  ==============  ================
 
-The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from the flow's clock report of the final layout. The macros' clock pins are not counted, and arrive up to 99 ps before the mean at SS. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
+The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from ``make clock_tree`` on the final layout. The macros' clock pins are not counted. They arrive from 33 ps before to 21 ps after the mean at SS, and from 14 ps before to 21 ps after it at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 516 ps after the edge at the ``clk`` pin at SS and 299 ps at FF. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. The port registers of every interface lie within 14.8 ps of the mean at SS (record 14). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion. Their setup and hold arcs carry the block's 5% OCV derate, but their clock-to-output arcs do not, so you must derate the block's arcs as you derate your own cells. Without that, the block's outputs look up to 52 ps faster at SS than they are (record 09, on the layout of release 1.0).
+Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 435.1 ps after the edge at the ``clk`` pin at SS and 270.4 ps at FF, and 444.5 ps and 236.4 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 14.4 ps of the mean at SS, 15.6 ps at TT and 17.6 ps at FF, and those of ``cfg_clk`` within 3.7, 9.1 and 14.7 ps (record 17). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion. Their setup and hold arcs carry the block's 5% OCV derate, but their clock-to-output arcs do not, so you must derate the block's arcs as you derate your own cells. Without that, the block's outputs look up to 52 ps faster at SS than they are (record 09, on the layout of release 1.0).
 
 =====================  =========================================  ===========  =========================  ===================
 interface              ports                                      clock        input                      output
@@ -158,12 +158,12 @@ In functional use, hold ``scan_en`` and ``scan_mode`` at 0. For shift, hold both
 figure                                      value                                                        from
 ==========================================  ===========================================================  ======================
 chains                                      16, from ``scan_in[i]`` to ``scan_out[i]``
-chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 14, and measured
+chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 17, and measured
 chain 0                                     64 ``cfg_clk`` flops, the lockup latch ``scan_lockup_0``,     measured
                                             then 861 ``clk`` flops
-shift simulation through all 16 chains      passes                                                       record 14
-setup slack in ``shift`` at SS              +354 ps                                                      record 14
-hold slack, both modes, worst at FF         +10.9 ps                                                     record 14
+shift simulation through all 16 chains      passes                                                       record 17
+setup slack in ``shift`` at SS              +436 ps                                                      record 17
+hold slack, both modes, worst at FF         +4.5 ps                                                      record 17
 ==========================================  ===========================================================  ======================
 
 The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
@@ -171,21 +171,23 @@ The lockup latch keeps chain 0 whole across the two clock trees. The chains are 
 Power
 -----
 
-The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (record 14). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
+The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 17). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
 
 ============  ==============  ===========  ========  ==================  =====
 workload      standard cells  clock group  leakage   share of full load  limit
 ============  ==============  ===========  ========  ==================  =====
-full load     29.83 mW        11.79 mW     1.13 mW   100%
-quarter load  5.10 mW         3.15 mW      1.50 mW   17.1%               40%
-idle          2.95 mW         2.41 mW      1.60 mW   9.9%                15%
+full load     22.88 mW        5.27 mW      0.33 mW   100%
+quarter load  3.51 mW         1.63 mW      0.41 mW   15.3%               40%
+idle          1.83 mW         1.31 mW      0.47 mW   8.0%                15%
 ============  ==============  ===========  ========  ==================  =====
 
-The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.89 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 73.7 mW for a copy at full load, of which 39.9 mW are macros and 12.4 mW clock. Four copies at full load take 119.3 mW of standard cell power at SS, with the macros on top.
+The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.91 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 67.0 mW for a copy at full load, of which 39.9 mW are macros and 6.3 mW clock (73.7 and 12.4 mW in release 1.1). Four copies at full load take 91.5 mW of standard cell power at SS, with the macros on top. SLVT cells are 5.33% of the 60,709 standard cells (``make checks``), against a ceiling of 25%.
 
 Open items
 ----------
 
 * The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height, where it can start at 51.3% at most, and the floorplan starts at 51.0% (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
-* Sign-off's own comparison of the final netlist with the RTL leaves 923 of 45,959 points in the lanes to random cycles (record 14). ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08), and it passed on this layout too.
+* The clock buffers take 6.10 mW at TT and full load, against the 6.0 mW that release 1.2 aimed at. The miss stays listed in ``signoff/pending`` under the project's own key ``clock_buffer_power`` (record 17).
+* Sign-off's worst hold slack is +4.5 ps, at FF on the register port's inputs, because sign-off counts their budget from the ``cfg_clk`` register nearest the mean at each corner, and the flow, with both corners loaded, from one register for both. Hold into ``cfg_`` inputs therefore has less room at FF than the flow's 10 ps margin suggests (record 17).
+* Sign-off's own comparison of the final netlist with the RTL leaves 921 of 46,091 points in the lanes to random cycles (record 17). ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08), and it passed on this layout too.
 * The abstract declares no SYMMETRY, and no mirrored copy has been checked.

@@ -125,3 +125,38 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0109
      - 20,097
      - SIGNOFF PASS with 29 checks from a clean checkout of 1bc067e, and SIGNOFF PASS with 30 in the release run on fa94fa0; DRC 0 outside stock rules, LVS pass, IR drop 1.68%
+   * - A: RVT gated trees, chains stitched along the tree, delay cells for hold, gates moved at the clock tree stage (record 17)
+     - final, ECO
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``electrical`` failed at the test enable of ``u_cfg_regs.u_count_gate`` (334.5 ps against 320 ps); its slack figures were not kept
+   * - B: gates moved at placement, ahead of the ``scan_en`` tree, commit b30d0ef (record 17)
+     - final, ECO
+     - not kept
+     - not kept
+     - not kept
+     - 19,407
+     - ``slack``, ``electrical`` and ``power`` passed; clock buffers 6.99 mW at TT
+   * - C: gated trees clustered by place alone, commit fe3b900 (record 17)
+     - final, ECO
+     - 0 (+0.045)
+     - 0
+     - +0.0053
+     - 19,300
+     - ``electrical`` failed at 7 pins after a detour of the routed repair; ``clocks`` passed, with the stream skid registers 32.4 ps off the mean at FF
+   * - D: routed repair repeated, late port leaves hung higher, commit 98fe976 (record 17)
+     - final, ECO
+     - 0 (+0.035)
+     - 0
+     - +0.0054
+     - 19,309
+     - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 6.09 mW at TT
+   * - H: banks clocked ahead of the mean, commit 01f505d, the layout of release 1.2 (record 17)
+     - final, ECO
+     - 0 (+0.038)
+     - 0
+     - +0.0045
+     - 19,280
+     - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 6.10 mW at TT; SIGNOFF PASS with 29 checks from a clean checkout of c72085e, DRC 0 outside stock rules, LVS pass, IR drop 1.47%
