@@ -159,4 +159,4 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - 0
      - +0.0045
      - 19,280
-     - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 6.10 mW at TT; SIGNOFF PASS with 29 checks from a clean checkout of c72085e, DRC 0 outside stock rules, LVS pass, IR drop 1.47%
+     - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 6.10 mW at TT; SIGNOFF PASS with 29 checks from a clean checkout of c72085e, and SIGNOFF PASS with 30 in the release run on e20115c; DRC 0 outside stock rules, LVS pass, IR drop 1.47%

@@ -5,7 +5,7 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 1.2 keeps the outline, pins and logic of release 1.1 and spends far less power in its clock tree and its hold repair: the trees behind the clock gates are RVT buffers sized for their load, the scan chains are stitched again along the built tree, and hold is repaired with the kit's delay cells. Its layout is the one that `make` builds from commit 01f505d. The closing whole sign-off (record 17), made by `make signoff` from a clean checkout of commit c72085e, which builds that layout, ended in **SIGNOFF PASS** with every check that applies passed, and the release run on its release commit follows (record 18). Sign-off judges its own checks alone, and two targets of the project's own stay open: the clock buffer power at TT, 0.10 mW over release 1.2's target after three different attempts, and the 52% starting utilization (design review DR-3). Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 17 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 1.2 keeps the outline, pins and logic of release 1.1 and spends far less power in its clock tree and its hold repair: the trees behind the clock gates are RVT buffers sized for their load, the scan chains are stitched again along the built tree, and hold is repaired with the kit's delay cells. Its layout is the one that `make` builds from commit 01f505d. The closing whole sign-off (record 17), made by `make signoff` from a clean checkout of commit c72085e, which builds that layout, ended in **SIGNOFF PASS** with every check that applies passed, and the release run on its release commit e20115c passed as well (record 18). Sign-off judges its own checks alone, and two targets of the project's own stay open: the clock buffer power at TT, 0.10 mW over release 1.2's target after three different attempts, and the 52% starting utilization (design review DR-3). Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 17 unless the row names another run; the run records under `runs/` hold the report lines.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ Release 1.2 keeps the outline, pins and logic of release 1.1 and spends far less
 | gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | record 17 | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | proved; the RTL comparison leaves 921 lane points to random cycles, which `make equivalence_lanes` proves | records 08 and 17 | met |
 | hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC, read back | `make handoff_check` passes 7 checks; sign-off's `rebuilt` compares the committed views | record 17 | met |
-| record of figures | `runs/signoff.csv` | 20 figures written by record 17 | record 17 | met |
+| record of figures | `runs/signoff.csv` | written by record 17, and 22 of 22 items equal in the release run | records 17 and 18 | met |
 
 Open items
 ----------
@@ -61,7 +61,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 |---|---|---|---|---|
 | 1.0 | b2a8a3c | ee63a71 | SIGNOFF OPEN, the outline goal open (record 11) | SIGNOFF FAIL on the outline goal (record 12) |
 | 1.1 | ccf530f | fa94fa0 | SIGNOFF PASS (record 14) | SIGNOFF PASS (record 15) |
-| 1.2 | 01f505d | the release run follows | SIGNOFF PASS (record 17) | (record 18) |
+| 1.2 | 01f505d | e20115c | SIGNOFF PASS (record 17) | SIGNOFF PASS (record 18) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
