@@ -1,7 +1,7 @@
 Clock tree power, hold buffers and the closing sign-off of release 1.2
 ======================================================================
 
-Record 16 measured where the layout of release 1.1 spends its clock and hold power and gave the changes that the next layout would make. This record follows those changes through eight layouts, says what each one gained or broke, and gives the figures of the last one, which is the layout of release 1.2. That layout is the one that ``make`` builds from commit 01f505d. The logic is still that of commit b931cde, the testbench is as locked, and the OCV, the uncertainties, the setup margins and the flow's 10 ps hold margin are those of release 1.1.
+Record 16 measured where the layout of release 1.1 spends its clock and hold power and gave the changes that the next layout would make. This record follows those changes through seven layouts and one trial at the clock tree stage, says what each gained or broke, and gives the figures of the last one, which is the layout of release 1.2. That layout is the one that ``make`` builds from commit 01f505d. The logic is still that of commit b931cde, the testbench is as locked, and the OCV, the uncertainties, the setup margins and the flow's 10 ps hold margin are those of release 1.1.
 
 The figures of the layouts come from the flow's own reports of the final stage, from ``make analysis`` (power by group, hold strings), ``make clock_tree`` and ``make hold_paths`` on the final layout, and from sign-off runs with ``--only slack,electrical,clocks,power`` on the same layout. The figures under "Closing sign-off" come from the whole sign-off that ``make signoff SIGNOFF_OPTIONS=--record`` made on a clean checkout of commit c72085e, which adds the views to 01f505d and builds the same layout.
 
