@@ -50,6 +50,11 @@ include tools/tools.mk
 # Pictures come from OpenROAD's viewer without a display, because the layout tool draws none
 RUN_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -gui
 
+# Routed wires are extracted by OpenROAD from the DEF, because the layout tool's extraction leaves out the resistance
+# of the via cuts, which made hold at the bank inputs look 3 ps better than sign-off's
+RUN_EXTRACTION = openroad -no_splash -threads $(THREADS) -exit
+EXTRACTION_LOG_FAULTS := '^\[ERROR' '^\[WARNING' '^Error'
+
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
@@ -62,8 +67,10 @@ PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch
 CTS_SCRIPTS := flow/open.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_common.tcl flow/hold_repair.tcl \
   flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/route.tcl flow/hold_repair.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl
-ECO_SCRIPTS := flow/open.tcl flow/settings.tcl flow/eco.tcl flow/hold_repair.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl
-FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
+ECO_SCRIPTS := flow/open.tcl flow/settings.tcl flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl flow/modes.tcl \
+  flow/timing_report.tcl flow/marker_count.tcl
+FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/modes.tcl \
+  flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
 VIEW_SCRIPTS := flow/open.tcl flow/settings.tcl flow/views.tcl
 
 .PHONY: all synth floorplan place cts route final eco views picture paths check_layout check_layout_fault clean FORCE
@@ -129,20 +136,25 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/inputs.sha256
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/5_route.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(CORNER_VIEWS)
 
-# Each round repairs the last one's result, until the extracted wires miss nothing or ECO_ROUNDS have run. The
-# last round's folder is the stage's result; a round that still misses leaves its reports for the run table.
+# Each round extracts the last one's result and repairs it, until the extracted wires miss nothing or ECO_ROUNDS have
+# repaired. The round after the last repair only times it. The last round's reports stand for the stage, and a round
+# that still misses leaves them for the run table.
 ECO_ROUNDS := 3
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/inputs.sha256
-	@rm -rf $(ECO_DIR)/round_*; input=$(ROUTE_DIR)/5_route.odb; \
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	  RESULT_DIR=$(ECO_DIR)/round_$$round INPUT_DB=$$input \
-	    scripts/run_stage.sh eco $(ECO_DIR)/round_$$round/eco.log $(RUN_LAYOUT) flow/eco.tcl || exit 1; \
-	  python3 scripts/check_log.py $(ECO_DIR)/round_$$round/eco.log $(LAYOUT_LOG_FAULTS) || exit 1; \
-	  input=$(ECO_DIR)/round_$$round/5_eco.odb; \
-	  if [ "$$(cat $(ECO_DIR)/round_$$round/misses.txt)" = 0 ]; then break; fi; \
+	@rm -rf $(ECO_DIR)/round_*; input=$(ROUTE_DIR)/5_route.odb; def=$(ROUTE_DIR)/5_route.def; \
+	for round in $$(seq $$(($(ECO_ROUNDS) + 1))); do \
+	  folder=$(ECO_DIR)/round_$$round; mkdir -p $$folder; \
+	  DEF=$$def SPEF_OUT=$$folder/routed.spef \
+	    scripts/run_stage.sh extract $$folder/extract.log $(RUN_EXTRACTION) flow/extract.tcl || exit 1; \
+	  python3 scripts/check_log.py $$folder/extract.log $(EXTRACTION_LOG_FAULTS) || exit 1; \
+	  RESULT_DIR=$$folder INPUT_DB=$$input SPEF=$$folder/routed.spef ECO_REPAIR=$$(($$round <= $(ECO_ROUNDS))) \
+	    scripts/run_stage.sh eco $$folder/eco.log $(RUN_LAYOUT) flow/eco.tcl || exit 1; \
+	  python3 scripts/check_log.py $$folder/eco.log $(LAYOUT_LOG_FAULTS) || exit 1; \
+	  if [ "$$(cat $$folder/misses.txt)" = 0 ] || [ ! -s $$folder/5_eco.odb ]; then break; fi; \
+	  input=$$folder/5_eco.odb; def=$$folder/5_eco.def; \
 	done; \
 	echo "eco: $$round rounds, result from $$input"; \
-	cp $(ECO_DIR)/round_$$round/*.rpt $(ECO_DIR)/round_$$round/*.txt $(ECO_DIR)/round_$$round/5_eco.def $(ECO_DIR); \
+	cp $$folder/*.rpt $$folder/*.txt $(ECO_DIR); cp $$def $(ECO_DIR)/5_eco.def; \
 	cp $$input $@
 
 # Final outputs of a routed database, given its folder and the database: parasitics, netlists, DEF, GDS and views
@@ -154,6 +166,12 @@ $(1)/6_final.odb: $(1)/inputs.sha256
 	@RESULT_DIR=$(1) INPUT_DB=$(2) \
 	  scripts/run_stage.sh final $(1)/final.log $$(RUN_LAYOUT) flow/final.tcl
 	@python3 scripts/check_log.py $(1)/final.log $$(LAYOUT_LOG_FAULTS)
+	@DEF=$(1)/6_final.def SPEF_OUT="$(1)/$(DESIGN)_slow.spef $(1)/$(DESIGN)_fast.spef" \
+	  scripts/run_stage.sh extract $(1)/extract.log $$(RUN_EXTRACTION) flow/extract.tcl
+	@python3 scripts/check_log.py $(1)/extract.log $$(EXTRACTION_LOG_FAULTS)
+	@RESULT_DIR=$(1) INPUT_DB=$(1)/6_final.odb \
+	  scripts/run_stage.sh timing $(1)/final_timing.log $$(RUN_LAYOUT) flow/final_timing.tcl
+	@python3 scripts/check_log.py $(1)/final_timing.log $$(LAYOUT_LOG_FAULTS)
 
 $(1)/6_final.gds: $(1)/6_final.odb scripts/merge_gds.py $(KIT_GDS) $(LAYER_MAP)
 	@python3 scripts/merge_gds.py --def $(1)/6_final.def --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
@@ -240,9 +258,11 @@ $(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/6_final.odb flow/picture.tcl
 # are kept in views/, the GDS, netlist and parasitics stay in the build with their sizes and checksums.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SOURCE := $(ECO_DIR)/final
-HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+MODE_CORNERS := func_slow func_fast shift_slow shift_fast
+HANDOFF_SDCS := $(MODE_CORNERS:%=$(DESIGN)_%.sdc)
 HANDOFF_PRODUCTS := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_PRODUCTS))
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_PRODUCTS))
 CORNER_TITLES := slow:SS fast:FF
 corner_title = $(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_TITLES)))
 
@@ -268,16 +288,17 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/vi
 	@python3 scripts/view_header.py --comment '/*' --title 'Timing view of $(DESIGN) at $(call corner_title,$*)' \
 	  --target handoff $(HANDOFF_SOURCE)/views/$(DESIGN)_$*.lib $@
 
-# Take the register that each clock's port budgets count from, then write each mode's constraints without the
-# sign-off procedures
+# Take the register that each clock's port budgets count from at each corner, then write each mode's constraints
+# for each corner without the sign-off procedures
 $(HANDOFF_DIR)/clock_edges.txt: $(HANDOFF_SOURCE)/6_final.odb flow/clock_edges.tcl flow/open.tcl flow/settings.tcl \
   flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@RESULT_DIR=$(HANDOFF_DIR) INPUT_DB=$(HANDOFF_SOURCE)/6_final.odb SPEF=$(HANDOFF_SOURCE)/$(DESIGN)_slow.spef \
 	  scripts/run_stage.sh views $(HANDOFF_DIR)/clock_edges.log $(RUN_LAYOUT) flow/clock_edges.tcl
 	@python3 scripts/check_log.py $(HANDOFF_DIR)/clock_edges.log $(LAYOUT_LOG_FAULTS)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/clock_edges.txt scripts/standalone_sdc.py
-	@python3 scripts/standalone_sdc.py --sdc $< --mode $* --edges $(HANDOFF_DIR)/clock_edges.txt --target handoff \
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/clock_edges.txt scripts/standalone_sdc.py $(FUNC_SDC) $(SHIFT_SDC)
+	@python3 scripts/standalone_sdc.py --sdc constraints/$(firstword $(subst _, ,$*)).sdc --mode $* \
+	  --edges $(HANDOFF_DIR)/clock_edges.txt --target handoff \
 	  $(foreach title,$(CORNER_TITLES),--corner $(subst :,=,$(title))) --out $@
 
 # List sizes and checksums of every hand-off file for the release record
@@ -299,7 +320,7 @@ TIMING_TOLERANCE := 2
 TIMING_PESSIMISM := 20
 
 HANDOFF_CHECKS := handoff_check_abstract handoff_check_timing_slow handoff_check_timing_fast handoff_check_netlist \
-  handoff_check_sdc_func handoff_check_sdc_shift handoff_check_gds
+  $(MODE_CORNERS:%=handoff_check_sdc_%) handoff_check_gds
 .PHONY: handoff_check handoff_check_fault $(HANDOFF_CHECKS) $(HANDOFF_CHECKS:%=%_fault)
 handoff_check: $(HANDOFF_CHECKS)
 	@echo "handoff_check: $(words $(HANDOFF_CHECKS)) checks passed"
@@ -320,7 +341,7 @@ handoff_check_abstract_fault: $(HANDOFF_DIR)/$(DESIGN).lef
 	  --log $(HANDOFF_FAULT_DIR)/abstract.log -- $(ABSTRACT_CHECK) --lef $(HANDOFF_FAULT_DIR)/pin_removed.lef
 
 # Timing views in the timer, placed alone in a wrapper, against the final netlist with its parasitics
-TIMING_CHECK = python3 scripts/check_timing_view.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+TIMING_CHECK = python3 scripts/check_timing_view.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --sdc $(HANDOFF_DIR)/$(DESIGN)_func_slow.sdc \
   --config $(SIGNOFF_CONFIG) --tolerance $(TIMING_TOLERANCE) --pessimism $(TIMING_PESSIMISM) --timer "$(TIMER)"
 
 handoff_check_timing_slow handoff_check_timing_fast: handoff_check_timing_%: $(HANDOFF_FILES)
@@ -353,11 +374,11 @@ handoff_check_netlist_fault: $(HANDOFF_DIR)/$(DESIGN).v
 # Constraints in the timer with the final netlist: no warning, and the port delays that the final stage resolved
 SDC_CHECK = python3 scripts/check_sdc.py --lib $(CORNER_LIBS.slow) --netlist $(HANDOFF_DIR)/$(DESIGN).v --timer "$(TIMER)"
 
-handoff_check_sdc_func handoff_check_sdc_shift: handoff_check_sdc_%: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v
+$(MODE_CORNERS:%=handoff_check_sdc_%): handoff_check_sdc_%: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v
 	@$(SDC_CHECK) --sdc $< --mode $* --resolved $(HANDOFF_SOURCE)/$(DESIGN)_$*_resolved.sdc --work $(HANDOFF_CHECK_DIR)/sdc
 
 # Name a port that the block lacks
-handoff_check_sdc_func_fault handoff_check_sdc_shift_fault: handoff_check_sdc_%_fault: $(HANDOFF_DIR)/$(DESIGN)_%.sdc \
+$(MODE_CORNERS:%=handoff_check_sdc_%_fault): handoff_check_sdc_%_fault: $(HANDOFF_DIR)/$(DESIGN)_%.sdc \
   $(HANDOFF_DIR)/$(DESIGN).v
 	@mkdir -p $(HANDOFF_FAULT_DIR)
 	@python3 scripts/damage_view.py sdc-port rst_n:rst_x $< $(HANDOFF_FAULT_DIR)/port_renamed_$*.sdc

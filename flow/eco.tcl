@@ -8,15 +8,25 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] marker_count.tcl]
 set block [ord::get_db_block]
 
-# Time the routed wires as extracted in both modes, with the port budgets from the mean arrival. The parasitics are
-# read again after the constraints, because the timer keeps the reduced nets that it made before a later set_load.
+# Time the routed wires as extracted in both modes, with the port budgets from each corner's reference register. The
+# parasitics are read again after the constraints, because the timer keeps the reduced nets that it made before a
+# later set_load.
 source [file join [file dirname [info script]] modes.tcl]
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $result_dir/routed.spef
-read_parasitics $result_dir/routed.spef
+read_parasitics $::env(SPEF)
 read_constraints
-read_parasitics $result_dir/routed.spef
+read_parasitics $::env(SPEF)
 report_stage_timing eco _routed
+
+# Count what misses, and leave the database as it is when nothing does or when the rounds are spent
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  ([worst_slack_all max] < 0) + ([worst_slack_all min] < $hold_margin - 0.05)}]
+set count [open $result_dir/misses.txt w]
+puts $count $misses
+close $count
+puts "eco: $misses misses (slew and capacitance pins, setup, hold)"
+if {$misses == 0 || !$::env(ECO_REPAIR)} {
+  exit
+}
 
 # Take each net's pins, their cells and places, to find later the nets whose wires no longer fit
 proc net_pins {} {
@@ -50,10 +60,10 @@ global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
-if {[sta::worst_slack -max] < 0} {
+if {[worst_slack_all max] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[sta::worst_slack -min] < $hold_margin} {
+if {[worst_slack_all min] < $hold_margin} {
   repair_hold
 }
 
@@ -96,18 +106,6 @@ filler_placement $filler_cells
 check_placement
 global_connect
 
-# Write the repaired database before extraction, which drops the router's patches
+# Write the repaired database for the next round, which extracts it and times it again
 write_db $result_dir/5_eco.odb
 write_def $result_dir/5_eco.def
-
-# Time the repaired wires, and count what still misses for the build to decide on another round
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $result_dir/repaired.spef
-read_parasitics $result_dir/repaired.spef
-report_stage_timing eco
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < $hold_margin - 0.05)}]
-set count [open $result_dir/misses.txt w]
-puts $count $misses
-close $count
-puts "eco: $misses misses left (slew and capacitance pins, setup, hold), another round if any"

@@ -35,28 +35,15 @@ set corner $::env(CORNER)
 set corners [list $corner]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-set_mode func
-set_mode shift
-define_scene shift_$corner -mode shift -liberty [concat [dict get $corner_libraries $corner] $::env(MACRO_LIBS)]
-set_mode func
-set mode_scenes [list func $corner shift shift_$corner]
+source [file join [file dirname [info script]] modes.tcl]
 
 # Read the parasitics again after the constraints, because the timer keeps the reduced nets that it made before
 if {![file readable $::env(SPEF)]} {
   fail "no parasitics $::env(SPEF)"
 }
-foreach scene [dict values $mode_scenes] {
-  read_spef -corner $scene $::env(SPEF)
-}
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach mode {shift func} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-foreach scene [dict values $mode_scenes] {
-  read_spef -corner $scene $::env(SPEF)
-}
+read_parasitics $::env(SPEF)
+read_constraints
+read_parasitics $::env(SPEF)
 
 # Find each sampled pin
 set samples [lmap sample $samples {
@@ -254,17 +241,17 @@ puts $report "Hold paths at $corner to the samples of [file tail $::env(HOLD_SAM
   worst path to each endpoint in each mode"
 puts $report ""
 puts $report "Clock branches: last clock gate and leaf driver of each side, and the last pin that both clock paths share"
-puts $report [format "%4s %-12s %-6s %-60s %-60s %-48s %-48s %-48s %-48s %s" row class mode endpoint startpoint \
+puts $report [format "%4s %-12s %-10s %-60s %-60s %-48s %-48s %-48s %-48s %s" row class mode endpoint startpoint \
   "launch gate" "launch leaf" "capture gate" "capture leaf" "common point"]
 foreach row $rows {
   if {![dict get $row found]} {
-    puts $report [format "%4d %-12s %-6s %-60s %s" [dict get $row index] [dict get $row class] [dict get $row mode] \
+    puts $report [format "%4d %-12s %-10s %-60s %s" [dict get $row index] [dict get $row class] [dict get $row mode] \
       [dict get $row end] "no hold path"]
     continue
   }
   lassign [dict get $row launch_branch] launch_gate launch_leaf
   lassign [dict get $row capture_branch] capture_gate capture_leaf
-  puts $report [format "%4d %-12s %-6s %-60s %-60s %-48s %-48s %-48s %-48s %s" [dict get $row index] \
+  puts $report [format "%4d %-12s %-10s %-60s %-60s %-48s %-48s %-48s %-48s %s" [dict get $row index] \
     [dict get $row class] [dict get $row mode] [dict get $row end] [dict get $row start] $launch_gate $launch_leaf \
     $capture_gate $capture_leaf [dict get $row common]]
 }
@@ -274,7 +261,7 @@ puts $report "Terms in ps. Launch and capture are the timed clock arrivals (earl
 puts $report "each midway between early and late. OCV is what the derates add to the skew after the pessimism removal,"
 puts $report "and the two spreads are late less early on each branch after the common point. Slack is data less skew,"
 puts $report "OCV, uncertainty and hold time. Hold buffers are counted and summed by their cell delays."
-set heading "%4s %-6s %8s %8s %7s %7s %7s %7s %8s %7s %7s %8s %5s %7s %8s %7s"
+set heading "%4s %-10s %8s %8s %7s %7s %7s %7s %8s %7s %7s %8s %5s %7s %8s %7s"
 puts $report [format $heading row mode launch capture skew ocv launch capture pessimism uncert hold data cells buffers \
   "no buf" slack]
 puts $report [format $heading "" "" "" "" "" "" spread spread removal "" time "" hold delay data ""]
@@ -283,7 +270,7 @@ foreach row $rows {
     continue
   }
   dict with row {
-    puts $report [format "%4d %-6s %8.1f %8.1f %7.1f %7.1f %7.1f %7.1f %8.1f %7.1f %7.1f %8.1f %5d %7.1f %8.1f %7.1f" \
+    puts $report [format "%4d %-10s %8.1f %8.1f %7.1f %7.1f %7.1f %7.1f %8.1f %7.1f %7.1f %8.1f %5d %7.1f %8.1f %7.1f" \
       $index $mode $launch $capture $skew $ocv $launch_spread $capture_spread $pessimism $uncertainty $hold_time $data \
       $hold_cells $hold_delay [expr {$data - $hold_delay}] $slack]
   }
@@ -292,7 +279,7 @@ foreach row $rows {
 # Sum up each class in each mode
 puts $report ""
 puts $report "Means by class in ps"
-set heading "%-12s %-6s %7s %7s %7s %7s %7s %8s %7s %7s"
+set heading "%-12s %-10s %7s %7s %7s %7s %7s %8s %7s %7s"
 puts $report [format $heading class mode rows skew ocv hold buffers "no buf" slack least]
 puts $report [format $heading "" "" "" "" "" cells delay data "" slack]
 set classes [lsort -unique [lmap row $rows {dict get $row class}]]
@@ -310,7 +297,7 @@ foreach class $classes {
       expr {[tcl::mathop::+ {*}[lmap row $group {dict get $row $term}]] / double($count)}}]
     set least [tcl::mathfunc::min {*}[lmap row $group {dict get $row slack}]]
     set bare [expr {[lindex $means 4] - [lindex $means 3]}]
-    puts $report [format "%-12s %-6s %7d %7.1f %7.1f %7.1f %7.1f %8.1f %7.1f %7.1f" $class $mode $count \
+    puts $report [format "%-12s %-10s %7d %7.1f %7.1f %7.1f %7.1f %8.1f %7.1f %7.1f" $class $mode $count \
       {*}[lrange $means 0 3] $bare [lindex $means 5] $least]
     puts "hold_paths: $class in $mode, $count rows, skew [format %.1f [lindex $means 0]] ps,\
       OCV [format %.1f [lindex $means 1]] ps, hold buffers [format %.1f [lindex $means 3]] ps,\

@@ -36,7 +36,7 @@ estimate_parasitics -global_routing
 report_stage_timing route _repaired
 
 # Stop before detailed routing if setup is still far from met, because the routed repair closes only near misses
-set worst [sta::worst_slack -max]
+set worst [worst_slack_all max]
 if {$worst < $setup_target} {
   error "route: worst setup slack [format %.1f $worst] ps on the global routes misses the target of $setup_target ps"
 }

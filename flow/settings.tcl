@@ -116,5 +116,10 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # Final outputs
 set physical_cells {FILLER* TAPCELL*}
 
+# Extraction
+# Give each cut layer the kit's via resistance in ohms, because the extractor reads it from the technology, which has
+# none, and extracted wires without it timed 8 ps too fast at SS against sign-off's
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
 # Routed repair
 set eco_setup_margin 5

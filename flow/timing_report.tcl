@@ -35,3 +35,9 @@ proc report_stage_timing {stage {suffix ""}} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_dir/limits$suffix.rpt
   puts "$stage: $slew slew, $capacitance capacitance and $fanout fanout violations"
 }
+
+# Take the worst slack over every scene, because a command that names no scene times its mode's first scene alone
+proc worst_slack_all {side} {
+  global timing_scenes
+  tcl::mathfunc::min {*}[lmap scene $timing_scenes {sta::worst_slack -$side -scene $scene}]
+}

@@ -9,7 +9,7 @@ echo "$stage: started, log in $log"
 
 # Run the tool and pass its progress lines through
 start=$(date +%s)
-"$@" 2>&1 | tee "$log" | grep --line-buffered -E '^(synthesis|floorplan|scan|place|check|cts|route|eco|final|views|picture|paths|clock_tree|hold_paths):'
+"$@" 2>&1 | tee "$log" | grep --line-buffered -E '^(synthesis|floorplan|scan|place|check|cts|route|eco|final|extract|timing|views|picture|paths|clock_tree|hold_paths):'
 status=${PIPESTATUS[0]}
 seconds=$(( $(date +%s) - start ))
 echo "$stage $seconds" > "$(dirname "$log")/runtime_$stage.txt"
