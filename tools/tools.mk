@@ -19,10 +19,11 @@ export TREE_OPTIONS
 GATED_TREE_OPTIONS := -no_timing
 export GATED_TREE_OPTIONS
 
-# The timing views time a gate whose inputs carry one net input by input, as sign-off's timer does. By default
-# laypnr switches such inputs together, which made the views ask up to 10 ps more setup on the stream controls.
-VIEW_TIMING := set_joint_inputs 0
-export VIEW_TIMING
+# Every stage and the timing views time a gate whose inputs carry one net input by input, as sign-off's timer does.
+# By default laypnr switches such inputs together, which made the views ask up to 10 ps more setup on the stream
+# controls and put the flow's setup at SS 5.8 ps below sign-off's on one path.
+LAYOUT_TIMING := set_joint_inputs 0
+export LAYOUT_TIMING
 
 # Simulation and equivalence
 SIMULATOR := poppy
