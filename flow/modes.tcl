@@ -40,10 +40,14 @@ proc corner_reference {clock_name scene} {
       if {[regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         dict set rising $name [expr {($early + $late) / 2.0}]
       }
-      if {$edge eq "fall" && [regexp "\\($clock_name v\\) f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      if {$edge eq "rise"} {
+        if {[dict exists $rising $name]} {
+          dict set active $name [dict get $rising $name]
+        }
+      } elseif {[regexp "\\($clock_name v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         dict set active $name [expr {($early + $late) / 2.0 - $fall_time}]
-      } elseif {$edge eq "rise" && [dict exists $rising $name]} {
-        dict set active $name [dict get $rising $name]
+      } else {
+        error "corner_reference: no falling edge of $clock_name at $name in scene $scene"
       }
     }
   }

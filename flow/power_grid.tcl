@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitc
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset -extend_to_boundary
 
 # Join the layers; the cut pitches on M6 to M7 and M8 to M9 keep the via arrays within the kit's spacing rules
 add_pdn_connect -grid core -layers {M1 M2}

@@ -62,6 +62,9 @@ set m8_strap_width 1.6
 set m8_strap_pitch 21.6
 set m9_strap_width 1.6
 set m9_strap_pitch 43.2
+# Place the M9 straps so that a copy mirrored about its vertical axis (MY) can sit with its straps on the chip's
+# straps and, at the same origin, its M5 pins on the 48 nm tracks and its gates on the 54 nm grid
+set m9_strap_offset 4.104
 set bank_strap_pitch 2.7
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
