@@ -19,11 +19,12 @@ export TREE_OPTIONS
 GATED_TREE_OPTIONS := -no_timing
 export GATED_TREE_OPTIONS
 
-# Every stage and the timing views time a gate whose inputs carry one net input by input, as sign-off's timer does.
-# By default laypnr switches such inputs together, which made the views ask up to 10 ps more setup on the stream
-# controls and put the flow's setup at SS 5.8 ps below sign-off's on one path.
-LAYOUT_TIMING := set_joint_inputs 0
-export LAYOUT_TIMING
+# The timing views time a gate whose inputs carry one net input by input, as sign-off's timer does. By default
+# laypnr switches such inputs together, which made the views ask up to 10 ps more setup on the stream controls. The
+# layout stages keep the default: with the setting there, the tree builder made the clk tree 21 ps longer at SS and
+# four scan enable buffers missed sign-off's slew limit.
+VIEW_TIMING := set_joint_inputs 0
+export VIEW_TIMING
 
 # Simulation and equivalence
 SIMULATOR := poppy
