@@ -40,11 +40,6 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design tomah_me
 }
 
-# Timing settings of the layout tool, which are kept with its other options
-if {[info exists ::env(LAYOUT_TIMING)]} {
-  eval $::env(LAYOUT_TIMING)
-}
-
 # Wire estimates
 source $kit_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
