@@ -279,9 +279,11 @@ $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(D
 	cp $(HANDOFF_SOURCE)/$(@F) $@
 
 # Head the abstract and the timing views
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view_header.py
+# Declare the abstract's symmetry, which mirror_check holds to an MY copy beside an R0 copy
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view_header.py scripts/lef_symmetry.py
 	@mkdir -p $(@D)
 	@python3 scripts/view_header.py --comment '#' --title 'Abstract of $(DESIGN)' --target handoff $< $@
+	@python3 scripts/lef_symmetry.py --symmetry $(MIRROR_SYMMETRY) $@ $@
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view_header.py
 	@mkdir -p $(@D)
@@ -320,7 +322,7 @@ TIMING_TOLERANCE := 2
 TIMING_PESSIMISM := 20
 
 HANDOFF_CHECKS := handoff_check_abstract handoff_check_timing_slow handoff_check_timing_fast handoff_check_netlist \
-  $(MODE_CORNERS:%=handoff_check_sdc_%) handoff_check_gds
+  $(MODE_CORNERS:%=handoff_check_sdc_%) handoff_check_gds mirror_check
 .PHONY: handoff_check handoff_check_fault $(HANDOFF_CHECKS) $(HANDOFF_CHECKS:%=%_fault)
 handoff_check: $(HANDOFF_CHECKS)
 	@echo "handoff_check: $(words $(HANDOFF_CHECKS)) checks passed"
@@ -329,16 +331,20 @@ handoff_check_fault: $(HANDOFF_CHECKS:%=%_fault)
 
 # Abstract against the final DEF: size, pins, directions, shapes, edges and layers
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(HANDOFF_SOURCE)/6_final.def --settings flow/settings.tcl \
-  --supply-layer $(SUPPLY_PIN_LAYER)
+  --supply-layer $(SUPPLY_PIN_LAYER) --symmetry $(MIRROR_SYMMETRY)
 
 handoff_check_abstract: $(HANDOFF_DIR)/$(DESIGN).lef
 	@$(ABSTRACT_CHECK) --lef $<
 
+# Remove one pin, then declare a symmetry that the slot forbids
 handoff_check_abstract_fault: $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(HANDOFF_FAULT_DIR)
 	@python3 scripts/damage_view.py lef-pin mv_tvalid $< $(HANDOFF_FAULT_DIR)/pin_removed.lef
 	@python3 scripts/expect_failure.py --name $@ --expect 'pin mv_tvalid of the layout is missing' \
 	  --log $(HANDOFF_FAULT_DIR)/abstract.log -- $(ABSTRACT_CHECK) --lef $(HANDOFF_FAULT_DIR)/pin_removed.lef
+	@python3 scripts/lef_symmetry.py --symmetry 'X Y' $< $(HANDOFF_FAULT_DIR)/symmetry_x_y.lef
+	@python3 scripts/expect_failure.py --name $@ --expect 'the abstract declares symmetry X Y, not Y' \
+	  --log $(HANDOFF_FAULT_DIR)/symmetry.log -- $(ABSTRACT_CHECK) --lef $(HANDOFF_FAULT_DIR)/symmetry_x_y.lef
 
 # Timing views in the timer, placed alone in a wrapper, against the final netlist with its parasitics
 TIMING_CHECK = python3 scripts/check_timing_view.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --sdc $(HANDOFF_DIR)/$(DESIGN)_func_slow.sdc \
@@ -424,6 +430,7 @@ FORCE:
 
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/mirror.mk
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

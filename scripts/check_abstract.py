@@ -8,7 +8,7 @@ import sys
 from check_layout import pin_sides, read_settings
 
 ORIENTATIONS = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}
-LEF_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "FOREIGN", "CLASS", "SYMMETRY", "SITE", "SHAPE", "PROPERTY"}
+LEF_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "FOREIGN", "CLASS", "SITE", "SHAPE", "PROPERTY"}
 
 
 class Unparsed(Exception):
@@ -17,7 +17,7 @@ class Unparsed(Exception):
 
 def read_abstract(path):
     """Size and pins of the one macro in an abstract: direction, use and rectangles by layer"""
-    macro = {"name": None, "size": None, "origin": (0.0, 0.0), "pins": {}}
+    macro = {"name": None, "size": None, "origin": (0.0, 0.0), "symmetry": (), "pins": {}}
     pin = None
     layer = None
     section = None
@@ -36,6 +36,8 @@ def read_abstract(path):
             macro["size"] = (float(words[1]), float(words[3]))
         elif keyword == "ORIGIN":
             macro["origin"] = (float(words[1]), float(words[2]))
+        elif keyword == "SYMMETRY" and macro["name"] and section is None:
+            macro["symmetry"] = tuple(sorted(word for word in words[1:] if word != ";"))
         elif keyword == "PIN":
             pin = words[1]
             macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "rects": set()}
@@ -157,6 +159,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--symmetry", default="", help="the symmetry that the abstract must declare, such as Y")
     arguments = parser.parse_args()
     misses = []
 
@@ -176,6 +179,13 @@ def main():
     print(f"abstract: {macro['name']} is {macro['size'][0]:g} x {macro['size'][1]:g} um, the die {width:g} x {height:g} um")
     if macro["size"] != (width, height) or macro["origin"] != (0.0, 0.0) or die[:2] != [0.0, 0.0]:
         misses.append(f"size {macro['size']} at {macro['origin']} against the die {die}")
+
+    # Symmetry, which must be exactly the one that the slot allows
+    wanted = tuple(sorted(arguments.symmetry.split()))
+    declared = " ".join(macro["symmetry"]) or "none"
+    print(f"abstract: symmetry {declared}, expected {' '.join(wanted) or 'none'}")
+    if macro["symmetry"] != wanted:
+        misses.append(f"the abstract declares symmetry {declared}, not {' '.join(wanted) or 'none'}")
 
     # Names, directions, uses and shapes of the pins
     pins = macro["pins"]
