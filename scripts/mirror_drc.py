@@ -29,6 +29,8 @@ def write_window(layout, cell, box, name, path):
 
 def run_deck(command, deck, gds, report, log, timeout):
     """Run the deck in batch mode on one GDS, or give the reason why it gave no report"""
+    # Give the deck absolute paths, because it takes a relative report path from the GDS's folder
+    gds, report = os.path.abspath(gds), os.path.abspath(report)
     if os.path.exists(report):
         os.remove(report)
     start = time.time()
