@@ -157,6 +157,11 @@ $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/inputs.sha256
 	cp $$folder/*.rpt $$folder/*.txt $(ECO_DIR); cp $$def $(ECO_DIR)/5_eco.def; \
 	cp $$input $@
 
+# The timing views' output tables stop at 46.08 fF, the first table load past the one at which the outputs' BUFx2
+# reaches the 320 ps slew limit at SS (about 42 fF). At their last load, 92.16 fF, the layout tool's earliest outputs at
+# FF came out up to 5.3 ps earlier than sign-off's timer gives, because the two take the driver's load differently.
+VIEW_LOAD_LIMIT := 46.08
+
 # Final outputs of a routed database, given its folder and the database: parasitics, netlists, DEF, GDS and views
 define final_outputs
 $(1)/inputs.sha256: $(2) FORCE
@@ -177,12 +182,22 @@ $(1)/6_final.gds: $(1)/6_final.odb scripts/merge_gds.py $(KIT_GDS) $(LAYER_MAP)
 	@python3 scripts/merge_gds.py --def $(1)/6_final.def --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(KIT_GDS) --out $$@
 
-$(1)/views/$(DESIGN).lef: $(1)/6_final.odb $(VIEW_SCRIPTS)
-	@for corner in slow fast; do \
-	  RESULT_DIR=$(1)/views INPUT_DB=$(1)/6_final.odb SPEF=$(1)/$(DESIGN)_$$$${corner}.spef CORNER=$$$$corner \
-	    scripts/run_stage.sh views $(1)/views/views_$$$$corner.log $$(RUN_LAYOUT) flow/views.tcl || exit 1; \
-	  python3 scripts/check_log.py $(1)/views/views_$$$$corner.log $$(LAYOUT_LOG_FAULTS) || exit 1; \
-	done
+# Each mode's timing view at each corner comes from a session of its own, and then takes the derates that its writer
+# leaves out. The abstract comes with the functional view at SS.
+$(1)/views/$(DESIGN).lef: $(1)/6_final.odb $(VIEW_SCRIPTS) scripts/derate_view.py tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC)
+	@for mode in func shift; do for corner in slow fast; do \
+	  case $$$$mode in \
+	    func) view=$(DESIGN)_$$$$corner; sdc=$(FUNC_SDC);; \
+	    *) view=$(DESIGN)_$$$${mode}_$$$$corner; sdc=$(SHIFT_SDC);; \
+	  esac; \
+	  case $$$$corner in slow) library=$(firstword $(CELL_LIBS));; *) library=$(firstword $(FAST_CELL_LIBS));; esac; \
+	  RESULT_DIR=$(1)/views INPUT_DB=$(1)/6_final.odb SPEF=$(1)/$(DESIGN)_$$$${corner}.spef CORNER=$$$$corner MODE=$$$$mode \
+	    scripts/run_stage.sh views $(1)/views/views_$$$${mode}_$$$$corner.log $$(RUN_LAYOUT) flow/views.tcl || exit 1; \
+	  python3 scripts/check_log.py $(1)/views/views_$$$${mode}_$$$$corner.log $$(LAYOUT_LOG_FAULTS) || exit 1; \
+	  python3 scripts/derate_view.py --derated $(1)/views/$$$${view}_derated.lib --undrated $(1)/views/$$$${view}_undrated.lib \
+	    --figures $(1)/views/$$$${view}_figures.txt --sdc $$$$sdc --library $$$$library --load-limit $(VIEW_LOAD_LIMIT) \
+	    --out $(1)/views/$$$$view.lib || exit 1; \
+	done; done
 endef
 $(eval $(call final_outputs,$(FINAL_DIR),$(ROUTE_DIR)/5_route.odb))
 $(eval $(call final_outputs,$(ECO_DIR)/final,$(ECO_DIR)/5_eco.odb))
@@ -258,7 +273,7 @@ $(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/6_final.odb flow/picture.tcl
 # are kept in views/, the GDS, netlist and parasitics stay in the build with their sizes and checksums.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SOURCE := $(ECO_DIR)/final
-HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_shift_slow.lib $(DESIGN)_shift_fast.lib
 MODE_CORNERS := func_slow func_fast shift_slow shift_fast
 HANDOFF_SDCS := $(MODE_CORNERS:%=$(DESIGN)_%.sdc)
 HANDOFF_PRODUCTS := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef
@@ -285,10 +300,13 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view
 	@python3 scripts/view_header.py --comment '#' --title 'Abstract of $(DESIGN)' --target handoff $< $@
 	@python3 scripts/lef_symmetry.py --symmetry $(MIRROR_SYMMETRY) $@ $@
 
+# Each timing view is named by its corner, and by its mode unless that is func
+view_mode = $(if $(findstring _,$*),$(firstword $(subst _, ,$*)),func)
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/view_header.py
 	@mkdir -p $(@D)
-	@python3 scripts/view_header.py --comment '/*' --title 'Timing view of $(DESIGN) at $(call corner_title,$*)' \
-	  --target handoff $(HANDOFF_SOURCE)/views/$(DESIGN)_$*.lib $@
+	@python3 scripts/view_header.py --comment '/*' --expect 'Integration must not derate' --target handoff \
+	  --title 'Timing view of $(DESIGN) in mode $(view_mode) at $(call corner_title,$(lastword $(subst _, ,$*)))' \
+	  $(HANDOFF_SOURCE)/views/$(DESIGN)_$*.lib $@
 
 # Take the register that each clock's port budgets count from at each corner, then write each mode's constraints
 # for each corner without the sign-off procedures
@@ -316,12 +334,13 @@ SUPPLY_PIN_LAYER := M9
 CORNER_LIBS.slow := $(CELL_LIBS) $(MACRO_LIBS)
 CORNER_LIBS.fast := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 
-# The timing views must give each port figure of the final netlist within 2 ps, or be at most 20 ps (2% of the clk
-# period) more pessimistic
+# The timing views must give each figure of the final netlist within 2 ps or 1%, whichever is larger, either way, and
+# each output transition and input capacitance within 5%
 TIMING_TOLERANCE := 2
-TIMING_PESSIMISM := 20
+TIMING_RELATIVE := 1
+TIMING_ELECTRICAL := 5
 
-HANDOFF_CHECKS := handoff_check_abstract handoff_check_timing_slow handoff_check_timing_fast handoff_check_netlist \
+HANDOFF_CHECKS := handoff_check_abstract $(MODE_CORNERS:%=handoff_check_timing_%) handoff_check_netlist \
   $(MODE_CORNERS:%=handoff_check_sdc_%) handoff_check_gds mirror_check
 .PHONY: handoff_check handoff_check_fault $(HANDOFF_CHECKS) $(HANDOFF_CHECKS:%=%_fault)
 handoff_check: $(HANDOFF_CHECKS)
@@ -346,24 +365,45 @@ handoff_check_abstract_fault: $(HANDOFF_DIR)/$(DESIGN).lef
 	@python3 scripts/expect_failure.py --name $@ --expect 'the abstract declares symmetry X Y, not Y' \
 	  --log $(HANDOFF_FAULT_DIR)/symmetry.log -- $(ABSTRACT_CHECK) --lef $(HANDOFF_FAULT_DIR)/symmetry_x_y.lef
 
-# Timing views in the timer, placed alone in a wrapper, against the final netlist with its parasitics
-TIMING_CHECK = python3 scripts/check_timing_view.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --sdc $(HANDOFF_DIR)/$(DESIGN)_func_slow.sdc \
-  --config $(SIGNOFF_CONFIG) --tolerance $(TIMING_TOLERANCE) --pessimism $(TIMING_PESSIMISM) --timer "$(TIMER)"
+# Timing views in the timer, placed alone in a wrapper, against the final netlist with its parasitics and the mode's
+# constraints, at a grid of input transitions and output loads taken from each view's tables. The functional views
+# are named by their corner alone.
+TIMING_CHECK = python3 scripts/check_timing_view.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --tolerance $(TIMING_TOLERANCE) \
+  --relative $(TIMING_RELATIVE) --electrical $(TIMING_ELECTRICAL) --timer "$(TIMER)"
+timing_view = $(HANDOFF_DIR)/$(DESIGN)_$(patsubst func_%,%,$(1)).lib
+timing_corner = $(lastword $(subst _, ,$(1)))
+timing_inputs = $(call timing_view,$(1)) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_$(call timing_corner,$(1)).spef \
+  $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc scripts/check_timing_view.py scripts/port_timing.tcl
+timing_arguments = --mode $(firstword $(subst _, ,$(1))) --corner $(call timing_corner,$(1)) \
+  --lib $(CORNER_LIBS.$(call timing_corner,$(1))) --spef $(HANDOFF_DIR)/$(DESIGN)_$(call timing_corner,$(1)).spef \
+  --sdc $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc
 
-handoff_check_timing_slow handoff_check_timing_fast: handoff_check_timing_%: $(HANDOFF_FILES)
-	@$(TIMING_CHECK) --view $(HANDOFF_DIR)/$(DESIGN)_$*.lib --corner $* --lib $(CORNER_LIBS.$*) \
-	  --spef $(HANDOFF_DIR)/$(DESIGN)_$*.spef --work $(HANDOFF_CHECK_DIR)/timing_$*
+# Run the check on a damaged view, given the mode and corner, the damage and the expected miss. The netlist's figures
+# of the check itself, or else of the first damaged view, are reused, because timing the netlist takes minutes.
+timing_fault = python3 scripts/expect_failure.py --name handoff_check_timing_$(1)_fault --expect '$(3)' \
+  --log $(HANDOFF_FAULT_DIR)/timing_$(1)/$(2).log -- $(TIMING_CHECK) $(call timing_arguments,$(1)) \
+  --view $(HANDOFF_FAULT_DIR)/timing_$(1)/$(2).lib --work $(HANDOFF_FAULT_DIR)/timing_$(1)/$(2) \
+  --netlist-figures $(HANDOFF_CHECK_DIR)/timing_$(1)/netlist.txt $(HANDOFF_FAULT_DIR)/timing_$(1)/pin_removed/netlist.txt
 
-# Remove one input from the view. The netlist's figures of the check above are reused where it has run, because
-# timing the netlist takes minutes.
-handoff_check_timing_slow_fault handoff_check_timing_fast_fault: handoff_check_timing_%_fault: $(HANDOFF_FILES)
-	@mkdir -p $(HANDOFF_FAULT_DIR)
-	@python3 scripts/damage_view.py lib-pin mv_tvalid $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_FAULT_DIR)/pin_removed_$*.lib
-	@figures=$(HANDOFF_CHECK_DIR)/timing_$*/netlist.txt; \
-	python3 scripts/expect_failure.py --name $@ --expect 'port mv_tvalid is missing from the view' \
-	  --log $(HANDOFF_FAULT_DIR)/timing_$*.log -- $(TIMING_CHECK) --view $(HANDOFF_FAULT_DIR)/pin_removed_$*.lib --corner $* \
-	  --lib $(CORNER_LIBS.$*) --spef $(HANDOFF_DIR)/$(DESIGN)_$*.spef --work $(HANDOFF_FAULT_DIR)/timing_$* \
-	  $$(test -s $$figures && echo --netlist-figures $$figures)
+# Remove one input, divide one clock-to-output arc by its late derate, move the corner point of one setup arc by 50 ps
+# and remove the minimum pulse width of clk
+define timing_check
+handoff_check_timing_$(1): $(call timing_inputs,$(1))
+	@$$(TIMING_CHECK) $(call timing_arguments,$(1)) --view $$< --work $(HANDOFF_CHECK_DIR)/timing_$(1)
+
+handoff_check_timing_$(1)_fault: $(call timing_inputs,$(1)) scripts/damage_view.py
+	@mkdir -p $(HANDOFF_FAULT_DIR)/timing_$(1)
+	@python3 scripts/damage_view.py lib-pin mv_tvalid $$< $(HANDOFF_FAULT_DIR)/timing_$(1)/pin_removed.lib
+	@python3 scripts/damage_view.py lib-underate cu_tvalid --amount 1.05 $$< $(HANDOFF_FAULT_DIR)/timing_$(1)/underated.lib
+	@python3 scripts/damage_view.py lib-point mv_tvalid:setup_rising --amount 50 $$< \
+	  $(HANDOFF_FAULT_DIR)/timing_$(1)/point_moved.lib
+	@python3 scripts/damage_view.py lib-timing clk:min_pulse_width $$< $(HANDOFF_FAULT_DIR)/timing_$(1)/width_removed.lib
+	@$$(call timing_fault,$(1),pin_removed,port mv_tvalid is missing from the view)
+	@$$(call timing_fault,$(1),underated,MISS latest output of cu_tvalid against clk at)
+	@$$(call timing_fault,$(1),point_moved,MISS setup of mv_tvalid against clk at 3[0-9.]+ ps)
+	@$$(call timing_fault,$(1),width_removed,clock clk has no minimum pulse width in the view)
+endef
+$(foreach mode_corner,$(MODE_CORNERS),$(eval $(call timing_check,$(mode_corner))))
 
 # Netlist against the final DEF: ports, instances and the pins of every net
 NETLIST_CHECK = python3 scripts/check_netlist_view.py --def $(HANDOFF_SOURCE)/6_final.def --settings flow/settings.tcl
