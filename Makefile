@@ -309,16 +309,18 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/views/$(DESIGN).lef scripts/vi
 	  $(HANDOFF_SOURCE)/views/$(DESIGN)_$*.lib $@
 
 # Take the register that each clock's port budgets count from at each corner, then write each mode's constraints
-# for each corner without the sign-off procedures
-$(HANDOFF_DIR)/clock_edges.txt: $(HANDOFF_SOURCE)/6_final.odb flow/clock_edges.tcl flow/open.tcl flow/settings.tcl \
+# for each corner without the sign-off procedures. The session works in a folder of its own, because the constraints
+# that it reads for each corner are no hand-off files.
+EDGES_DIR := $(HANDOFF_DIR)/edges
+$(EDGES_DIR)/clock_edges.txt: $(HANDOFF_SOURCE)/6_final.odb flow/clock_edges.tcl flow/open.tcl flow/settings.tcl \
   flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@RESULT_DIR=$(HANDOFF_DIR) INPUT_DB=$(HANDOFF_SOURCE)/6_final.odb SPEF=$(HANDOFF_SOURCE)/$(DESIGN)_slow.spef \
-	  scripts/run_stage.sh views $(HANDOFF_DIR)/clock_edges.log $(RUN_LAYOUT) flow/clock_edges.tcl
-	@python3 scripts/check_log.py $(HANDOFF_DIR)/clock_edges.log $(LAYOUT_LOG_FAULTS)
+	@RESULT_DIR=$(EDGES_DIR) INPUT_DB=$(HANDOFF_SOURCE)/6_final.odb SPEF=$(HANDOFF_SOURCE)/$(DESIGN)_slow.spef \
+	  scripts/run_stage.sh views $(EDGES_DIR)/clock_edges.log $(RUN_LAYOUT) flow/clock_edges.tcl
+	@python3 scripts/check_log.py $(EDGES_DIR)/clock_edges.log $(LAYOUT_LOG_FAULTS)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/clock_edges.txt scripts/standalone_sdc.py $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(EDGES_DIR)/clock_edges.txt scripts/standalone_sdc.py $(FUNC_SDC) $(SHIFT_SDC)
 	@python3 scripts/standalone_sdc.py --sdc constraints/$(firstword $(subst _, ,$*)).sdc --mode $* \
-	  --edges $(HANDOFF_DIR)/clock_edges.txt --target handoff \
+	  --edges $(EDGES_DIR)/clock_edges.txt --target handoff \
 	  $(foreach title,$(CORNER_TITLES),--corner $(subst :,=,$(title))) --out $@
 
 # List sizes and checksums of every hand-off file for the release record
