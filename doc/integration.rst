@@ -3,9 +3,9 @@ Tomah-ME integration notes
 
 Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. Its closing sign-off ends in SIGNOFF PASS, and two targets of the project's own stay open, the starting utilization and the clock buffer power at TT (see Open items).
 
-``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views at SS and FF, and the SDC of both modes (``func`` and ``shift``). The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (record 09). What the block does at its ports and registers is specified in the Tomah-ME interface.
+``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views of both modes (``func`` and ``shift``) at SS and FF, and the standalone SDC of each mode at each corner. The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (records 09 and 19). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
-Unless a figure names another record, it was taken on the final layout of release 1.2, which ``make`` builds from commit 01f505d (record 17). Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+Unless a figure names another record, it was taken on the final layout of release 1.3, which ``make`` builds from commit 82fd489 (record 19). Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
 Outline and orientation
 -----------------------
@@ -16,14 +16,14 @@ A copy is 423.90 um wide and 84.78 um high (35,938 um2), a 5:1 rectangle with it
 orientation        allowed  effect
 =================  =======  ======================================================================
 R0 (N)             yes      as built, with the input streams north, the CU stream south, and clocks, resets, register port and scan west
-MY (FN)            untried  with SYMMETRY Y added to the abstract, the west pins move to the east edge in the same south-to-north order, and the north and south pins keep their edges in reverse east-west order (``mv_`` then lies west of ``src_`` and ``ref_``)
+MY (FN)            yes      the west pins move to the east edge in the same south-to-north order, and the north and south pins keep their edges in reverse east-west order (``mv_`` then lies west of ``src_`` and ``ref_``)
 MX (FS), R180 (S)  no       the input streams would face the encoder and the CU stream the decoder
 R90, R270          no       a FinFET macro can't be turned by 90 degrees, and the macros' M4 supply pins run east to west
 =================  =======  ======================================================================
 
-Place every copy in R0. The cells and macros would allow MY, and the block already places its banks both as N and as FN, but the abstract declares no SYMMETRY, so a placer that honours it keeps a copy in R0. No check has been run on a mirrored copy.
+The abstract declares SYMMETRY Y, so you can place a copy in R0 or in MY. The block already places its banks both as N and as FN, and every cell and macro of the kit allows MY. ``make mirror_check`` builds a frame of an R0 copy and an MY copy at the closest pitch given below, and checks that the MY copy's pins and M9 straps match the abstract mirrored, that its M4 and M5 pins lie on the same tracks and its gates on the same 54 nm grid as the R0 copy's, and that the kit's KLayout deck finds no marker over both east edges and the strip between them beyond those of a single copy (record 19).
 
-The table gives how near the block's own metal comes to each edge (measured). Signal wires are taken at their centre lines and the power grid at the outer edges of its shapes. Inside the pins, the wires that end on them reach 0.012 um from the edge, and the first row leaves those ends out.
+The table gives how near the block's own metal comes to each edge (measured). The M9 row was measured on the layout of release 1.3 and the other rows on that of release 1.2, whose grid below M9 release 1.3 keeps. Signal wires are taken at their centre lines and the power grid at the outer edges of its shapes. Inside the pins, the wires that end on them reach 0.012 um from the edge, and the first row leaves those ends out.
 
 .. table:: Least distance from the block's metal to each edge (um)
 
@@ -37,10 +37,10 @@ The table gives how near the block's own metal comes to each edge (measured). Si
    M6 straps                      0.348  0.626  1.320  0.166
    M7 straps                      0.836  0.626  1.320  0.166
    M8 straps                      0.836  1.470  1.320  6.110
-   M9 straps, the supply pins     3.308  0      8.592  0
+   M9 straps, the supply pins     3.412  0      8.488  0
    =============================  =====  =====  =====  =====
 
-The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies in R0, place them at a pitch that is a multiple of 43.2 um (for example 475.2 um, which leaves a 51.30 um channel). A copy in MY has its M9 straps 16.316 um further west than a copy in R0 at the same origin, so move its origin 16.316 um east (modulo 43.2 um) against the R0 copies.
+The abstract blocks every layer from M1 to M9 over the whole outline around its pins, so keep your wires a layer's spacing away from it. The block needs no halo beyond that. The east edge has no pins, so a copy can face the west edge of the next copy across a channel that carries the 113 west pins of that copy. To let one M9 grid serve all four copies, place the R0 copies at a pitch that is a multiple of 43.2 um (for example 475.2 um, which leaves a 51.30 um channel). A copy in MY has its M9 straps 16.524 um further west than a copy in R0 at the same origin, so place its origin 16.524 um east (modulo 43.2 um) of the R0 copies' grid. At that origin its M5 pins lie on the R0 copies' tracks and its gates on their grid too. The closest pitch of an R0 copy and an MY copy whose east edges face each other is then 448.524 um from origin to origin, which leaves a 24.624 um gap. The kit's deck also passes the two copies when they touch, so the gap is set by the M9 grid alone.
 
 Pins
 ----
@@ -81,8 +81,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its gri
 =======  =================  ======  ==========  ==================  ==========
 net      layer              straps  width (um)  centres (um)        pitch (um)
 =======  =================  ======  ==========  ==================  ==========
-``VDD``  M9 pin, vertical   10      1.6         x = 25.708 + 43.2k  43.2
-``VSS``  M9 pin, vertical   10      1.6         x = 4.108 + 43.2k   43.2
+``VDD``  M9 pin, vertical   10      1.6         x = 25.812 + 43.2k  43.2
+``VSS``  M9 pin, vertical   10      1.6         x = 4.212 + 43.2k   43.2
 ``VDD``  M8, horizontal     4       1.6         y = 13.07 + 21.6k   21.6
 ``VSS``  M8, horizontal     4       1.6         y = 2.27 + 21.6k    21.6
 =======  =================  ======  ==========  ==================  ==========
@@ -97,8 +97,8 @@ The static analysis of the closing sign-off feeds both rails ideally at their M9
 =======  =================  ======================  =======================
 rail     drop in the block  from                    left to the chip's grid
 =======  =================  ======================  =======================
-``VSS``  1.18% (8.2 mV)     record 17               0.82% (5.8 mV)
-``VDD``  1.47% (10.3 mV)    record 17               0.53% (3.7 mV)
+``VSS``  1.18% (8.2 mV)     record 19               0.82% (5.8 mV)
+``VDD``  1.42% (10.0 mV)    record 19               0.58% (4.0 mV)
 =======  =================  ======================  =======================
 
 The drop of your grid from the chip's supply to the M9 pins of each copy, with all four copies at full load, must stay within the last column.
@@ -109,16 +109,29 @@ Clocks
 ===========  ==============================  ===================================  ==============  ==============  ================
 clock        ``func``                        ``shift``                            insertion, SS   insertion, FF   skew, SS / FF
 ===========  ==============================  ===================================  ==============  ==============  ================
-``clk``      1.0 ns                          10 ns                                435 ps          270 ps          66 / 58 ps
-``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  445 ps          236 ps          5 / 24 ps
+``clk``      1.0 ns                          10 ns                                436 ps          273 ps          56 / 62 ps
+``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  445 ps          237 ps          13 / 23 ps
 ===========  ==============================  ===================================  ==============  ==============  ================
 
-The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from ``make clock_tree`` on the final layout. The macros' clock pins are not counted. They arrive from 33 ps before to 21 ps after the mean at SS, and from 14 ps before to 21 ps after it at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
+The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from the final stage's clock report. The macros' clock pins are not counted. They arrive from 32 ps before to 24 ps after the mean at SS, and from 14 ps before to 24 ps after it at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 435.1 ps after the edge at the ``clk`` pin at SS and 270.4 ps at FF, and 444.5 ps and 236.4 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 14.4 ps of the mean at SS, 15.6 ps at TT and 17.6 ps at FF, and those of ``cfg_clk`` within 3.7, 9.1 and 14.7 ps (record 17). The Liberty views are written from the routed layout with its propagated tree, so their arcs from ``clk`` and ``cfg_clk`` include the insertion. Their setup and hold arcs carry the block's 5% OCV derate, but their clock-to-output arcs do not, so you must derate the block's arcs as you derate your own cells. Without that, the block's outputs look up to 52 ps faster at SS than they are (record 09, on the layout of release 1.0).
+Every port budget counts from the register nearest its clock's mean arrival at the block's registers, at the corner where it is timed, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 436.4 ps after the edge at the ``clk`` pin at SS and 273.4 ps at FF, and 446.2 ps and 236.7 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 14.5 ps of the mean at SS, 17.4 ps at TT and 19.4 ps at FF, and those of ``cfg_clk`` within 5.0, 8.8 and 14.5 ps (record 19).
+
+The reference register differs by corner, as the table shows for sign-off's timing of this layout (record 19). Each standalone SDC in ``views/`` is written for one mode at one corner (``tomah_me_func_slow.sdc``, ``tomah_me_func_fast.sdc``, ``tomah_me_shift_slow.sdc`` and ``tomah_me_shift_fast.sdc``) and names that corner's register, so you must read each one with the block's netlist at its own corner. For ``clk`` the flow and sign-off may name different registers, which arrive within 0.03 ps of each other.
+
+===========  ======  ==============================================  ==============================================
+clock        corner  reference register (sign-off)                   reference register (standalone SDC)
+===========  ======  ==============================================  ==============================================
+``clk``      SS      ``g_lane[7].u_lane.row_stage[0][0][8]``         ``g_lane[8].u_lane.pair_stage[2][1][10]``
+``clk``      TT      ``g_lane[5].u_lane.block_stage[0][0][2]``       none
+``clk``      FF      ``g_lane[8].u_lane.column_offset[1]``           ``g_lane[3].u_lane.pair_stage[3][1][9]``
+``cfg_clk``  SS      ``u_cfg_port.cfg_rdata[10]``                    ``u_cfg_port.cfg_rdata[10]``
+``cfg_clk``  TT      ``u_cfg_port.request_wdata[1]``                 none
+``cfg_clk``  FF      ``scan_lockup_0``                               ``scan_lockup_0``
+===========  ======  ==============================================  ==============================================
 
 =====================  =========================================  ===========  =========================  ===================
 interface              ports                                      clock        input                      output
@@ -130,7 +143,28 @@ register port          ``cfg_req``, ``cfg_we``, ``cfg_addr``,     ``cfg_clk``  4
 scan, ``shift`` only   ``scan_in``, ``scan_out``                  ``clk``      2 ns                       2 ns
 =====================  =========================================  ===========  =========================  ===================
 
-The budgets are those of the SDC of both modes. The SDCs in ``views/`` stand alone: each port delay counts from the clock pin of one named register, the one nearest the mean arrival, so you read them with the block's netlist. An input budget is the latest time after the mean arrival at which the input may reach its pin. An output budget is the time that the block leaves you from its pin to your register, setup included. The least delay is 0 in every case, so you must hold an input until the mean arrival. The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input, the clocks and resets included, and that every output sees 10 fF.
+The budgets are those of the SDC of both modes. The SDCs in ``views/`` stand alone: each port delay counts from the clock pin of the named register of its corner, so you read them with the block's netlist. An input budget is the latest time after the mean arrival at which the input may reach its pin. An output budget is the time that the block leaves you from its pin to your register, setup included. The least delay is 0 in every case, so you must hold an input until the mean arrival. The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input, the clocks and resets included, and that every output sees 10 fF.
+
+Timing views
+~~~~~~~~~~~~
+
+There is one Liberty view for each mode at each corner: ``tomah_me_slow.lib`` and ``tomah_me_fast.lib`` for ``func``, and ``tomah_me_shift_slow.lib`` and ``tomah_me_shift_fast.lib`` for ``shift``. Each was written from the routed layout with its SPEF, in a session with its one corner loaded, from the mode's SDC without its driving cells, so that the inputs are characterized by transition. The clocks are propagated, so the arcs from ``clk`` and ``cfg_clk`` count from the clock pins and include the insertion.
+
+Each view carries the derates that sign-off times the block with: 1.05 late and 0.95 early on cells and wires, and 1.10 late and 0.90 early on the SRAMs. The late tables carry the late derates and the early tables, which stand in the groups with an ``sdf_cond``, the early ones. The layout tool derates the setup, hold, pulse width and period arcs itself, and ``scripts/derate_view.py`` adds the derates to the clock-to-output and clock tree arcs, which the tool leaves out. Don't derate the block's arcs again. The views of release 1.2 carried no derate on their clock-to-output arcs and asked you to add it.
+
+The output tables and ``max_capacitance`` stop at 46.08 fF. Each output is driven by a ``BUFx2_ASAP7_75t_R``, which reaches the 320 ps slew limit at SS at about 42 fF, and at the next table load, 92.16 fF, the layout tool and sign-off's timer gave earliest outputs at FF up to 5.3 ps apart (record 19).
+
+=======================  ===================  ===================  ===================  ===================
+figure                   ``clk`` at SS        ``clk`` at FF        ``cfg_clk`` at SS    ``cfg_clk`` at FF
+=======================  ===================  ===================  ===================  ===================
+minimum period           959.8 ps             584.0 ps             560.2 ps             300.9 ps
+minimum high pulse       154.3 ps             89.0 ps              55.9 ps              48.3 ps
+minimum low pulse        154.2 ps             111.7 ps             183.4 ps             65.8 ps
+=======================  ===================  ===================  ===================  ===================
+
+The minimum period is the shortest period at which the block's register-to-register paths of that clock meet setup with the 30 ps setup uncertainty and the derates, and it is the same in both modes. The minimum pulse widths are those at a clock transition of 5 ps. They assume the worst of the two pulse width groups of each register's cell and take no credit for the common part of the tree, so they are more pessimistic than sign-off's own pulse width check, which leaves at least 401 ps of room at every clock pin in ``func`` at SS.
+
+``make handoff_check`` holds each view to the final netlist with its SPEF, the mode's constraints and sign-off's derates. It times both at every combination of the input transitions 5, 40 and 319.5 ps (319.4 ps at FF), taken on every input and the clock pins, and of the output loads 0.0345, 1.44 and 46.08 fF, which span the views' tables. Every setup, hold and clock-to-output figure lies within 2 ps or 1% of the netlist's, whichever is larger, every output transition and input capacitance within 5%, and the minimum periods and pulse widths within 2 ps (record 19).
 
 Resets
 ------
@@ -158,12 +192,12 @@ In functional use, hold ``scan_en`` and ``scan_mode`` at 0. For shift, hold both
 figure                                      value                                                        from
 ==========================================  ===========================================================  ======================
 chains                                      16, from ``scan_in[i]`` to ``scan_out[i]``
-chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 17, and measured
+chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 19, and measured
 chain 0                                     64 ``cfg_clk`` flops, the lockup latch ``scan_lockup_0``,     measured
                                             then 861 ``clk`` flops
-shift simulation through all 16 chains      passes                                                       record 17
-setup slack in ``shift`` at SS              +436 ps                                                      record 17
-hold slack, both modes, worst at FF         +4.5 ps                                                      record 17
+shift simulation through all 16 chains      passes                                                       record 19
+setup slack in ``shift`` at SS              +435.5 ps                                                    record 19
+hold slack, both modes, worst at FF         +9.7 ps                                                      record 19
 ==========================================  ===========================================================  ======================
 
 The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
@@ -171,23 +205,24 @@ The lockup latch keeps chain 0 whole across the two clock trees. The chains are 
 Power
 -----
 
-The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 17). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
+The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 19). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts.
 
 ============  ==============  ===========  ========  ==================  =====
 workload      standard cells  clock group  leakage   share of full load  limit
 ============  ==============  ===========  ========  ==================  =====
-full load     22.88 mW        5.27 mW      0.33 mW   100%
-quarter load  3.51 mW         1.63 mW      0.41 mW   15.3%               40%
-idle          1.83 mW         1.31 mW      0.47 mW   8.0%                15%
+full load     22.51 mW        5.17 mW      0.32 mW   100%
+quarter load  3.46 mW         1.62 mW      0.40 mW   15.4%               40%
+idle          1.81 mW         1.31 mW      0.45 mW   8.1%                15%
 ============  ==============  ===========  ========  ==================  =====
 
-The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.91 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 67.0 mW for a copy at full load, of which 39.9 mW are macros and 6.3 mW clock (73.7 and 12.4 mW in release 1.1). Four copies at full load take 91.5 mW of standard cell power at SS, with the macros on top. SLVT cells are 5.33% of the 60,709 standard cells (``make checks``), against a ceiling of 25%.
+The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.87 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 67.0 mW for a copy at full load, of which 39.9 mW are macros and 6.3 mW clock (73.7 and 12.4 mW in release 1.1). Four copies at full load take 90.0 mW of standard cell power at SS, with the macros on top. SLVT cells are 5.29% of the 60,744 standard cells (``make checks``), against a ceiling of 25%.
 
 Open items
 ----------
 
 * The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height, where it can start at 51.3% at most, and the floorplan starts at 51.0% (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
-* The clock buffers take 6.10 mW at TT and full load, against the 6.0 mW that release 1.2 aimed at. The miss stays listed in ``signoff/pending`` under the project's own key ``clock_buffer_power`` (record 17).
-* Sign-off's worst hold slack is +4.5 ps, at FF on the register port's inputs, because sign-off counts their budget from the ``cfg_clk`` register nearest the mean at each corner, and the flow, with both corners loaded, from one register for both. Hold into ``cfg_`` inputs therefore has less room at FF than the flow's 10 ps margin suggests (record 17).
-* Sign-off's own comparison of the final netlist with the RTL leaves 921 of 46,091 points in the lanes to random cycles (record 17). ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08), and it passed on this layout too.
-* The abstract declares no SYMMETRY, and no mirrored copy has been checked.
+* The clock buffers take 6.09 mW at TT and full load, against the 6.0 mW that release 1.2 aimed at. The miss stays listed in ``signoff/pending`` under the project's own key ``clock_buffer_power`` (records 17 and 19).
+* The views' minimum pulse widths take no credit for the common part of the tree and are about twice what sign-off's own check needs. They are safe for your timing, and ``make handoff_check`` holds them to the netlist by the layout tool's definition (record 19).
+* For ``clk`` the standalone SDCs and sign-off name different reference registers at SS and FF, which arrive within 0.03 ps of each other (record 19).
+* Sign-off's own comparison of the final netlist with the RTL leaves 116 of 46,091 points in the lanes to random cycles (record 19). ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08), and it passed on this layout too.
+* The mirrored frame's DRC ran over both east edges and the strip between the copies, not over two whole copies.

@@ -160,3 +160,31 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0045
      - 19,280
      - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 6.10 mW at TT; SIGNOFF PASS with 29 checks from a clean checkout of c72085e, and SIGNOFF PASS with 30 in the release run on e20115c; DRC 0 outside stock rules, LVS pass, IR drop 1.47%
+   * - A: port budgets from each corner's reference register, routed repair and final stage on OpenROAD's extraction, commit eda86da (record 19)
+     - final, ECO
+     - 0 (+0.037)
+     - 0
+     - +0.0095
+     - 19,292
+     - ``slack`` and ``electrical`` passed; clock buffers 6.10 mW at TT
+   * - B: the lockup latch counted at its falling edge in the reference mean (record 19)
+     - final, ECO
+     - 0 (+0.030)
+     - 0
+     - +0.0096
+     - not kept
+     - ``slack`` and ``electrical`` passed
+   * - C: M9 straps 0.104 um east for a mirrored copy, commit 97dc948 without its timing setting, built again from 82fd489, the layout of release 1.3 (record 19)
+     - final, ECO
+     - 0 (+0.040)
+     - 0
+     - +0.0097
+     - 19,277
+     - ``slack``, ``electrical``, ``power`` and ``drc`` passed; clock buffers 6.09 mW at TT; SIGNOFF PASS with 29 checks from a clean checkout of c7f26f2; IR drop 1.42%
+   * - D: gates with tied inputs timed input by input in every stage, commit 56f7993 (record 19)
+     - final, ECO
+     - 0 (+0.028)
+     - 0
+     - +0.0096
+     - not kept
+     - ``electrical`` failed at four scan enable buffers (340.5 ps against 320 ps)
