@@ -5,7 +5,7 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 1.3 keeps the logic and the outline of release 1.2 and makes the block time the same way in the flow, in sign-off and at the chip. The flow counts every port budget from the register that sign-off picks at each corner, and extracts its routed wires with the via resistance that sign-off's extraction has. The timing views of both modes carry sign-off's derates and are held to the netlist over a grid of transitions and loads, and the abstract declares SYMMETRY Y after a mirrored copy was checked beside an R0 one. Its layout is the one that `make` builds from commit 82fd489. The closing whole sign-off (record 19), made by `make signoff` from a clean checkout of commit c7f26f2, which builds that layout, ended in **SIGNOFF PASS**, and the release run on its release commit follows (record 20). Sign-off judges its own checks alone, and two targets of the project's own stay open: the clock buffer power at TT, 0.09 mW over release 1.2's target, and the 52% starting utilization (design review DR-3). Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 19 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 1.3 keeps the logic and the outline of release 1.2 and makes the block time the same way in the flow, in sign-off and at the chip. The flow counts every port budget from the register that sign-off picks at each corner, and extracts its routed wires with the via resistance that sign-off's extraction has. The timing views of both modes carry sign-off's derates and are held to the netlist over a grid of transitions and loads, and the abstract declares SYMMETRY Y after a mirrored copy was checked beside an R0 one. Its layout is the one that `make` builds from commit 82fd489. The closing whole sign-off (record 19), made by `make signoff` from a clean checkout of commit c7f26f2, which builds that layout, ended in **SIGNOFF PASS**, and the release run on its release commit fded9e0 passed as well (record 20). Sign-off judges its own checks alone, and two targets of the project's own stay open: the clock buffer power at TT, 0.09 mW over release 1.2's target, and the 52% starting utilization (design review DR-3). Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 19 unless the row names another run; the run records under `runs/` hold the report lines.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
@@ -65,7 +65,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 | 1.0 | b2a8a3c | ee63a71 | SIGNOFF OPEN, the outline goal open (record 11) | SIGNOFF FAIL on the outline goal (record 12) |
 | 1.1 | ccf530f | fa94fa0 | SIGNOFF PASS (record 14) | SIGNOFF PASS (record 15) |
 | 1.2 | 01f505d | e20115c | SIGNOFF PASS (record 17) | SIGNOFF PASS (record 18) |
-| 1.3 | 82fd489 | the release run follows | SIGNOFF PASS (record 19) | (record 20) |
+| 1.3 | 82fd489 | fded9e0 | SIGNOFF PASS (record 19) | SIGNOFF PASS (record 20) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
