@@ -13,6 +13,8 @@
     "rtl/mv_ingest.sv",
     "rtl/ref_ingest.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision.sv",
+    "rtl/revision_bit.sv",
     "rtl/satd_lane.sv",
     "rtl/search_seq.sv",
     "rtl/skid_buffer.sv",

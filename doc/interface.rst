@@ -349,10 +349,10 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - CTUs whose last CU has been sent, modulo 2^16
    * - 0x1C
      - INFO
-     - [7:0]
+     - see below
      - RO
-     - N
-     - number of lanes
+     -
+     - build and revision
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -382,6 +382,24 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - RO
      - ``cfg_rst_n`` to 0
      - core resets since the last register port reset, held at 255
+
+.. list-table:: INFO
+   :header-rows: 1
+
+   * - bits
+     - name
+     - value
+     - function
+   * - [7:0]
+     - LANES
+     - N
+     - number of lanes
+   * - [15:8]
+     - REVISION
+     - 0x00 in release 1.4
+     - metal revision of the layout
+
+REVISION tells one metal revision of a layout from the next. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side in the base layers, so that a fix in metal alone can set it. It is 0x00 in the base layout and the RTL, and a metal revision sets it to the value that its ECO record gives.
 
 Register access
 ~~~~~~~~~~~~~~~

@@ -21,6 +21,13 @@ package tomah_model_pkg;
     ref_index: 4'h0
   };
 
+  // INFO as a read returns it, with the metal revision of the base layout
+  localparam logic [7:0] REVISION = 8'h00;
+
+  function automatic logic [31:0] info_value(int lanes);
+    return {16'h0000, REVISION, 8'(lanes)};
+  endfunction
+
   // Vectors in z-order of 4x4 blocks, pixels as [row][column]
   typedef logic [31:0] vector_set_t[256];
   typedef logic [7:0] source_t[64][64];

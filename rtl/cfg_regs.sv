@@ -55,6 +55,7 @@ module cfg_regs #(
   logic        rst_last;
   logic        core_reset_rise;
   logic [31:0] read_value;
+  logic [7:0]  revision_value;
   logic        access_clk;
   logic        config_clk;
   logic        rdata_clk;
@@ -212,6 +213,10 @@ module cfg_regs #(
     end
   end
 
+  revision u_revision (
+    .value (revision_value)
+  );
+
   // Read the addressed register
   always_comb begin
     read_value = 32'd0;
@@ -241,7 +246,8 @@ module cfg_regs #(
         read_value[15:0] = ctu_count;
       end
       ADDR_INFO: begin
-        read_value[7:0] = 8'(LANES);
+        read_value[7:0]  = 8'(LANES);
+        read_value[15:8] = revision_value;
       end
       default: begin
       end

@@ -1,0 +1,9 @@
+// Behavioural model of the tie-high cell
+
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
