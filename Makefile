@@ -62,8 +62,10 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 ECO_DIR := $(BUILD)/eco
-FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/scan_enable_tree.tcl
+FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl \
+  flow/spares.tcl
+PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/scan_enable_tree.tcl \
+  flow/spares.tcl
 CTS_SCRIPTS := flow/open.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_common.tcl flow/hold_repair.tcl \
   flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/route.tcl flow/hold_repair.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl

@@ -147,7 +147,7 @@ if {$delay_buffers > 0} {
 # brings its clock nearest to bank_clock_lead before the mean at both corners.
 set gate_feeds {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

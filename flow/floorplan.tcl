@@ -339,5 +339,56 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# Spread the spare groups over the west logic, the channels between the banks and the east logic
+source [file join [file dirname [info script]] spares.tcl]
+set spare_columns {}
+foreach {start end} [list $core_llx [expr {$core_llx + $west_end_width + $west_lanes * $lane_width}] $centre_east $core_urx] {
+  set count [expr {int(ceil(($end - $start) / $spare_pitch))}]
+  for {set column 0} {$column < $count} {incr column} {
+    lappend spare_columns [expr {$start + ($column + 0.5) * ($end - $start) / $count}]
+  }
+}
+foreach {kind name detail} $centre_layout {
+  if {$kind eq "zone"} {
+    lassign [dict get $zones $name] start end
+    lappend spare_columns [expr {($start + $end) / 2.0}]
+  }
+}
+set spare_groups 0
+set spare_offset 0.0
+foreach x [lsort -real $spare_columns] {
+  for {set level 0} {$level < $spare_rows} {incr level} {
+    set y [expr {$core_lly + ($level + 0.5) * $core_height / $spare_rows}]
+    set insts [add_spare_group $spare_groups]
+    set offset [place_side_by_side $insts $x $y]
+    foreach inst $insts {
+      $inst setDoNotTouch 1
+    }
+    set spare_offset [expr {max($spare_offset, $offset)}]
+    incr spare_groups
+  }
+}
+global_connect
+puts "spares: $spare_groups groups of [expr {[llength $spare_mix] / 2}] cells, each within [format %.2f $spare_offset] um of its point"
+
+# Keep the revision bits' nets from repair, with each tie-high output open
+foreach inst [$block getInsts] {
+  if {![regexp $revision_pattern [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    } else {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 write_db $result_dir/2_floorplan.odb
 write_def $result_dir/2_floorplan.def

@@ -60,6 +60,39 @@ foreach port {scan_en scan_mode} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Stand each revision bit's tie cells side by side at the read logic that takes the bit, fixed, so that a metal
+# revision can move the bit's net between them
+source [file join [file dirname [info script]] spares.tcl]
+set revision_pairs [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $revision_pattern [$inst getName] -> bit kind]} {
+    dict set revision_pairs $bit $kind $inst
+  }
+}
+if {[dict size $revision_pairs] != 8} {
+  error "place: [dict size $revision_pairs] revision bits found, 8 expected"
+}
+set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+dict for {bit pair} $revision_pairs {
+  set low [dict get $pair low]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$low findITerm L] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    }
+  }
+  set insts [list $low [dict get $pair high]]
+  set offset [place_side_by_side $insts [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  foreach inst $insts {
+    $inst setDoNotTouch 1
+  }
+  puts "place: revision bit $bit [format %.2f $offset] um from its read logic"
+}
+
 detailed_placement
 check_placement
 

@@ -3,10 +3,13 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan_common.tcl]
 
-# Tell the buffers and inverters that repair put on a flop's output
+# Tell the buffers and inverters that repair put on a flop's output, clock inverters too, since the placement's repair
+# may buffer a scan path with one. Spare cells pass nothing.
 proc passes_data {inst} {
+  global spare_pattern
   set master [[$inst getMaster] getName]
-  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+  set passes [expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}]
+  return [expr {$passes && ![string match $spare_pattern [$inst getName]]}]
 }
 
 # Find the scan input that a net reaches through them

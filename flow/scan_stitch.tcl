@@ -16,7 +16,7 @@ proc location {inst} {
 set core_flops {}
 set port_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

@@ -84,6 +84,31 @@ set scan_buffer_cell BUFx8_ASAP7_75t_R
 set scan_buffer_fanout 16
 set scan_buffer_span 60.0
 
+# Spare cells, a group of this mix in each column of the west and east logic at most spare_pitch apart and in each
+# channel between the banks, at spare_rows heights. The mix follows the netlist's commonest logic cells and what a fix of
+# a few gates and a register needs, at x1 or x2 and RVT.
+set spare_mix {
+  inv_0 INVx1_ASAP7_75t_R
+  inv_1 INVx1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  xor2 XOR2x2_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  ao32 AO32x1_ASAP7_75t_R
+  flop_0 SDFHx1_ASAP7_75t_R
+  flop_1 SDFHx1_ASAP7_75t_R
+  clock_gate ICGx1_ASAP7_75t_R
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_pattern spare_*
+set spare_pitch 30.0
+set spare_rows 3
+set revision_pattern {^u_cfg_regs\.u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_bit\.u_(low|high)$}
+
 # Placement
 set place_density 0.60
 set setup_target -50
