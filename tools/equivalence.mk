@@ -114,3 +114,51 @@ equivalence_lanes_fault: $(PLACE_DIR)/3_place.odb
 
 equivalence_lanes_run:
 	$(call prove_lanes,$(LANES_RUN_DIR),$(LANES_RUN_NETLIST))
+
+
+# Synthesized netlist against release 1.3's, to show that the revision field changed only its bits and their read path
+
+# The netlist of the new RTL must equal release 1.3's register by register while REVISION is 0x00, and with any one
+# bit moved to its tie-high cell it must differ from it at that bit's read register alone
+REVISION_BASE := 82fd489
+REVISION_DIR = $(realpath $(BUILD))/revision
+REVISION_JOB = printf '%s\n' \
+  "input_paths: ['in/base.v', 'in/$(1).v']" \
+  "verilog_design1_top: '$(DESIGN)'" \
+  "verilog_design2_top: '$(DESIGN)'" \
+  "liberty_files: [$(EQUIV_LIBS)]" \
+  "registers: paired" \
+  "clock: ['clk', 'cfg_clk']" \
+  "control_rule: off" \
+  "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
+  "threads: $(THREADS)" \
+  "report_json: '$(1).json'" \
+  "log_file: '$(1).log'" > $(REVISION_DIR)/$(1).yaml
+
+.PHONY: revision_compare
+revision_compare: $(SYNTH_DIR)/$(DESIGN).v
+	@echo "revision_compare: synthesizing the RTL of $(REVISION_BASE) with its own script"
+	@rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)/in $(REVISION_DIR)/base
+	@git archive $(REVISION_BASE) rtl tools/synth.tcl | tar -x -C $(REVISION_DIR)/base
+	@RESULT_DIR=$(REVISION_DIR)/base/synth TOP=$(DESIGN) RTL_FILES="$$(ls $(REVISION_DIR)/base/rtl/*.sv)" \
+	  PARAMETERS="LANES=$(LANES)" $(SYNTHESIS) $(REVISION_DIR)/base/tools/synth.tcl > $(REVISION_DIR)/base/synth.log 2>&1 \
+	  || { tail -n 20 $(REVISION_DIR)/base/synth.log; exit 1; }
+	@cp $(REVISION_DIR)/base/synth/$(DESIGN).v $(REVISION_DIR)/in/base.v
+	@cp $(SYNTH_DIR)/$(DESIGN).v $(REVISION_DIR)/in/new.v
+	@python3 scripts/revision_netlist.py compare --before $(REVISION_DIR)/in/base.v --after $(REVISION_DIR)/in/new.v \
+	  | tee $(REVISION_DIR)/cells.txt
+	@$(call REVISION_JOB,new)
+	@cd $(REVISION_DIR) && eqcheck --config new.yaml > new.run 2>&1; status=$$?; \
+	  grep -h 'Verdict' new.run | sed 's/^.*\] /revision_compare: REVISION 0x00: /'; \
+	  if [ $$status -ne 0 ]; then echo "revision_compare: FAIL, the netlists differ with REVISION 0x00"; exit 1; fi
+	@for bit in 0 1 2 3 4 5 6 7; do \
+	  python3 scripts/revision_netlist.py set --netlist $(REVISION_DIR)/in/new.v --bit $$bit --out $(REVISION_DIR)/in/bit_$$bit.v \
+	    || exit 1; \
+	  $(call REVISION_JOB,bit_$$bit); \
+	  (cd $(REVISION_DIR) && eqcheck --config bit_$$bit.yaml > bit_$$bit.run 2>&1); status=$$?; \
+	  points=$$(grep -h 'diagnosis: points that differ' $(REVISION_DIR)/bit_$$bit.run | sed 's/^.*): //'); \
+	  echo "revision_compare: bit $$bit set, exit $$status, differs at $$points"; \
+	  if [ $$status -ne 1 ] || [ "$$points" != "u_cfg_regs.acknowledge_rdata[$$((bit + 8))]\$$_DFF_P_:data" ]; then \
+	    echo "revision_compare: FAIL, bit $$bit does not reach INFO[$$((bit + 8))] alone"; exit 1; fi; \
+	done
+	@echo "revision_compare: PASS"
