@@ -500,6 +500,7 @@ include scripts/analysis.mk
 # Continuous integration, 18 steps that need no routing: the sources, the flow through placement, equivalence,
 # the lane registers' proof, early sign-off, the layout check and the own checks, each with its fault where it has one
 ci: signoff_sources place equivalence equivalence_lanes equivalence_lanes_fault signoff_early check_layout check_layout_fault
-	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state check_gate_activity
-	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault check_gate_activity_fault
-	@echo "ci: 18 passed, 0 failed"
+	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state check_gate_activity check_spares check_spare_reach
+	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault check_gate_activity_fault \
+	  check_spares_fault check_spare_reach_fault
+	@echo "ci: 22 passed, 0 failed"

@@ -12,9 +12,9 @@ ANALYSIS_LEFS := --lef $(CELL_LEFS) $(MACRO_LEFS)
 SIGNOFF_POWER_TABLE ?= $(SIGNOFF_OUT)/full/power/instances.tsv
 CHECK_POWER_TABLE := $(BUILD)/checks/final/power/runs/full_instances_all.rpt
 
-POWER_GROUPS = python3 scripts/power_groups.py --def $(ANALYSIS_DEF) $(ANALYSIS_LIBS) $(ANALYSIS_LEFS)
+POWER_GROUPS = python3 scripts/power_groups.py --def $(ANALYSIS_DEF) $(ANALYSIS_LIBS) $(ANALYSIS_LEFS) --spares '$(SPARE_PATTERN)'
 HOLD_STRINGS = python3 scripts/hold_strings.py --def $(ANALYSIS_DEF) $(ANALYSIS_LIBS) $(ANALYSIS_LEFS)
-CLOCK_NETWORK = python3 scripts/clock_network.py --def $(ANALYSIS_DEF) $(ANALYSIS_LIBS)
+CLOCK_NETWORK = python3 scripts/clock_network.py --def $(ANALYSIS_DEF) $(ANALYSIS_LIBS) --spares '$(SPARE_PATTERN)'
 
 .PHONY: analysis analysis_fault
 analysis: $(ANALYSIS_DIR)/power_groups_tt.rpt $(ANALYSIS_DIR)/power_groups_ss.rpt $(ANALYSIS_DIR)/hold_strings.rpt \

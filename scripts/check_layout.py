@@ -509,7 +509,9 @@ def check_chains(checker, design, masters, settings):
     chain_count = int(settings["scan_chains"])
     balance = float(settings["scan_balance"])
     first_stage = settings["first_stage_pattern"]
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    spares = settings["spare_pattern"]
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDF") and not fnmatch.fnmatchcase(name, spares)}
     plain_flops = [name for name, component in design["components"].items()
                    if component["master"].startswith("DFF")]
     broken = []

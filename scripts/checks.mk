@@ -10,10 +10,12 @@ CHECK_STAGE ?= place
 CHECK_DIR := $(BUILD)/checks/$(CHECK_STAGE)
 ifeq ($(CHECK_STAGE),final)
 CHECK_DB := $(ECO_DIR)/final/6_final.odb
+CHECK_DEF := $(ECO_DIR)/final/6_final.def
 CHECK_NETLIST := $(ECO_DIR)/final/$(DESIGN).v
 CHECK_SPEF := $(ECO_DIR)/final/$(DESIGN)_slow.spef
 else
 CHECK_DB := $(PLACE_DIR)/3_place.odb
+CHECK_DEF := $(PLACE_DIR)/3_place.def
 CHECK_NETLIST := $(PLACE_DIR)/3_place.v
 CHECK_SPEF :=
 endif
@@ -28,6 +30,7 @@ setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' flow/setting
 SCAN_CHAINS := $(call setting,scan_chains)
 SCAN_SPREAD_MOST := $(call setting,scan_balance)
 SLVT_MOST := $(call setting,slvt_share_limit)
+SPARE_PATTERN := $(call setting,spare_pattern)
 
 # Gating and power limits
 GATED_LEAST := 0.90
@@ -35,25 +38,32 @@ IDLE_MOST := 0.15
 QUARTER_MOST := 0.40
 QUARTER_PERIOD := 32680
 
+# Spare limits: spare cells against the synthesized cells, and the distance from any cell to a whole group
+SPARE_SHARE_LEAST := 0.01
+SPARE_REACH_MOST := 40
+
 # Read the bench sources from the design record
 bench_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["$(1)"]))')
 BENCH_FILES := $(call bench_field,files)
 BENCH_INCLUDES := $(call bench_field,inc)
 BENCH_SOURCES := $(BENCH_FILES) $(foreach folder,$(BENCH_INCLUDES),$(wildcard $(folder)/*))
 
-CHECKS := check_clock_gating check_slvt check_scan_shift check_power check_four_state check_gate_activity
-.PHONY: checks checks_fault $(CHECKS) $(CHECKS:%=%_fault)
+CHECKS := check_clock_gating check_slvt check_scan_shift check_power check_four_state check_gate_activity check_spares \
+  check_spare_reach
+.PHONY: checks checks_fault $(CHECKS) $(CHECKS:%=%_fault) spare_leakage
 .NOTPARALLEL: checks checks_fault
 checks: $(CHECKS)
 checks_fault: $(CHECKS:%=%_fault)
 
 # Clock gating share
+GATING_CHECK = python3 scripts/clock_gating.py $(CHECK_VIEWS) --least $(GATED_LEAST) --spares '$(SPARE_PATTERN)'
+
 check_clock_gating: $(CHECK_DB)
-	@python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_VIEWS) --least $(GATED_LEAST)
+	@$(GATING_CHECK) --netlist $(CHECK_NETLIST)
 
 check_clock_gating_fault:
 	@python3 scripts/expect_failure.py --name $@ --expect '^clock_gating: FAIL, [0-9.]+% gated' --log $(CHECK_DIR)/fault/gating.log \
-	  -- python3 scripts/clock_gating.py --netlist tests/cases/gating_short.v $(CHECK_VIEWS) --least $(GATED_LEAST)
+	  -- $(GATING_CHECK) --netlist tests/cases/gating_short.v
 
 # SLVT share of the standard cells
 check_slvt: $(CHECK_DB)
@@ -65,7 +75,7 @@ check_slvt_fault:
 
 # Scan chains traced in the netlist, then shifted in simulation
 SCAN_CHECK = python3 scripts/scan_shift.py $(CHECK_VIEWS) --models $(MACRO_MODELS) --bench tests/scan_shift_tb.sv \
-  --chains $(SCAN_CHAINS) --balance $(SCAN_SPREAD_MOST) --simulate "$(RUN_SCAN_SIMULATION)"
+  --chains $(SCAN_CHAINS) --balance $(SCAN_SPREAD_MOST) --simulate "$(RUN_SCAN_SIMULATION)" --spares '$(SPARE_PATTERN)'
 
 check_scan_shift: $(CHECK_DB)
 	@$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
@@ -155,3 +165,45 @@ check_gate_activity_fault: $(GATE_DIR)/fault.f
 	  --log $(GATE_DIR)/fault.log \
 	  -- python3 scripts/gate_activity.py --simulate "$(call run_gate_activity,$<)" \
 	  --run "+test=quarter +open_gate=lane" --run "+test=quarter +open_gate=walk" --work $(GATE_DIR)/fault
+
+# Spare groups and revision bits of the placed or final DEF
+SPARE_VIEWS := --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl
+SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_VIEWS) --synthesis-summary $(SYNTH_DIR)/summary.txt \
+  --least $(SPARE_SHARE_LEAST)
+SPARE_FAULT_DIR := $(CHECK_DIR)/fault/spares
+
+check_spares: $(CHECK_DB)
+	@$(SPARE_CHECK) --def $(CHECK_DEF)
+
+# Move an input of a spare cell onto a port's net, then another onto VSS
+check_spares_fault: $(CHECK_DB)
+	@python3 scripts/spare_fault.py move-pin $(CHECK_DEF) $(SPARE_FAULT_DIR)/design_net.def spare_00_nand2 A cfg_req
+	@python3 scripts/expect_failure.py --name $@ --log $(SPARE_FAULT_DIR)/design_net.log \
+	  --expect '^spares: wiring +MISS spare_00_nand2/A is on the design net cfg_req' \
+	  -- $(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/design_net.def
+	@python3 scripts/spare_fault.py move-pin $(CHECK_DEF) $(SPARE_FAULT_DIR)/supply.def spare_01_aoi21 B VSS
+	@python3 scripts/expect_failure.py --name $@ --log $(SPARE_FAULT_DIR)/supply.log \
+	  --expect '^spares: wiring +MISS spare_01_aoi21/B is on the supply net VSS' \
+	  -- $(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/supply.def
+	@rm -f $(SPARE_FAULT_DIR)/design_net.def $(SPARE_FAULT_DIR)/supply.def
+
+# Distance from every standard cell to the farthest cell of its nearest group
+SPARE_REACH = python3 scripts/spare_reach.py $(SPARE_VIEWS) --most $(SPARE_REACH_MOST)
+
+check_spare_reach: $(CHECK_DB)
+	@$(SPARE_REACH) --def $(CHECK_DEF)
+
+# Remove spare_00_, the group in the south-west corner. The next groups stand about 25 um east of it and 28 um north,
+# so the reset synchronizers and input buffers in the corner lie over 40 um from the farthest cell of either.
+check_spare_reach_fault: $(CHECK_DB)
+	@python3 scripts/spare_fault.py remove-group $(CHECK_DEF) $(SPARE_FAULT_DIR)/group_removed.def spare_00_
+	@python3 scripts/expect_failure.py --name $@ --expect '^spare_reach: FAIL, [0-9]+ cells over $(SPARE_REACH_MOST) um' \
+	  --log $(SPARE_FAULT_DIR)/group_removed.log -- $(SPARE_REACH) --def $(SPARE_FAULT_DIR)/group_removed.def
+	@rm -f $(SPARE_FAULT_DIR)/group_removed.def
+
+# Area and leakage of the spare groups at SS and TT from the Liberty views, for the release record
+SPARE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
+
+spare_leakage: $(CHECK_DB)
+	@python3 scripts/spare_leakage.py --def $(CHECK_DEF) $(SPARE_VIEWS) --slow $(CELL_LIBS) \
+	  --typical $(SPARE_TYPICAL_LIBS) --out $(CHECK_DIR)/spare_leakage.txt

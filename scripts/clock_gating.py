@@ -3,9 +3,11 @@
 
 import argparse
 import collections
+import fnmatch
 import sys
 
 from netlist import Design, Liberty, Netlist, ViewError, lef_classes, physical_cells
+from spares import tied_value
 
 
 def main():
@@ -14,6 +16,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--least", type=float, required=True, help="least share of flops behind a gate, 0 to 1")
+    parser.add_argument("--spares", required=True, help="name pattern of the spare cells, such as spare_*")
     arguments = parser.parse_args()
 
     # Read the views
@@ -23,11 +26,13 @@ def main():
     print(f"clock_gating: reading {arguments.netlist}")
     design = Design(Netlist(arguments.netlist), liberty, physical)
 
-    # Trace every clock pin of every flop and latch back to a gate or a port
+    # Trace every clock pin of every flop and latch back to a gate or a port. A spare flop's clock pin is tied, and
+    # the flop counts as one that no gate clocks.
     flops = 0
     gated = 0
     gates = set()
     ungated = collections.Counter()
+    spares = 0
     for instance, (cell_name, _) in design.netlist.instances.items():
         if cell_name in physical:
             continue
@@ -38,6 +43,10 @@ def main():
         clock_pins = cell.clock_pins()
         if not clock_pins:
             raise ViewError(f"{cell_name} has no clock pin in its Liberty view")
+        if fnmatch.fnmatchcase(instance, arguments.spares) and \
+                all(tied_value(design, design.netlist.net(instance, pin)) is not None for pin in clock_pins):
+            spares += 1
+            continue
         behind_gate = True
         for pin in clock_pins:
             net = design.netlist.net(instance, pin)
@@ -68,6 +77,10 @@ def main():
               f"{len(ungated) - 12} other groups")
     share = gated / flops
     verdict = "PASS" if share >= arguments.least else "FAIL"
+    print(f"clock_gating: {spares} spare flops with their clock pins tied count as ungated")
+    if spares:
+        print(f"clock_gating: without them {100 * gated / (flops - spares):.2f}% of {flops - spares} design flops "
+              "are gated")
     print(f"clock_gating: {gated} of {flops} flops and latches sit behind {len(gates)} clock gates")
     print(f"FIGURE clock_gating_pct {100 * share:.2f}")
     print(f"clock_gating: {verdict}, {100 * share:.2f}% gated against a floor of {100 * arguments.least:.0f}%")

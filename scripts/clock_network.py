@@ -33,7 +33,7 @@ LEVEL_TITLES = {
 HOLD_NAMES = ("hold*",)
 SCAN_ENABLE_PORT = "scan_en"
 GROUPS = ("register", "clock_gate", "clock_buffer", "hold_buffer", "scan_enable_tree", "port_buffer", "logic", "macro",
-          "physical")
+          "physical", "spare")
 GROUP_TITLES = {
     "register": "registers",
     "clock_gate": "clock gates",
@@ -44,6 +44,7 @@ GROUP_TITLES = {
     "logic": "logic",
     "macro": "macros",
     "physical": "physical cells",
+    "spare": "spare cells and their ties",
 }
 
 MASTER = re.compile(r"^([A-Z]+)(x\w+?)_ASAP7_75t_(R|L|SL)$")
@@ -112,7 +113,8 @@ class ClockBuffer:
 class Layout:
     """The final netlist and every component of the DEF, each instance placed in one group"""
 
-    def __init__(self, def_path, netlist_path, lib_paths, log=print):
+    def __init__(self, def_path, netlist_path, lib_paths, log=print, spares="spare_*"):
+        self.spare_pattern = spares
         log(f"reading {len(lib_paths)} Liberty files")
         self.liberty = Liberty(lib_paths)
         log(f"reading the components of {def_path}")
@@ -152,7 +154,10 @@ class Layout:
 
     def place_by_master(self):
         for name, master in self.masters.items():
-            if matches(master, PHYSICAL_MASTERS):
+            if fnmatch.fnmatchcase(name, self.spare_pattern):
+                # Spare cells have their clock pins tied, so no clock trace reaches them
+                self.group[name] = "spare"
+            elif matches(master, PHYSICAL_MASTERS):
                 self.group[name] = "physical"
             elif matches(master, MACRO_MASTERS):
                 self.group[name] = "macro"
@@ -371,6 +376,7 @@ def add_view_arguments(parser):
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for every component")
     parser.add_argument("--netlist", required=True, help="final Verilog netlist, for the connections")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty views of the cells and macros")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells")
 
 
 def main():
@@ -382,7 +388,7 @@ def main():
     def log(text):
         print(f"clock_network: {text}", flush=True)
 
-    layout = Layout(arguments.def_path, arguments.netlist, arguments.lib, log=log)
+    layout = Layout(arguments.def_path, arguments.netlist, arguments.lib, log=log, spares=arguments.spares)
 
     # Count the groups and the clock buffers by level
     counts = collections.Counter(layout.group.values())

@@ -79,6 +79,31 @@ def read_power(path):
     return cells, parts, leakage
 
 
+def read_spares(path):
+    """Count, leakage and total power in watts of the spare cells, from their report of each instance"""
+    if not os.path.exists(path):
+        raise PowerError(f"no report of the spare cells {path}, so the design holds none")
+    count = 0
+    leakage = 0.0
+    total = 0.0
+    body = False
+    for line in open(path):
+        words = line.split()
+        if not body:
+            body = bool(words) and words[0].startswith("---")
+            continue
+        if not words:
+            continue
+        if len(words) != 5:
+            raise PowerError(f"{path}: cannot read '{line.strip()}'")
+        count += 1
+        leakage += float(words[2])
+        total += float(words[3])
+    if count == 0:
+        raise PowerError(f"{path} lists no spare cell")
+    return count, leakage, total
+
+
 def read_annotation(path):
     counts = {}
     for line in open(path):
@@ -167,6 +192,8 @@ def main():
         environment = dict(os.environ, INPUT_DB=arguments.database, SPEF=arguments.spef, SAIF=f"{prefix}.saif",
                            SAIF_SCOPE=arguments.scope, RESULT_DIR=arguments.work, WORKLOAD=name)
         command = shlex.split(arguments.layout) + [arguments.report_script]
+        if os.path.exists(f"{prefix}_spares.rpt"):
+            os.remove(f"{prefix}_spares.rpt")
         with open(f"{prefix}_report.log", "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
         if status != 0:
@@ -181,6 +208,15 @@ def main():
         print(f"power: {name} {1000 * cells:.3f} mW (sequential {1000 * parts['Sequential']:.3f}, combinational "
               f"{1000 * parts['Combinational']:.3f}, clock {1000 * parts['Clock']:.3f}, leakage {1000 * leakage:.3f}), "
               f"{100 * covered:.1f}% of pins annotated")
+
+        # Spare cells and their tie cells, which only leak
+        spare_count, spare_leakage, spare_total = read_spares(f"{prefix}_spares.rpt")
+        print(f"power: {name} {spare_count} spare and tie cells leak {1e6 * spare_leakage:.3f} uW at the slow corner "
+              f"and draw {1e6 * spare_total:.3f} uW in all, {100 * spare_total / cells:.3f}% of the standard cells' "
+              f"power and {100 * spare_leakage / leakage:.2f}% of their leakage")
+        if name == arguments.reference:
+            print(f"FIGURE power_spares_leakage_uw {1e6 * spare_leakage:.3f}")
+            print(f"FIGURE power_spares_pct {100 * spare_total / cells:.3f}")
 
     # Judge the ratios
     reference = results[arguments.reference][0]

@@ -148,7 +148,7 @@ def main():
     kind, rows, cells = read_table(arguments.table)
     log(f"{len(rows)} instances in the {kind}")
     sizes = lef_sizes(arguments.lef)
-    layout = Layout(arguments.def_path, arguments.netlist, arguments.lib, log=log)
+    layout = Layout(arguments.def_path, arguments.netlist, arguments.lib, log=log, spares=arguments.spares)
     if layout.errors:
         for error in layout.errors[:10]:
             log(f"error, {error}")
@@ -195,7 +195,7 @@ def main():
     for group in ("scan_enable_tree", "port_buffer", "logic"):
         logic.merge(groups[group])
     cells_total = Sum()
-    for group in ("register", "clock_gate", "hold_buffer"):
+    for group in ("register", "clock_gate", "hold_buffer", "spare"):
         cells_total.merge(groups[group])
     cells_total.merge(clock)
     cells_total.merge(logic)
@@ -215,6 +215,7 @@ def main():
                  ("port buffers", groups["port_buffer"], True),
                  ("other logic", groups["logic"], True),
                  ("logic with its buffers", logic, True), rule,
+                 ("spare cells and their ties", groups["spare"], True),
                  ("standard cells", cells_total, True),
                  ("macros", groups["macro"], False),
                  ("design", design_total, False), rule,
@@ -224,6 +225,12 @@ def main():
               f"Design {arguments.def_path} and {arguments.netlist}",
               "Power in mW, share of the standard cells. Macros and physical cells are not standard cells here.", ""]
     report += table_lines(rows_out, reference, 30)
+
+    # State the spares in uW, which the table rounds away
+    spares = groups["spare"]
+    share = 100 * spares.power[3] / reference if reference > 0 else 0.0
+    report += ["", f"The {spares.count} spare cells and their tie cells leak {1000 * spares.power[2]:.3f} uW and draw "
+               f"{1000 * spares.power[3]:.3f} uW in all, {share:.3f}% of the standard cells."]
 
     # Split the leaf buffers by size and threshold flavour
     report += ["", "Leaf clock buffers by master", ""]
@@ -250,6 +257,8 @@ def main():
     print(f"FIGURE power_cells_mw {reference:.3f}")
     print(f"FIGURE power_clock_buffers_mw {clock.power[3]:.3f}")
     print(f"FIGURE power_hold_buffers_mw {groups['hold_buffer'].power[3]:.3f}")
+    print(f"FIGURE power_spares_mw {groups['spare'].power[3]:.6f}")
+    print(f"FIGURE power_spares_leakage_mw {groups['spare'].power[2]:.6f}")
     print(f"power_groups: PASS, {len(rows)} instances in groups, report in {arguments.out}")
     return 0
 

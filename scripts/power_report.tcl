@@ -32,3 +32,10 @@ report_power -highest_power_instances 20 -digits 4 > $result_dir/${workload}_ins
 
 # Dump every instance, for the power by group
 report_power -instances [get_cells *] -digits 6 > $result_dir/${workload}_instances_all.rpt
+
+# Report the spare cells and their tie cells apart
+set spare_cells [get_cells -quiet $spare_pattern]
+puts "power: [llength $spare_cells] cells match $spare_pattern"
+if {[llength $spare_cells] > 0} {
+  report_power -instances $spare_cells -digits 9 > $result_dir/${workload}_spares.rpt
+}

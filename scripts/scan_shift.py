@@ -2,6 +2,7 @@
 """Scan chain trace and shift simulation of a netlist"""
 
 import argparse
+import fnmatch
 import itertools
 import os
 import shlex
@@ -10,6 +11,7 @@ import sys
 
 from cell_models import write_models
 from netlist import Design, Function, Liberty, Netlist, ViewError, lef_classes, physical_cells
+from spares import tied_value
 
 
 def output_inversions(cell, storage):
@@ -150,6 +152,7 @@ def main():
     parser.add_argument("--balance", type=float, required=True, help="largest spread of chain lengths, 0 to 1")
     parser.add_argument("--work", required=True, help="folder for the chain table, cell models and log")
     parser.add_argument("--simulate", required=True, help="simulator command, followed by a file list and plusargs")
+    parser.add_argument("--spares", required=True, help="name pattern of the spare cells, such as spare_*")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -164,17 +167,34 @@ def main():
     # Trace each chain from its scan input to its scan output
     tracer = ChainTracer(design, [f"scan_out[{chain}]" for chain in range(arguments.chains)])
     chains = []
+    stitched = set()
     for chain in range(arguments.chains):
         flops, inverts, latches = tracer.trace(f"scan_in[{chain}]", f"scan_out[{chain}]")
         chains.append((len(flops), inverts))
+        stitched.update(flops)
         extra = f", through {len(latches)} lockup latch{'es' if len(latches) > 1 else ''}" if latches else ""
         print(f"scan: chain {chain:2d} traced through {len(flops)} flops, "
               f"{'inverting' if inverts else 'not inverting'}{extra}")
 
-    # Every scan flop must sit on one chain
+    # Every scan flop must sit on one chain, but for the spare flops, whose SI, SE and CLK are tied low
     on_chains = sum(length for length, _ in chains)
-    scan_flops = sum(1 for cell_name, _ in netlist.instances.values() if tracer.scan_cells.get(cell_name))
+    scan_flops = 0
+    spares = 0
+    off_chains = []
+    for instance, (cell_name, _) in netlist.instances.items():
+        scan = tracer.scan_cells.get(cell_name)
+        if not scan:
+            continue
+        pins = [scan[0], scan[1]] + design.liberty.cell(cell_name).clock_pins()
+        if fnmatch.fnmatchcase(instance, arguments.spares) and \
+                all(tied_value(design, netlist.net(instance, pin)) == 0 for pin in pins):
+            spares += 1
+            continue
+        scan_flops += 1
+        if instance not in stitched:
+            off_chains.append(instance)
     print(f"scan: {on_chains} of {scan_flops} scan flops lie on the chains")
+    print(f"scan: {spares} spare flops lie off the chains, as spare cells with SI, SE and CLK tied low")
 
     # Balance
     lengths = [length for length, _ in chains]
@@ -185,8 +205,10 @@ def main():
     faults = []
     if spread > arguments.balance:
         faults.append(f"chain spread {100 * spread:.2f}% over {100 * arguments.balance:.0f}%")
-    if on_chains != scan_flops:
-        faults.append(f"{scan_flops - on_chains} scan flops on no chain")
+    if on_chains != scan_flops or off_chains:
+        missing = len(off_chains) or scan_flops - on_chains
+        example = f", such as {off_chains[0]}" if off_chains else ""
+        faults.append(f"{missing} scan flops on no chain{example}")
 
     # Write the chain table, the cell models and the file list
     table = os.path.join(arguments.work, "chains.hex")
