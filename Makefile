@@ -422,7 +422,8 @@ handoff_check_netlist_fault: $(HANDOFF_DIR)/$(DESIGN).v
 	  --log $(HANDOFF_FAULT_DIR)/netlist.log -- $(NETLIST_CHECK) --netlist $(HANDOFF_FAULT_DIR)/instance_removed.v
 
 # Constraints in the timer with the final netlist: no warning, and the port delays that the final stage resolved
-SDC_CHECK = python3 scripts/check_sdc.py --lib $(CORNER_LIBS.slow) --netlist $(HANDOFF_DIR)/$(DESIGN).v --timer "$(TIMER)"
+SDC_CHECK = python3 scripts/check_sdc.py --lib $(CORNER_LIBS.slow) --netlist $(HANDOFF_DIR)/$(DESIGN).v --timer "$(TIMER)" \
+  --spares '$(SPARE_PATTERN)'
 
 $(MODE_CORNERS:%=handoff_check_sdc_%): handoff_check_sdc_%: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v
 	@$(SDC_CHECK) --sdc $< --mode $* --resolved $(HANDOFF_SOURCE)/$(DESIGN)_$*_resolved.sdc --work $(HANDOFF_CHECK_DIR)/sdc

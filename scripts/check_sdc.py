@@ -2,6 +2,7 @@
 """Standalone constraints read by the timer with the final netlist"""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -13,6 +14,7 @@ FORBIDDEN = [
     (re.compile(r"at_mean_arrival|mean_clock_arrival|\{\*\}"), "calls a sign-off procedure"),
     (re.compile(r"^\s*set\s+\w+\s"), "sets a variable"),
 ]
+UNCLOCKED = re.compile(r"^Warning: There are (\d+) unclocked register/latch pins\.$")
 
 
 def port_delays(path):
@@ -29,6 +31,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--timer", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--spares", help="name pattern of the spare cells, whose flops have their clock pins tied")
     arguments = parser.parse_args()
     name = f"sdc {arguments.mode}"
     misses = []
@@ -73,6 +76,21 @@ def main():
         misses.append(f"the timer stopped (exit {status}) before it had read and written the constraints")
     else:
         complaints = [line for line in output[start:] if re.match(r"(Warning|Error)", line)]
+
+        # Pass over the unclocked pins only where every one is a spare flop's clock pin, which is tied low
+        for index in range(start, len(output)):
+            match = UNCLOCKED.match(output[index])
+            if not match or not arguments.spares:
+                continue
+            pins = []
+            for line in output[index + 1:]:
+                if not line.startswith("  "):
+                    break
+                pins.append(line.strip())
+            count = int(match.group(1))
+            if len(pins) == count and all(fnmatch.fnmatchcase(pin, arguments.spares) for pin in pins):
+                complaints.remove(output[index])
+                print(f"{name}: {count} unclocked pins, every one a spare flop's clock pin tied low")
         misses += [f"timer: {line}" for line in complaints]
         print(f"{name}: the timer read it with {len(complaints)} warnings and errors")
 
