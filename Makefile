@@ -68,7 +68,7 @@ PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch
   flow/spares.tcl
 CTS_SCRIPTS := flow/open.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_common.tcl flow/hold_repair.tcl \
   flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl tools/tools.mk
-ROUTE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/route.tcl flow/hold_repair.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl
+ROUTE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/route.tcl flow/modes.tcl flow/timing_report.tcl flow/marker_count.tcl
 ECO_SCRIPTS := flow/open.tcl flow/settings.tcl flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl flow/modes.tcl \
   flow/timing_report.tcl flow/marker_count.tcl
 FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/modes.tcl \

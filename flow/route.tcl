@@ -4,7 +4,6 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
-source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] marker_count.tcl]
 
 # Time the tree as built in both modes, with the port budgets from its mean arrival
@@ -22,13 +21,14 @@ if {[catch {global_route -congestion_report_file $result_dir/congestion.rpt} mes
 }
 puts "route: global routing ends without overflow"
 
-# Repair on the global routes, then route the changed nets again
+# Repair slew and setup on the global routes, then route the changed nets again. Hold is left to the repair on the
+# extracted wires, because the global routes put the gated clocks of the input skid buffers up to 88 ps late at FF,
+# and a hold repair here padded 530 ends, where the routed wires miss one, by 1.5 ps.
 estimate_parasitics -global_routing
 report_stage_timing route _global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental
