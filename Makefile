@@ -497,6 +497,7 @@ signoff_early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 include scripts/analysis.mk
+include scripts/metal_eco.mk
 
 # Continuous integration, 18 steps that need no routing: the sources, the flow through placement, equivalence,
 # the lane registers' proof, early sign-off, the layout check and the own checks, each with its fault where it has one
