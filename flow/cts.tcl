@@ -75,13 +75,26 @@ set_dont_touch [get_cells $trunk_names]
 set_dont_touch [get_nets [lmap name [lrange $trunk_names 0 end-1] {string cat $name _out}]]
 puts "cts: clk trunk of [llength $trunk_names] buffers to [format %.1f [free_x $centre_x $centre_y]] um"
 
-# Take the nets behind the clock gates
+# Take the nets behind the clock gates, those that clock port registers apart
+set port_gated_nets {}
+dict for {interface pins} [interface_registers] {
+  foreach pin $pins {
+    set net [[[$block findInst [get_name [get_cells -of_objects [get_pins $pin]]]] findITerm CLK] getNet]
+    lappend port_gated_nets [$net getName]
+  }
+}
 set gated_nets {}
+set wide_gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
+    if {$gated eq "NULL"} {
+      continue
+    }
+    if {[$gated getName] in $port_gated_nets} {
       lappend gated_nets [$gated getName]
+    } else {
+      lappend wide_gated_nets [$gated getName]
     }
   }
 }
@@ -92,10 +105,16 @@ set gated_options [expr {[info exists ::env(GATED_TREE_OPTIONS)] ? $::env(GATED_
 
 # Build the trees behind the clock gates first, so that the trees above them can balance against their delay. They
 # hold nine in ten of the clock cells, so they are built of RVT cells sized for their load, and kept as built while
-# the trees above them balance; left free, the builder speeds them up with SLVT cells four times the size.
+# the trees above them balance; left free, the builder speeds them up with SLVT cells four times the size. Trees that
+# clock no port register take wider clusters, which saves roots and buffers above the gates (0.20 mW at TT). Wider
+# clusters on every gated tree left the stream skid registers 38 ps off the mean at FF, over their 30 ps.
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $gated_buffers -root_buf $gated_root_buffer \
   -sink_clustering_buffer $gated_leaf_buffer -sink_clustering_max_diameter $gated_cluster_diameter {*}$tree_options \
   {*}$gated_options
+clock_tree_synthesis -clk_nets $wide_gated_nets -buf_list $gated_buffers -root_buf $gated_root_buffer \
+  -sink_clustering_buffer $gated_leaf_buffer -sink_clustering_max_diameter $gated_wide_cluster_diameter {*}$tree_options \
+  {*}$gated_options
+puts "cts: [llength $gated_nets] gated trees of port registers, [llength $wide_gated_nets] with wider clusters"
 set gated_cells {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {

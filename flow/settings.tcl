@@ -125,6 +125,7 @@ set gated_root_buffer BUFx8_ASAP7_75t_R
 set gated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set gated_leaf_buffer BUFx4_ASAP7_75t_R
 set gated_cluster_diameter 20.0
+set gated_wide_cluster_diameter 26.0
 set bank_clock_buffer BUFx6f_ASAP7_75t_R
 set bank_clock_lead 20
 set bank_feed_distance 40.0
