@@ -499,7 +499,7 @@ signoff_early: $(PLACE_DIR)/3_place.odb
 include scripts/analysis.mk
 include scripts/metal_eco.mk
 
-# Continuous integration, 18 steps that need no routing: the sources, the flow through placement, equivalence,
+# Continuous integration, 22 steps that need no routing: the sources, the flow through placement, equivalence,
 # the lane registers' proof, early sign-off, the layout check and the own checks, each with its fault where it has one
 ci: signoff_sources place equivalence equivalence_lanes equivalence_lanes_fault signoff_early check_layout check_layout_fault
 	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state check_gate_activity check_spares check_spare_reach

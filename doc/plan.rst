@@ -176,7 +176,7 @@ Scan and clock gating
 
 There are 16 scan chains, balanced within 5%. They are stitched by place after the first global placement, so that placement sees their wires, and stitched again once the clock tree is built. Each chain then takes a band of whole leaves from south to north and loops out from the west edge and back, so that most neighbours share a leaf and their scan paths need no hold cells. ASAP7's scan flops have no reset pin, which suits the synchronous resets. The ``cfg_clk`` segment joins its chain through a lockup latch, and no chain ends on a synchronizer's first stage.
 
-Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable driven by ``scan_en``. The wrapper also opens the gate while its domain's reset is asserted, so every gated flop sees the synchronous reset. Each lane stage, each ingress unit, the clustering unit, the aligner, cost select and the merge are gated by their own valid or active signal, so that at least 90% of the flops sit behind a gate. Gate enables, bank chip enables and the operand hold of idle lanes come from registers computed one cycle ahead, never from a bank output or a lane result in the same cycle.
+Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable driven by ``scan_en``. The wrapper also opens the gate while its domain's reset is asserted, so every gated flop sees the synchronous reset. Each lane stage, each ingress unit, the clustering unit, the aligner, cost select and the merge are gated by their own valid or active signal, so that at least 90% of the flops sit behind a gate. The spare flops count as flops outside any gate, and they are on no chain, because their clock, scan input and scan enable are tied low. Gate enables, bank chip enables and the operand hold of idle lanes come from registers computed one cycle ahead, never from a bank output or a lane result in the same cycle.
 
 Floorplan
 ---------
@@ -231,6 +231,8 @@ The six 256x128 banks run the full height of the core. No row passes above or be
 The input stream pins sit on the north edge over the logic that takes them, and the CU stream pins on the south edge under the merge. The broadcast leaves the aligner through a register stage, is registered again halfway along each lane group, and once more at each lane's input. Lane results return to the centre as a registered minimum chain. Each bank's pin edge faces its channel, with room for the hold buffers that the macros' 50 ps hold needs.
 
 The clock enters at the west edge and runs on a trunk to the centre before the tree. Each clock gate stands at the centre of its registers, and the trees behind the gates are built first, of RVT buffers sized for their load. The trunk and the tree above the gates, about 200 cells, are SLVT and balance against them. The SRAMs' clock pins hang on the register tree through a buffer at each pin, fed from a net into the clock gates nearby whose arrival puts the bank about 20 ps ahead of the mean, which eases the banks' 50 ps hold. Port budgets count from the register nearest the mean clock arrival at each corner, so the trunk's delay is not charged to them, but each interface's port registers must arrive within 30 ps of their mean. The builder balances at SS, and the RVT cells behind the gates speed up more from SS to FF than the SLVT cells above them, so an ungated leaf lands late at FF. Once the trees are built, a leaf whose port registers stand more than 15 ps off the mean at either corner takes its input one level higher, where that brings them nearer at both corners.
+
+The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use.
 
 The power grid has M1 and M2 rails, straps on M5 to M7, and M8 and M9 straps at the chip grid's pitch, with the supply pins on M9. The macros' M4 supply pins join M5 straps laid over them. Signals stay on M2 to M7.
 

@@ -195,12 +195,18 @@ This runs the quarter-load run at CTU periods of 9,000 and 32,680 cycles in the 
 
 Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_bench]]`` in ``signoff/tomah_me.toml``) in its coverage and mutants checks. Sign-off reads only the run's verdict, so the watch itself raises an error when it finds no gate cell, or when the quarter-load run is never idle or leaves no lane out. Extra benches do not count at a release.
 
+Revision field
+--------------
+
+The testbench compares INFO in full with N, so it holds REVISION (INFO[15:8]) at 0x00, the value of the RTL and of the base layout. The model gives the whole word as ``info_value``. ``make revision_compare`` proves the synthesized netlist equal to release 1.3's register by register at 0x00, and shows that each revision bit, moved to its tie-high cell, changes only its own INFO read register. A metal revision with another value is judged by sign-off's ``rtl`` and ``equiv`` checks against its own RTL and netlist, without the testbench (Tomah-ME metal-only ECO guide).
+
 Not covered
 -----------
 
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
 * A ``tuser`` inside a vector transfer is not tested, nor is the bound of three cycles on the acceptance of a row start.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
+* No run reads INFO with REVISION other than 0x00, and no run simulates a spare cell, since the spares are not in the RTL.
 
 Throughput
 ----------

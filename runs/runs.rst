@@ -188,3 +188,38 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0096
      - not kept
      - ``electrical`` failed at four scan enable buffers (340.5 ps against 320 ps)
+   * - E: 42 spare groups and the revision bits' tie cells, commit 32ae4ce (record 21)
+     - final, ECO
+     - 0 (+0.012)
+     - 0
+     - +0.0100
+     - 19,467
+     - ``slack``, ``electrical``, ``clocks`` and ``structure`` passed; 3,161 hold buffers, over 3,000
+   * - F: hold repaired on the extracted wires alone, commit b7b50ab (record 21)
+     - final, ECO
+     - 0 (+0.033)
+     - 0
+     - +0.0100
+     - 19,434
+     - SIGNOFF PASS with 28 checks from a clean checkout of c070432; 2,768 hold buffers; clock buffers 6.19 mW at TT, over 6.10 mW
+   * - G: clusters of 26 um behind every clock gate (record 21)
+     - final, ECO
+     - 0 (+0.042)
+     - 0
+     - +0.0099
+     - 19,424
+     - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 6.00 mW, but the ``ref_`` skid registers 38.4 ps off the mean at FF, over 30 ps
+   * - H: clusters of 22 um above the clock gates (record 21)
+     - final, ECO
+     - not timed
+     -
+     -
+     - 19,473
+     - 3,618 hold buffers in the flow, so not timed by sign-off
+   * - I: clusters of 26 um behind the gates that clock no port register, commit c479971, the layout of release 1.4 (record 21)
+     - final, ECO
+     - 0 (+0.032)
+     - 0
+     - +0.0098
+     - 19,320
+     - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 5.99 mW at TT; 2,109 hold buffers; SIGNOFF PASS with 29 checks from a clean checkout of 6683097; IR drop 1.96%; the SS timing views miss on the minimum period of ``cfg_clk``

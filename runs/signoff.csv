@@ -6,16 +6,16 @@ tomah_me,bench_load_from_ns,7778
 tomah_me,bench_load_to_ns,35041
 tomah_me,bench_quarter_from_ns,349
 tomah_me,bench_quarter_to_ns,27349
-tomah_me,cell_area_um2,9964.63
+tomah_me,cell_area_um2,10007
 tomah_me,core_area_um2,35695.7
 tomah_me,die_area_um2,35938.2
 tomah_me,excepted_endpoints,950
 tomah_me,exceptions,16
-tomah_me,hold_slack_ns,0.009684
+tomah_me,hold_slack_ns,0.009796
 tomah_me,max_delays_ns,11
 tomah_me,period_ns,1
-tomah_me,power_mw,66.9621
-tomah_me,setup_slack_ns,0.040153
-tomah_me,synth_cells,50467
+tomah_me,power_mw,67.0638
+tomah_me,setup_slack_ns,0.032146
+tomah_me,synth_cells,50438
 tomah_me,timed_endpoints,61660
-tomah_me,wire_length_um,562910
+tomah_me,wire_length_um,579913
