@@ -2,11 +2,15 @@
 """Figures of the final layout for chip integration"""
 
 import argparse
+import fnmatch
 import re
 import statistics
 import sys
 
 PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
+
+# Spare flops, which have their scan inputs tied and sit on no chain
+SPARE_PATTERN = "spare_*"
 
 
 class LayoutError(Exception):
@@ -311,7 +315,8 @@ def report_chains(layout):
         chains += 1
     if not lengths:
         raise LayoutError("no scan chains found")
-    flop_total = sum(1 for master in master_of.values() if master.startswith("SDF"))
+    flop_total = sum(1 for name, master in master_of.items()
+                     if master.startswith("SDF") and not fnmatch.fnmatchcase(name, SPARE_PATTERN))
     spread = (max(lengths) - min(lengths)) / max(lengths)
     print(f"scan: {chains} chains of {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.2f}%, "
           f"{sum(lengths)} of {flop_total} scan flops on a chain, lockup latches {' '.join(latches) or 'none'}")
