@@ -47,7 +47,8 @@ equivalence: $(PLACE_DIR)/3_place.odb
 
 # The proof above leaves registers free, and the sign-off's register comparison leaves the sums and products of the
 # lanes and the cost select to random cycles. This job makes every other register an input of both designs and shows
-# each flop of these units at an output, so that the checker pairs them and proves each one's next state.
+# each flop of these units at an output, so that the checker pairs them and proves each one's next state. The spare
+# cells, which drive nothing, are taken out first, because the checker refuses their clock gates' tied enables.
 LANES_DIR = $(realpath $(BUILD))/equivalence_lanes
 LANE_REGISTERS := g_lane[ u_cost_select.
 LANES_WALL_SECONDS ?= 2400
@@ -68,6 +69,7 @@ define prove_lanes
 	  || { tail -n 20 $(1)/ref.log; exit 1; }
 	@cp $(1)/ref.v.boxes $(1)/in/ref.v.boxes
 	@python3 scripts/drop_port.py $(2) scan_out $(1)/net.v
+	@python3 scripts/drop_instances.py $(1)/net.v '$(SPARE_PATTERN)' $(1)/net.v
 	@python3 scripts/cut_registers.py --reference $(1)/ref.v --netlist $(1)/net.v --lib $(CELL_LIBS) \
 	  --keep $(foreach prefix,$(LANE_REGISTERS),'$(prefix)') --list $(1)/kept_flops.txt \
 	  --out-reference $(1)/in/ref.v --out-netlist $(1)/in/net.v
