@@ -208,7 +208,7 @@ Flow against sign-off
      - +9.8 ps
      - 0.3 ps
 
-The 5.0 ps of release 1.3 came from a gate with two inputs on one net on the worst path, which this netlist doesn't have there. The ``shift`` setup pair is 2.1 ps apart. Its worst path is the ``rst_n`` input under its 1 ns bound, which starts at the reference register's clock arrival. Both timers find the same mean arrival of ``clk`` at SS (429.2 ps), but they pick different registers near it, ``g_lane[6].u_lane.cost[65]`` in the flow and ``u_aligner.span_row[0][115]`` in sign-off, whose late arrivals differ by 4.2 ps. Sign-off also adds 2.1 ps on the port's input wire, which the flow's report gives as 0. The flow reads the smaller slack, so it errs on the safe side. The standalone SDCs name the flow's register.
+The 5.0 ps of release 1.3 came from a gate with two inputs on one net on the worst path, which this netlist doesn't have there. The ``shift`` setup pair is 2.1 ps apart. Its worst path is the ``rst_n`` input under its 1 ns bound, which starts at the reference register's late clock arrival. Both timers find the same mean arrival of ``clk`` at SS (429.2 ps) and pick registers whose mean arrivals lie 0.03 ps apart, ``g_lane[6].u_lane.cost[65]`` in the flow and ``u_aligner.span_row[0][115]`` in sign-off. The late arrival of the flow's register is 2.2 ps later (462.6 against 460.4 ps), so the flow reads 2.1 ps less slack and errs on the safe side. At FF the two registers differ by 1.0 ps in late arrival. The standalone SDCs name the flow's register.
 
 The drill
 ---------
@@ -448,8 +448,8 @@ Open
 * The SS timing views miss on ``cfg_clk``'s minimum period by 5.35 ps (1.15% against 1%), on the safe side, a new row ``timing_view_period`` of ``signoff/pending``.
 * The clock buffers at TT now take 5.99 mW, under release 1.2's 6.0 mW as well, so the row ``clock_buffer_power`` left ``signoff/pending``.
 * The VDD drop, 1.96%, lies 0.04 points under its limit, set by the row ends beside ``u_win2`` at the south edge.
-* In ``shift`` the flow's worst setup at SS reads 2.1 ps under sign-off's, because the two pick different reference registers 4.2 ps apart in late arrival. The standalone SDCs name the flow's register.
+* In ``shift`` the flow's worst setup at SS reads 2.1 ps under sign-off's, because the two pick different reference registers at the same mean, 2.2 ps apart in late arrival (1.0 ps at FF). The standalone SDCs name the flow's register.
 * Synthesis drew 2,721 cells anew elsewhere for the revision read path. ``make revision_compare`` proves the function unchanged but the revision path, but the gates are not those of release 1.3.
 * ``make check_spares`` reads the DEF, which writes FIRM as FIXED and holds no dont_touch, so it can't tell those apart. The reach fault relies on ``spare_00_`` staying in the south-west corner.
 * Sign-off's ``frozen`` counts a replacement by a spare as one cell added and one removed. No bench run simulates a spare or a REVISION other than 0x00, and the drill's sign-off leaves the bench out for that reason.
-* As before, the views' pulse widths are the layout tool's conservative figures, sign-off's DRC ran on 78 of 387 windows, the mirrored frame's DRC covers the east edges and the strip, the SRAM views are typical only, 105 RTL points rest on random cycles (``make equivalence_lanes`` proves them), and three control mutants survive the design's own bench.
+* As before, the views' pulse widths are the layout tool's conservative figures, sign-off's DRC ran on 78 of 387 windows, the mirrored frame's DRC covers the east edges and the strip, the SRAM views are typical only, 105 RTL points rest on random cycles (``make equivalence_lanes`` proves them, with the spare cells taken out of its netlist copy, because the checker refuses their clock gates' tied enables), and three control mutants survive the design's own bench.

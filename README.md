@@ -13,7 +13,7 @@ Release 1.4 gives the base layers 42 groups of spare cells and an eight-bit revi
 |---|---|---|---|---|
 | core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty | setup slack +32.1 ps at SS, hold slack +9.8 ps at FF | record 21 | met |
 | sign-off's worst hold slack at FF | at least +9.0 ps | +9.8 ps in both modes | record 21 | met |
-| port budgets from each corner's reference register | the flow counts each budget at each corner from the register nearest the mean | the same `cfg_clk` register at SS and FF; for `clk` another register at the same mean, 4.2 ps apart in late arrival at SS | record 21 | met, the difference traced |
+| port budgets from each corner's reference register | the flow counts each budget at each corner from the register nearest the mean | the same `cfg_clk` register at SS and FF; for `clk` another register at the same mean, 2.2 ps apart in late arrival at SS and 1.0 ps at FF | record 21 | met, the difference traced |
 | flow against sign-off, worst setup at SS and hold at FF by mode | each pair within 2 ps, or its difference traced | three pairs within 0.3 ps; setup in `shift` 2.1 ps apart, traced to the reference registers | record 21 | met, the one pair traced |
 | register port clock `cfg_clk` | 10 ns, asynchronous, crossings bounded | met with the crossings bounded to one `clk` period | record 21 | met |
 | scan shift mode `shift` | 10 ns on every clock | setup slack +464.2 ps | record 21 | met |
@@ -55,7 +55,7 @@ Open items
 * The 52% starting utilization can't be met at 5:1. The core must be at least 312 rows (84.24 um) for the upright 84 um bank, and no 5:1 core of that height is smaller than 421.2 x 84.24 um, so the start can be at most 51.3%, and the floorplan starts at 50.9% (design review DR-3). It stands in `signoff/pending` as a row of the project's own, which the layout check lists. Sign-off judges only rows keyed by its own checks, so the closing and release runs both passed with this row open.
 * The timing views of both modes at SS give `cfg_clk` a minimum period of 472.17 ps, 5.35 ps over the 466.82 ps that the timer finds on the netlist (1.15% against the check's 1%). The longest `cfg_clk` path is now the half-cycle scan path to the lockup latch, on which the layout tool's figure exceeds the timer's. The view errs on the safe side at a 10 ns clock. It stands in `signoff/pending` as `timing_view_period` (record 21).
 * The VDD drop, 1.96%, lies just under its 2% limit. It is set by the row ends beside the bank `u_win2` at the south edge, where the rails stop at the bank (record 21).
-* In `shift` the flow's worst setup at SS reads 2.1 ps under sign-off's, because the flow and sign-off pick different registers near the same mean arrival of `clk`, 4.2 ps apart in late arrival. The standalone SDCs name the flow's register (record 21).
+* In `shift` the flow's worst setup at SS reads 2.1 ps under sign-off's, because the flow and sign-off pick different registers at the same mean arrival of `clk`, 2.2 ps apart in late arrival. The standalone SDCs name the flow's register (record 21).
 * Adding the revision read path made synthesis draw 2,721 cells anew across the block. `make revision_compare` proves the new netlist equal to release 1.3's except for the revision bits, but its gates are a new draw (record 21).
 * The timing views' minimum pulse widths are the layout tool's figures, which take no credit for the common part of the tree and are about twice those of sign-off's own pulse width check. They are safe, and the check holds them to the netlist by the tool's definition.
 * Sign-off's own RTL comparison still rests on random cycles for 105 of 46,091 points in the lanes and the cost select. `make equivalence_lanes`, which CI runs, proves those registers one by one on the placed netlist (record 08).
