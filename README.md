@@ -5,7 +5,7 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 1.4 gives the base layers 42 groups of spare cells and an eight-bit revision field, REVISION at INFO[15:8], that metal sets, and adds a metal-only ECO stage that a drill ran once on the base (Tomah-ME metal-only ECO guide). The block's function changes only by the revision field, which reads 0x00, and its outline, pins and abstract are those of release 1.3. Its layout is the one that `make` builds from commit c479971. The closing whole sign-off (record 21), made by `make signoff` from a clean checkout of commit 6683097, which builds that layout, ended in **SIGNOFF PASS**, and the release run on its release commit RELEASE_COMMIT passed as well (record 22). Sign-off judges its own checks alone, and two targets of the project's own stay open: the 52% starting utilization (design review DR-3) and the timing views' minimum period of `cfg_clk` at SS, 1.15% over the netlist's on the safe side. Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 21 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 1.4 gives the base layers 42 groups of spare cells and an eight-bit revision field, REVISION at INFO[15:8], that metal sets, and adds a metal-only ECO stage that a drill ran once on the base (Tomah-ME metal-only ECO guide). The block's function changes only by the revision field, which reads 0x00, and its outline, pins and abstract are those of release 1.3. Its layout is the one that `make` builds from commit c479971. The closing whole sign-off (record 21), made by `make signoff` from a clean checkout of commit 6683097, which builds that layout, ended in **SIGNOFF PASS**, and the release run on its release commit 3924be0 passed as well (record 22). Sign-off judges its own checks alone, and two targets of the project's own stay open: the 52% starting utilization (design review DR-3) and the timing views' minimum period of `cfg_clk` at SS, 1.15% over the netlist's on the safe side. Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 21 unless the row names another run; the run records under `runs/` hold the report lines.
 
 ![Spare groups](runs/spares.png)
 
@@ -75,7 +75,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 | 1.1 | ccf530f | fa94fa0 | SIGNOFF PASS (record 14) | SIGNOFF PASS (record 15) |
 | 1.2 | 01f505d | e20115c | SIGNOFF PASS (record 17) | SIGNOFF PASS (record 18) |
 | 1.3 | 82fd489 | fded9e0 | SIGNOFF PASS (record 19) | SIGNOFF PASS (record 20) |
-| 1.4 | c479971 | RELEASE_COMMIT | SIGNOFF PASS (record 21) | RELEASE_VERDICT (record 22) |
+| 1.4 | c479971 | 3924be0 | SIGNOFF PASS (record 21) | SIGNOFF PASS (record 22) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
@@ -83,7 +83,7 @@ To rebuild a past release, check out its release commit in a folder of its own b
     cd ../tomah_me-1.0
     make handoff
 
-Every commit from a release's layout commit to its release commit builds the same bytes. Release 1.0 was rebuilt so from 5446f8f, the last commit of its records, and every hand-off file came out with the SHA-256 of record 12 (record 15). Release 1.1 was rebuilt so from its release commit fa94fa0, and every hand-off file came out with the SHA-256 of record 15 (record 18). Release 1.2 was rebuilt so from e20115c, and every hand-off file came out with the SHA-256 of record 18 (record 20).
+Every commit from a release's layout commit to its release commit builds the same bytes. Release 1.0 was rebuilt so from 5446f8f, the last commit of its records, and every hand-off file came out with the SHA-256 of record 12 (record 15). Release 1.1 was rebuilt so from its release commit fa94fa0, and every hand-off file came out with the SHA-256 of record 15 (record 18). Release 1.2 was rebuilt so from e20115c, and every hand-off file came out with the SHA-256 of record 18 (record 20). Release 1.3 was rebuilt so from its commits 82fd489 and fded9e0, and every hand-off file came out with the SHA-256 of record 20 (record 22).
 
 Documents
 ---------
@@ -109,7 +109,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. CI_RUN_LINE
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed netlist against the RTL, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 22 steps in 11 minutes 32 seconds on 8 threads at commit 3924be0.
 
 | target | result |
 |---|---|
