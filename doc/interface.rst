@@ -377,6 +377,11 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - RO
      - ``rst_n`` to 0
      - a search or an emission is running
+   * - [3]
+     - CU_STALL
+     - W1C
+     - ``rst_n`` to 0
+     - the CU stream has held a beat since the bit was last cleared, that is, ``cu_tvalid`` was 1 and ``cu_tready`` 0 at a rising edge of ``clk``
    * - [15:8]
      - RESET_COUNT
      - RO
@@ -396,10 +401,10 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - number of lanes
    * - [15:8]
      - REVISION
-     - 0x00 in release 1.4
+     - 0x01 in release 1.5
      - metal revision of the layout
 
-REVISION tells one metal revision of a layout from the next. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side in the base layers, so that a fix in metal alone can set it. It is 0x00 in the base layout and the RTL, and a metal revision sets it to the value that its ECO record gives.
+REVISION tells one metal revision of a layout from the next. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side in the base layers, so that a fix in metal alone can set it. It was 0x00 in the base layout of release 1.4, and each metal revision sets it to the value that its ECO record gives. Release 1.5 is metal revision 0x01, and its RTL holds the same value.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -416,6 +421,8 @@ The access reaches the core through a two-flop synchronizer in each direction an
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+A read or a write acts on the registers at one rising edge of ``clk``, which comes after the ``cfg_clk`` edge that raises ``cfg_req`` and before the edge that raises ``cfg_ack``. A read returns each bit as it stood before that edge. A stall at a ``clk`` edge sets CU_STALL at that same edge, because no register stands between ``cu_tready`` and the bit. An event that comes within an access's window therefore may or may not be seen by it, and the table gives the outcome of each event outside it.
+
 .. list-table::
    :header-rows: 1
 
@@ -427,6 +434,10 @@ Requests that meet
      - the bit stays set
    * - a write of 1 to FRAME_ERROR in the cycle where a ``tlast`` sets it
      - the bit stays set
+   * - a write of 1 to CU_STALL in the cycle where a stall sets it
+     - the bit stays set
+   * - a read of STATUS, or a write of 1 to CU_STALL, while the CU stream stalls
+     - a stall at a ``clk`` edge before the ``cfg_clk`` edge that raises ``cfg_req`` is seen by the read and removed by the write, a stall after the edge that raises ``cfg_ack`` is not seen by the read and stays set after the write, and a stall in between may go either way
    * - two streams that present their row start in different cycles
      - the earlier waits, and all three are accepted together once the last one has arrived
    * - a request that arrives during a core reset
@@ -444,7 +455,7 @@ Within four ``clk`` edges after ``rst_n`` falls, the block lowers ``mv_tready``,
 A core reset alone does the following:
 
 * It discards every CTU in flight, in the banks and in the streams. The ring base returns to its start.
-* It restores LANE_MASK, DEPTH_ENABLE, SPLIT_THRESHOLD, LAMBDA, REF_INDEX, FRAME_ERROR and CTU_COUNT to their reset values.
+* It restores LANE_MASK, DEPTH_ENABLE, SPLIT_THRESHOLD, LAMBDA, REF_INDEX, FRAME_ERROR, CU_STALL and CTU_COUNT to their reset values.
 * It sets RESET_SEEN and adds one to RESET_COUNT.
 * Each input stream then drops beats up to its next row start, so work resumes at the next CTU row, and its first CU carries ``cu_tuser``.
 * A register access in progress completes after the reset.
@@ -454,6 +465,7 @@ A register port reset alone does the following:
 * The core keeps running, and the CU stream goes on.
 * The request in flight is abandoned. A write whose synchronized request reached the core before the reset has taken effect, and any other has not.
 * RESET_SEEN and RESET_COUNT return to 0.
+* FRAME_ERROR and CU_STALL keep their values.
 
 You can start a register access, or present a stream beat, in the first cycle after a reset ends. The block accepts it once its ports are ready.
 

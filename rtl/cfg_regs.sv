@@ -20,6 +20,8 @@ module cfg_regs #(
   input  logic             frame_error,
   input  logic             ctu_sent,
   input  logic             busy,
+  input  logic             cu_tvalid,
+  input  logic             cu_tready,
 
   output logic [LANES-1:0] lane_mask,
   output logic [3:0]       depth_enable,
@@ -48,7 +50,10 @@ module cfg_regs #(
   logic        write;
   logic        clear_frame_error;
   logic        clear_reset_seen;
+  logic        clear_cu_stall;
   logic        frame_error_flag;
+  logic        cu_stall;
+  logic        cu_stall_flag;
   logic        reset_seen;
   logic [7:0]  reset_count;
   logic [15:0] ctu_count;
@@ -172,6 +177,26 @@ module cfg_regs #(
     end
   end
 
+  // Note a beat held on the CU stream. The flag takes cu_tready with no register between, so that a
+  // clearing write in the same cycle as a stall leaves it set, as for FRAME_ERROR.
+  assign cu_stall       = cu_tvalid & ~cu_tready;
+  assign clear_cu_stall = write & (access_addr == ADDR_STATUS) & access_wdata[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cu_stall_flag <= 1'b0;
+    end else if (cu_stall) begin
+      cu_stall_flag <= 1'b1;
+    end else if (clear_cu_stall) begin
+      cu_stall_flag <= 1'b0;
+    end
+  end
+
+  stall_over_clear : assert property (@(posedge clk) disable iff (rst)
+    (cu_stall && clear_cu_stall) |=> cu_stall_flag);
+  stall_meets_clear : cover property (@(posedge clk) disable iff (rst)
+    cu_stall && clear_cu_stall);
+
   clock_gate u_count_gate (
     .clk      (clk),
     .enable   (ctu_sent),
@@ -240,6 +265,7 @@ module cfg_regs #(
         read_value[0]    = reset_seen;
         read_value[1]    = frame_error_flag;
         read_value[2]    = busy;
+        read_value[3]    = cu_stall_flag;
         read_value[15:8] = reset_count;
       end
       ADDR_CTU_COUNT: begin

@@ -141,6 +141,8 @@ module tomah_me #(
     .frame_error       (frame_error),
     .ctu_sent          (emit_done),
     .busy              (busy),
+    .cu_tvalid         (cu_tvalid),
+    .cu_tready         (cu_tready),
     .lane_mask         (cfg_lane_mask),
     .depth_enable      (cfg_depth_enable),
     .split_threshold   (cfg_split_threshold),
