@@ -41,6 +41,9 @@ export KIT_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 # Design sources and constraints
 RTL := $(sort $(wildcard rtl/*.sv))
+
+# The base layers come from release 1.4's RTL: base/ keeps the files that later metal revisions changed
+BASE_RTL := $(foreach file,$(RTL),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 export FUNC_SDC SHIFT_SDC
@@ -62,6 +65,12 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 ECO_DIR := $(BUILD)/eco
+
+# Release 1.5 is metal revision 0x01 on the base layers that the stages above build, and it is signed off and handed
+# off from its own folder
+METAL_DIR := $(BUILD)/metal_01
+METAL_EDITS := eco/metal_01.eco
+SIGNED_DIR := $(METAL_DIR)
 FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   flow/spares.tcl
 PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/scan_enable_tree.tcl \
@@ -75,7 +84,7 @@ FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/extract.tcl
   flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
 VIEW_SCRIPTS := flow/open.tcl flow/settings.tcl flow/views.tcl
 
-.PHONY: all synth floorplan place cts route final eco views picture paths check_layout check_layout_fault clean FORCE
+.PHONY: all synth floorplan place cts route final eco metal views picture paths check_layout check_layout_fault clean FORCE
 .DELETE_ON_ERROR:
 all: check_layout
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -84,13 +93,15 @@ place: $(PLACE_DIR)/3_place.odb
 cts: $(CTS_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/5_route.odb
 final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds views
-eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef picture
+eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.gds
+metal: $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/views/$(DESIGN).lef $(SIGNED_DIR)/layers.txt $(SIGNED_DIR)/metal_eco.png \
+  $(SIGNED_DIR)/paths/touched_paths.txt $(SIGNED_DIR)/paths_before/touched_paths.txt picture
 views: $(FINAL_DIR)/views/$(DESIGN).lef
-picture: $(ECO_DIR)/final/layout.png
+picture: $(SIGNED_DIR)/layout.png
 
 # Each stage reruns only when the stamp of its inputs' content changes
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
+	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(BASE_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(KIT_VIEWS)
@@ -100,7 +111,7 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/2_floorplan.odb FORCE
 
 # Synthesis
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
-	@RESULT_DIR=$(SYNTH_DIR) TOP=$(DESIGN) RTL_FILES="$(RTL)" PARAMETERS="LANES=$(LANES)" \
+	@RESULT_DIR=$(SYNTH_DIR) TOP=$(DESIGN) RTL_FILES="$(BASE_RTL)" PARAMETERS="LANES=$(LANES)" \
 	  scripts/run_stage.sh synth $(SYNTH_DIR)/synth.log $(RUN_SYNTHESIS)
 	@python3 scripts/check_log.py $(SYNTH_DIR)/synth.log $(SYNTH_LOG_FAULTS)
 
@@ -205,12 +216,12 @@ $(eval $(call final_outputs,$(FINAL_DIR),$(ROUTE_DIR)/5_route.odb))
 $(eval $(call final_outputs,$(ECO_DIR)/final,$(ECO_DIR)/5_eco.odb))
 
 # Worst setup paths at SS and hold paths at FF of the final layout, by class
-PATHS_DIR := $(ECO_DIR)/final/paths
+PATHS_DIR := $(SIGNED_DIR)/paths
 paths: $(PATHS_DIR)/hold_classes_fast.rpt
-$(PATHS_DIR)/hold_classes_fast.rpt: $(ECO_DIR)/final/6_final.odb flow/path_classes.tcl
+$(PATHS_DIR)/hold_classes_fast.rpt: $(SIGNED_DIR)/6_final.odb flow/path_classes.tcl
 	@for check in setup:slow hold:fast; do \
 	  corner=$${check#*:}; \
-	  RESULT_DIR=$(PATHS_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_$$corner.spef \
+	  RESULT_DIR=$(PATHS_DIR) INPUT_DB=$(SIGNED_DIR)/6_final.odb SPEF=$(SIGNED_DIR)/$(DESIGN)_$$corner.spef \
 	    CORNER=$$corner CHECK=$${check%:*} \
 	    scripts/run_stage.sh paths $(PATHS_DIR)/paths_$$corner.log $(RUN_LAYOUT) flow/path_classes.tcl || exit 1; \
 	  python3 scripts/check_log.py $(PATHS_DIR)/paths_$$corner.log $(LAYOUT_LOG_FAULTS) || exit 1; \
@@ -219,62 +230,62 @@ $(PATHS_DIR)/hold_classes_fast.rpt: $(ECO_DIR)/final/6_final.odb flow/path_class
 # Clock tree by level at SS and FF, and the worst hold paths to sampled endpoints at FF, of the final layout
 ANALYSIS_DIR := $(BUILD)/analysis
 HOLD_SAMPLES ?= $(ANALYSIS_DIR)/hold_samples.txt
-FINAL_SPEFS := $(ECO_DIR)/final/$(DESIGN)_slow.spef $(ECO_DIR)/final/$(DESIGN)_fast.spef
+FINAL_SPEFS := $(SIGNED_DIR)/$(DESIGN)_slow.spef $(SIGNED_DIR)/$(DESIGN)_fast.spef
 .PHONY: clock_tree clock_tree_fault hold_paths hold_paths_fault
 clock_tree: $(ANALYSIS_DIR)/clock_tree_fast.rpt
 hold_paths: $(ANALYSIS_DIR)/hold_paths_fast.rpt
 
 # The final stage writes the parasitics beside its database
-$(FINAL_SPEFS): $(ECO_DIR)/final/6_final.odb
+$(FINAL_SPEFS): $(SIGNED_DIR)/6_final.odb
 	@test -s $@ || { echo "analysis: FAIL, no parasitics $@"; exit 1; }
 
-$(ANALYSIS_DIR)/clock_tree_fast.rpt: $(ECO_DIR)/final/6_final.odb $(FINAL_SPEFS) flow/clock_tree_report.tcl flow/clock_report.tcl \
+$(ANALYSIS_DIR)/clock_tree_fast.rpt: $(SIGNED_DIR)/6_final.odb $(FINAL_SPEFS) flow/clock_tree_report.tcl flow/clock_report.tcl \
   flow/open.tcl flow/settings.tcl $(FUNC_SDC)
 	@for corner in slow fast; do \
-	  RESULT_DIR=$(ANALYSIS_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_$$corner.spef CORNER=$$corner \
+	  RESULT_DIR=$(ANALYSIS_DIR) INPUT_DB=$(SIGNED_DIR)/6_final.odb SPEF=$(SIGNED_DIR)/$(DESIGN)_$$corner.spef CORNER=$$corner \
 	    scripts/run_stage.sh clock_tree $(ANALYSIS_DIR)/clock_tree_$$corner.log $(RUN_LAYOUT) flow/clock_tree_report.tcl || exit 1; \
 	  python3 scripts/check_log.py $(ANALYSIS_DIR)/clock_tree_$$corner.log $(LAYOUT_LOG_FAULTS) || exit 1; \
 	done
 
-$(ANALYSIS_DIR)/hold_paths_fast.rpt: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN)_fast.spef $(HOLD_SAMPLES) \
+$(ANALYSIS_DIR)/hold_paths_fast.rpt: $(SIGNED_DIR)/6_final.odb $(SIGNED_DIR)/$(DESIGN)_fast.spef $(HOLD_SAMPLES) \
   flow/hold_paths.tcl flow/open.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@RESULT_DIR=$(ANALYSIS_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CORNER=fast \
+	@RESULT_DIR=$(ANALYSIS_DIR) INPUT_DB=$(SIGNED_DIR)/6_final.odb SPEF=$(SIGNED_DIR)/$(DESIGN)_fast.spef CORNER=fast \
 	  HOLD_SAMPLES=$(HOLD_SAMPLES) scripts/run_stage.sh hold_paths $(ANALYSIS_DIR)/hold_paths_fast.log $(RUN_LAYOUT) flow/hold_paths.tcl
 	@python3 scripts/check_log.py $(ANALYSIS_DIR)/hold_paths_fast.log $(LAYOUT_LOG_FAULTS)
 
 # The clock tree report must fail on a register clock pin behind an inverter
 ANALYSIS_FAULT_DIR := $(ANALYSIS_DIR)/fault
-clock_tree_fault: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN)_slow.spef
-	@INPUT_DB=$(ECO_DIR)/final/6_final.odb OUTPUT_DB=$(ANALYSIS_FAULT_DIR)/inverted_clock.odb FAULT_REGISTER='u_cu_merge.cu_tvalid$$_DFF_P_' \
+clock_tree_fault: $(SIGNED_DIR)/6_final.odb $(SIGNED_DIR)/$(DESIGN)_slow.spef
+	@INPUT_DB=$(SIGNED_DIR)/6_final.odb OUTPUT_DB=$(ANALYSIS_FAULT_DIR)/inverted_clock.odb FAULT_REGISTER='u_cu_merge.cu_tvalid$$_DFF_P_' \
 	  scripts/run_stage.sh clock_tree $(ANALYSIS_FAULT_DIR)/inverted_clock_write.log $(RUN_LAYOUT) scripts/clock_fault.tcl
-	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ANALYSIS_FAULT_DIR)/inverted_clock.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_slow.spef CORNER=slow \
+	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ANALYSIS_FAULT_DIR)/inverted_clock.odb SPEF=$(SIGNED_DIR)/$(DESIGN)_slow.spef CORNER=slow \
 	  python3 scripts/expect_failure.py --name $@ --expect '^clock_tree: FAIL, cannot place clock_fault_inverter' \
 	  --log $(ANALYSIS_FAULT_DIR)/inverted_clock.log -- $(RUN_LAYOUT) flow/clock_tree_report.tcl
 
 # The hold paths must fail on a sample line without a pin, and on a sample pin that the layout lacks
-hold_paths_fault: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/$(DESIGN)_fast.spef tests/cases/hold_samples.txt
+hold_paths_fault: $(SIGNED_DIR)/6_final.odb $(SIGNED_DIR)/$(DESIGN)_fast.spef tests/cases/hold_samples.txt
 	@mkdir -p $(ANALYSIS_FAULT_DIR)
 	@{ cat tests/cases/hold_samples.txt; echo 'scan'; } > $(ANALYSIS_FAULT_DIR)/samples_unreadable.txt
 	@{ cat tests/cases/hold_samples.txt; echo 'scan u_cu_merge.cu_tvalid$$_DFF_P_/SX'; } > $(ANALYSIS_FAULT_DIR)/samples_missing_pin.txt
-	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CORNER=fast \
+	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(SIGNED_DIR)/6_final.odb SPEF=$(SIGNED_DIR)/$(DESIGN)_fast.spef CORNER=fast \
 	  HOLD_SAMPLES=$(ANALYSIS_FAULT_DIR)/samples_unreadable.txt \
 	  python3 scripts/expect_failure.py --name $@ --expect '^hold_paths: FAIL, line [0-9]+ of .* is not a class and an instance pin: scan$$' \
 	  --log $(ANALYSIS_FAULT_DIR)/samples_unreadable.log -- $(RUN_LAYOUT) flow/hold_paths.tcl
-	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(ECO_DIR)/final/6_final.odb SPEF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CORNER=fast \
+	@RESULT_DIR=$(ANALYSIS_FAULT_DIR) INPUT_DB=$(SIGNED_DIR)/6_final.odb SPEF=$(SIGNED_DIR)/$(DESIGN)_fast.spef CORNER=fast \
 	  HOLD_SAMPLES=$(ANALYSIS_FAULT_DIR)/samples_missing_pin.txt \
 	  python3 scripts/expect_failure.py --name $@ --expect '^hold_paths: FAIL, no pin u_cu_merge.cu_tvalid\$$_DFF_P_/SX' \
 	  --log $(ANALYSIS_FAULT_DIR)/samples_missing_pin.log -- $(RUN_LAYOUT) flow/hold_paths.tcl
 
 # Pictures of the signed layout, a small one for the README and a large one
-$(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/6_final.odb flow/picture.tcl
-	@RESULT_DIR=$(ECO_DIR)/final DEF=$(ECO_DIR)/final/6_final.def \
-	  scripts/run_stage.sh picture $(ECO_DIR)/final/picture.log $(RUN_PICTURE) flow/picture.tcl
-	@test -s $(ECO_DIR)/final/layout.png -a -s $(ECO_DIR)/final/layout_large.png
+$(SIGNED_DIR)/layout.png: $(SIGNED_DIR)/6_final.odb flow/picture.tcl
+	@RESULT_DIR=$(SIGNED_DIR) DEF=$(SIGNED_DIR)/6_final.def \
+	  scripts/run_stage.sh picture $(SIGNED_DIR)/picture.log $(RUN_PICTURE) flow/picture.tcl
+	@test -s $(SIGNED_DIR)/layout.png -a -s $(SIGNED_DIR)/layout_large.png
 
 # Hand-off views of the final layout. The text views that integration reads carry a header naming this target and
 # are kept in views/, the GDS, netlist and parasitics stay in the build with their sizes and checksums.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SOURCE := $(ECO_DIR)/final
+HANDOFF_SOURCE := $(SIGNED_DIR)
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_shift_slow.lib $(DESIGN)_shift_fast.lib
 MODE_CORNERS := func_slow func_fast shift_slow shift_fast
 HANDOFF_SDCS := $(MODE_CORNERS:%=$(DESIGN)_%.sdc)
@@ -484,7 +495,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff_sources signoff_early ci
 # Add SIGNOFF_OPTIONS=--record after a change that moves the figures, or --release for the release bars
 SIGNOFF_OPTIONS ?=
-signoff: $(ECO_DIR)/final/6_final.gds $(ECO_DIR)/final/views/$(DESIGN).lef $(ECO_DIR)/final/layout.png handoff
+signoff: $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/views/$(DESIGN).lef $(SIGNED_DIR)/layout.png handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
 
@@ -499,9 +510,11 @@ signoff_early: $(PLACE_DIR)/3_place.odb
 include scripts/analysis.mk
 include scripts/metal_eco.mk
 
-# Continuous integration, 22 steps that need no routing: the sources, the flow through placement, equivalence,
-# the lane registers' proof, early sign-off, the layout check and the own checks, each with its fault where it has one
-ci: signoff_sources place equivalence equivalence_lanes equivalence_lanes_fault signoff_early check_layout check_layout_fault
+# Continuous integration, 22 steps that need no routing: the sources, the flow through placement, equivalence and the
+# lane registers' proof of the base, early sign-off, the layout check and the own checks, each with its fault where it
+# has one
+ci: signoff_sources place signoff_early check_layout check_layout_fault
+	$(MAKE) equivalence equivalence_lanes equivalence_lanes_fault EQUIV_STAGE=place
 	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state check_gate_activity check_spares check_spare_reach
 	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault check_gate_activity_fault \
 	  check_spares_fault check_spare_reach_fault

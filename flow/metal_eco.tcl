@@ -67,7 +67,8 @@ set channel [open $::env(EDITS)]
 set lines [split [read $channel] \n]
 close $channel
 set line_number 0
-set arity {connect 2 disconnect 1 move 2 replace 2}
+set arity {net 1 connect 2 disconnect 1 move 2 replace 2}
+set new_nets {}
 foreach line $lines {
   incr line_number
   set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
@@ -81,9 +82,17 @@ foreach line $lines {
   }
   if {[catch {
     switch $command {
+      net {
+        if {![catch {find_object net [lindex $words 1]}] || [lindex $words 1] in $new_nets} {
+          error "net [lindex $words 1] exists already"
+        }
+        lappend new_nets [lindex $words 1]
+      }
       connect {
         find_pin [lindex $words 1]
-        find_object net [lindex $words 2]
+        if {[lindex $words 2] ni $new_nets} {
+          find_object net [lindex $words 2]
+        }
       }
       disconnect {
         find_pin [lindex $words 1]
@@ -226,6 +235,10 @@ set touched_instances [dict create]
 foreach edit $edits {
   set arguments [lassign $edit where command]
   switch $command {
+    net {
+      set net [odb::dbNet_create $block [lindex $arguments 0]]
+      dict set touched_nets [$net getName] $net
+    }
     connect {
       set iterm [find_pin [lindex $arguments 0]]
       if {[$iterm getNet] ne "NULL"} {
@@ -323,6 +336,9 @@ dict for {name net} $touched_nets {
   if {$drivers > 1} {
     fail "the edits give net $name $drivers drivers"
   }
+  if {$name in $new_nets && $sinks == 0} {
+    fail "the edits leave net $name without an input on it"
+  }
 }
 puts "eco: the edits touch [dict size $touched_nets] nets: [join [lsort [dict keys $touched_nets]] {, }]"
 
@@ -390,20 +406,27 @@ foreach net [dict values $touched_nets] {
   }
 }
 
-# Hold the other nets as special wiring when HOLD_NETS is set. Nets with a non-default rule (the clock nets) are left
-# as they are, because as special wiring they lose their wider spacing, and the router then laid touched nets inside
-# it. The comparison with the base shows whether they moved.
+# Hold the other nets when HOLD_NETS is set: plain nets as special wiring, which the router neither routes nor moves,
+# and the nets with a non-default rule (the clock nets) as fixed wiring, which keeps their wider spacing. As special
+# wiring the clock nets lost that spacing and the router laid touched nets inside it. The comparison with the base
+# shows whether anything moved.
 set hold [expr {[info exists ::env(HOLD_NETS)] && $::env(HOLD_NETS)}]
 set held [dict create]
+set fixed {}
 if {$hold} {
   set step_start [clock milliseconds]
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]] && [$net getWire] ne "NULL"
-        && [$net getNonDefaultRule] eq "NULL"} {
+    if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
       dict set held $net [hold_net $net]
+    } else {
+      $net setWireType FIXED
+      lappend fixed $net
     }
   }
-  puts "eco: [dict size $held] other nets held as special wiring in [seconds_since $step_start] s"
+  puts "eco: [dict size $held] other nets held as special wiring and [llength $fixed] as fixed wiring in [seconds_since $step_start] s"
 }
 
 # Route the touched nets, then give the held nets their wires back
@@ -416,6 +439,9 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_ro
 puts "eco: detailed routing took [seconds_since $step_start] s"
 dict for {net wire} $held {
   release_net $net $wire
+}
+foreach net $fixed {
+  $net setWireType ROUTED
 }
 
 # Check the route as the final outputs do

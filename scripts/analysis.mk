@@ -1,6 +1,6 @@
 # Power by cell group and hold buffer strings of the final layout
 
-ANALYSIS_SOURCE := $(ECO_DIR)/final
+ANALYSIS_SOURCE := $(SIGNED_DIR)
 ANALYSIS_DB := $(ANALYSIS_SOURCE)/6_final.odb
 ANALYSIS_DEF := $(ANALYSIS_SOURCE)/6_final.def
 ANALYSIS_NETLIST := $(ANALYSIS_SOURCE)/$(DESIGN).v

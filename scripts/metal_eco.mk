@@ -32,12 +32,30 @@ $(1)/paths/touched_paths.txt: $(1)/6_final.odb $(METAL_ECO_PATH_SCRIPTS)
 	@RESULT_DIR=$(1)/paths INPUT_DB=$(1)/6_final.odb SPEF=$(1)/$(DESIGN)_slow.spef NETS=$(1)/metal_eco/rerouted_nets.txt \
 	  scripts/run_stage.sh timing $(1)/paths/paths.log $$(RUN_LAYOUT) flow/metal_eco_paths.tcl
 	@python3 scripts/check_log.py $(1)/paths/paths.log $$(LAYOUT_LOG_FAULTS)
+
+$(1)/paths_before/touched_paths.txt: $(1)/metal_eco/metal_eco.odb $(2)/6_final.odb $(METAL_ECO_PATH_SCRIPTS)
+	@RESULT_DIR=$(1)/paths_before INPUT_DB=$(2)/6_final.odb SPEF=$(2)/$(DESIGN)_slow.spef \
+	  NETS=$(1)/metal_eco/rerouted_nets.txt BEFORE_ECO=1 \
+	  scripts/run_stage.sh timing $(1)/paths_before/paths.log $$(RUN_LAYOUT) flow/metal_eco_paths.tcl
+	@python3 scripts/check_log.py $(1)/paths_before/paths.log $$(LAYOUT_LOG_FAULTS)
 endef
 
-# The drill: REVISION set to 0x01 and one gate moved onto a spare, on the base's final layout
+# Release 1.5: STATUS[3] CU_STALL and REVISION 0x01 on the base's final layout
+$(eval $(call metal_eco,$(METAL_DIR),$(ECO_DIR)/final,$(METAL_EDITS)))
+
+# Synthesis of the shipping RTL, which sign-off compares the metal revision's final netlist with
+$(METAL_DIR)/synth/inputs.sha256: FORCE
+	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
+
+$(METAL_DIR)/synth/$(DESIGN).v: $(METAL_DIR)/synth/inputs.sha256
+	@RESULT_DIR=$(@D) TOP=$(DESIGN) RTL_FILES="$(RTL)" PARAMETERS="LANES=$(LANES)" \
+	  scripts/run_stage.sh synth $(@D)/synth.log $(RUN_SYNTHESIS)
+	@python3 scripts/check_log.py $(@D)/synth.log $(SYNTH_LOG_FAULTS)
+
+# The drill: REVISION set to 0x01 and one gate moved onto a spare, on the base's final layout and release 1.4's RTL
 DRILL_DIR := $(BUILD)/drill
 DRILL_EDITS := eco/drill.eco
-DRILL_RTL := $(patsubst rtl/revision.sv,eco/drill/revision.sv,$(RTL))
+DRILL_RTL := $(patsubst base/rtl/revision.sv,eco/drill/revision.sv,$(BASE_RTL))
 DRILL_CHECKS := frozen,rtl,equiv,structure,routing,antenna,drc,lvs,parasitics,slack,electrical,clocks
 $(eval $(call metal_eco,$(DRILL_DIR),$(ECO_DIR)/final,$(DRILL_EDITS)))
 
@@ -49,22 +67,26 @@ $(DRILL_DIR)/synth/inputs.sha256: FORCE
 	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(DRILL_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
 
 $(DRILL_DIR)/synth/$(DESIGN).v: $(DRILL_DIR)/synth/inputs.sha256
-	@test -n "$(filter rtl/revision.sv,$(RTL))" || { echo "drill: FAIL, there is no rtl/revision.sv to replace"; exit 1; }
+	@test -n "$(filter base/rtl/revision.sv,$(BASE_RTL))" || { echo "drill: FAIL, there is no base/rtl/revision.sv to replace"; exit 1; }
 	@RESULT_DIR=$(@D) TOP=$(DESIGN) RTL_FILES="$(DRILL_RTL)" PARAMETERS="LANES=$(LANES)" \
 	  scripts/run_stage.sh synth $(@D)/synth.log $(RUN_SYNTHESIS)
 	@python3 scripts/check_log.py $(@D)/synth.log $(SYNTH_LOG_FAULTS)
 
-# Design record with the drill's revision field
+# Design record with release 1.4's RTL and the drill's revision field
+DRILL_SOURCES := $(filter-out rtl/revision.sv,$(patsubst base/%,%,$(filter base/%,$(BASE_RTL))))
 $(DRILL_DIR)/design.json: design.json
 	@mkdir -p $(@D)
-	@grep -q '"rtl/revision.sv"' $< || { echo "drill: FAIL, $< does not list rtl/revision.sv"; exit 1; }
-	@sed 's|"rtl/revision.sv"|"eco/drill/revision.sv"|' $< > $@
+	@for file in rtl/revision.sv $(DRILL_SOURCES); do \
+	  grep -q "\"$$file\"" $< || { echo "drill: FAIL, $< does not list $$file"; exit 1; }; \
+	done
+	@sed -e 's|"rtl/revision.sv"|"eco/drill/revision.sv"|' $(foreach file,$(DRILL_SOURCES),-e 's|"$(file)"|"base/$(file)"|') $< > $@
 
 drill_signoff: drill $(DRILL_DIR)/synth/$(DESIGN).v $(DRILL_DIR)/design.json
 	signoff run signoff/$(DESIGN)_drill.toml --only $(DRILL_CHECKS) --out $(DRILL_DIR)/signoff -j $(THREADS)
 
 # The stage must stop on a line that can't be read, a pin that the layout lacks, an input left floating, a spare
-# of another function and an untouched net that moved. The last takes a base DEF with one segment of its first routed
+# of another function, a new net whose name is taken, release 1.5's edit list with one input left open and an
+# untouched net that moved. The last takes a base DEF with one segment of its first routed
 # net removed, which the stage sees as a move both times it routes.
 METAL_ECO_FAULT_DIR := $(DRILL_DIR)/fault
 run_metal_eco_fault = RESULT_DIR=$(METAL_ECO_FAULT_DIR)/$(1) INPUT_DB=$(ECO_DIR)/final/6_final.odb \
@@ -72,7 +94,7 @@ run_metal_eco_fault = RESULT_DIR=$(METAL_ECO_FAULT_DIR)/$(1) INPUT_DB=$(ECO_DIR)
   python3 scripts/expect_failure.py --name metal_eco_fault --expect '^eco: FAIL, $(2)' --log $(METAL_ECO_FAULT_DIR)/$(1).log \
   -- $(RUN_LAYOUT) flow/metal_eco.tcl
 
-metal_eco_fault: $(ECO_DIR)/final/6_final.odb $(METAL_ECO_SCRIPTS)
+metal_eco_fault: $(ECO_DIR)/final/6_final.odb $(METAL_ECO_SCRIPTS) $(METAL_EDITS)
 	@mkdir -p $(METAL_ECO_FAULT_DIR)
 	@echo 'swap u_cfg_regs.u_revision.g_bit[0].u_bit.u_low/L' > $(METAL_ECO_FAULT_DIR)/unreadable.eco
 	@$(call run_metal_eco_fault,unreadable,line 1 of unreadable.eco can.t be read)
@@ -82,6 +104,10 @@ metal_eco_fault: $(ECO_DIR)/final/6_final.odb $(METAL_ECO_SCRIPTS)
 	@$(call run_metal_eco_fault,floating,the edits leave input spare_00_nand2/A floating)
 	@echo 'replace spare_00_nand2 spare_00_nor2' > $(METAL_ECO_FAULT_DIR)/function.eco
 	@$(call run_metal_eco_fault,function,line 1 of function.eco: spare_00_nand2 .* and spare_00_nor2 .* differ in function)
+	@echo 'net net8788' > $(METAL_ECO_FAULT_DIR)/net_taken.eco
+	@$(call run_metal_eco_fault,net_taken,line 1 of net_taken.eco: net net8788 exists already)
+	@grep -v '^connect spare_30_ao32/A3 ' $(METAL_EDITS) > $(METAL_ECO_FAULT_DIR)/release_open_input.eco
+	@$(call run_metal_eco_fault,release_open_input,the edits leave input spare_30_ao32/A3 floating)
 	@awk '/^NETS / { nets = 1 } nets && !cut && /^ +NEW / { cut = 1; next } { print }' $(ECO_DIR)/final/6_final.def \
 	  > $(METAL_ECO_FAULT_DIR)/segment_cut.def
 	@cp $(DRILL_EDITS) $(METAL_ECO_FAULT_DIR)/moved.eco
