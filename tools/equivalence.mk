@@ -9,15 +9,30 @@ space := $(empty) $(empty)
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach library,$(CELL_LIBS) $(MACRO_LIBS),'$(library)')))
 EQUIV_WALL_SECONDS ?= 1200
 
+# Prove the metal revision's final netlist against the shipping RTL, or with EQUIV_STAGE=place the base's placed
+# netlist against release 1.4's RTL, which needs no routing
+EQUIV_STAGE ?= final
+ifeq ($(EQUIV_STAGE),place)
+EQUIV_DB := $(PLACE_DIR)/3_place.odb
+EQUIV_NETLIST := $(PLACE_DIR)/3_place.v
+EQUIV_RTL := $(BASE_RTL)
+EQUIV_STAGES := $(SYNTH_DIR)/stages
+else
+EQUIV_DB := $(SIGNED_DIR)/6_final.odb
+EQUIV_NETLIST := $(SIGNED_DIR)/$(DESIGN).v
+EQUIV_RTL := $(RTL)
+EQUIV_STAGES := $(SIGNED_DIR)/synth/stages
+endif
+
 .PHONY: equivalence
-equivalence: $(PLACE_DIR)/3_place.odb
+equivalence: $(EQUIV_DB) $(dir $(EQUIV_STAGES))$(DESIGN).v
 	@echo "equivalence: writing the reference of the RTL (LANES as the RTL's default)"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@gatesyn ref --top $(DESIGN) $(foreach library,$(CELL_LIBS) $(MACRO_LIBS),--lib $(library)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	@python3 scripts/drop_port.py $(PLACE_DIR)/3_place.v scan_out $(EQUIV_DIR)/in/net.v
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@python3 scripts/drop_port.py $(EQUIV_NETLIST) scan_out $(EQUIV_DIR)/in/net.v
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -36,7 +51,7 @@ equivalence: $(PLACE_DIR)/3_place.odb
 	  "threads: $(THREADS)" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'equivalence.log'" > $(EQUIV_DIR)/job.yaml
-	@echo "equivalence: proving the placed netlist against the RTL"
+	@echo "equivalence: proving $(EQUIV_NETLIST) against the RTL"
 	@cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAILED with exit $$status"; exit 1; fi
@@ -48,7 +63,8 @@ equivalence: $(PLACE_DIR)/3_place.odb
 # The proof above leaves registers free, and the sign-off's register comparison leaves the sums and products of the
 # lanes and the cost select to random cycles. This job makes every other register an input of both designs and shows
 # each flop of these units at an output, so that the checker pairs them and proves each one's next state. The spare
-# cells, which drive nothing, are taken out first, because the checker refuses their clock gates' tied enables.
+# cells that nothing reads are taken out first, because the checker refuses their clock gates' tied enables, and the
+# spares that a metal revision wired into the design stay.
 LANES_DIR = $(realpath $(BUILD))/equivalence_lanes
 LANE_REGISTERS := g_lane[ u_cost_select.
 LANES_WALL_SECONDS ?= 2400
@@ -65,7 +81,7 @@ define prove_lanes
 	@echo "equivalence_lanes: writing the reference of the RTL"
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@gatesyn ref --top $(DESIGN) $(foreach library,$(CELL_LIBS) $(MACRO_LIBS),--lib $(library)) \
-	  --remove-port scan_out --findings $(1)/findings.txt -o $(1)/ref.v $(RTL) > $(1)/ref.log 2>&1 \
+	  --remove-port scan_out --findings $(1)/findings.txt -o $(1)/ref.v $(EQUIV_RTL) > $(1)/ref.log 2>&1 \
 	  || { tail -n 20 $(1)/ref.log; exit 1; }
 	@cp $(1)/ref.v.boxes $(1)/in/ref.v.boxes
 	@python3 scripts/drop_port.py $(2) scan_out $(1)/net.v
@@ -101,14 +117,14 @@ define prove_lanes
 endef
 
 .PHONY: equivalence_lanes equivalence_lanes_fault equivalence_lanes_run
-equivalence_lanes: $(PLACE_DIR)/3_place.odb
-	$(call prove_lanes,$(LANES_DIR),$(PLACE_DIR)/3_place.v)
+equivalence_lanes: $(EQUIV_DB)
+	$(call prove_lanes,$(LANES_DIR),$(EQUIV_NETLIST))
 	@echo "equivalence_lanes: PASS"
 
 # The lane proof must fail on a placed netlist in which one gate of a lane's adder is swapped
-equivalence_lanes_fault: $(PLACE_DIR)/3_place.odb
+equivalence_lanes_fault: $(EQUIV_DB)
 	@mkdir -p $(LANES_DIR)_fault
-	@python3 scripts/netlist_fault.py $(PLACE_DIR)/3_place.v $(LANES_DIR)_fault/swapped_gate.v \
+	@python3 scripts/netlist_fault.py $(EQUIV_NETLIST) $(LANES_DIR)_fault/swapped_gate.v \
 	  --cell $(LANES_FAULT_CELL) --instance 'g_lane[3].u_lane.*' --index 0 --swap $(LANES_FAULT_SWAP)
 	@python3 scripts/expect_failure.py --name $@ --expect '^Verdict: NOT-EQUIVALENT' --log $(LANES_DIR)_fault/check.log \
 	  -- $(MAKE) --no-print-directory equivalence_lanes_run LANES_RUN_DIR=$(LANES_DIR)_fault/run \
