@@ -29,11 +29,14 @@ if {[info exists ::env(VIEW_TIMING)]} {
 }
 
 # Find the figures that the writer leaves undrated: the earliest and latest latency of each clock edge over the
-# register clock pins, and the earliest and latest arrival at each output from each clock's rising edge
+# register clock pins, and the earliest and latest arrival at each output from each clock's rising edge. Time each
+# clock's minimum period over its own register, clock gate and latch paths as well, which the derating step puts in
+# place of the writer's figure.
 proc arc_figures {} {
   set figures {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
+    dict set figures "period $name" [sta::time_sta_ui [sta::find_clk_min_period $clock 0]]
     lassign [lmap edge [$clock waveform] {sta::time_sta_ui $edge}] rise_time fall_time
     foreach edge {rise fall} {
       set earliest ""

@@ -206,8 +206,8 @@ def main():
     # Derate the delay tables that the writer left as they were without derates. Each table takes the cell and net
     # derate, and its arc's share of any other derate on top: the arc's figure timed with derates less the cell and
     # net derate of the same figure timed without. Only standard cells and wires change with the port's transition
-    # and load, so this holds at every point of a table whose path passes an SRAM as well. Take the check tables as
-    # the writer derated them.
+    # and load, so this holds at every point of a table whose path passes an SRAM as well. Take the setup, hold and
+    # pulse width tables as the writer derated them.
     bounds = {side: [float(sides[side]) for sides in derates.values() if side in sides] for side in ("early", "late")}
     plain_derates = {side: float(value) for (kinds, cells), sides in derates.items() if not cells
                      for side, value in sides.items()}
@@ -216,10 +216,28 @@ def main():
     factors = {"early": [], "late": []}
     largest_share = 0.0
     misses = []
+    periods = {}
     for (key, timing), (_, plain) in zip(derated, undrated):
         pin, related, kind, side = key
         tables = [group for group in timing.groups if group.tables]
         plain_tables = [group for group in plain.groups if group.tables]
+
+        # Take each clock's minimum period from the timer of the session that wrote the view. With the derates the
+        # writer put 7.7 ps more than the timer on the scan path into the lockup latch, which then set cfg_clk's
+        # period at SS above the netlist's.
+        if kind == "minimum_period":
+            name = f"period {related}"
+            if name not in figures or figures[name][0] <= 0 or not tables:
+                misses.append(f"no timed minimum period for {related}, or no table for it in the writer's view")
+                continue
+            timed = figures[name][0]
+            written = max(value for table in tables for row in rows(table.tables[0][2]) for value in row)
+            for table in tables:
+                start, end, args = table.tables[0]
+                edits.append((start, end, ",\\\n ".join('"' + ",".join(f"{timed:.5f}" for _ in row) + '"'
+                                                         for row in rows(args))))
+            periods[related] = (written, timed)
+            continue
         for table, plain_table in zip(tables, plain_tables):
             start, end, args = table.tables[0]
             values = rows(args)
@@ -268,6 +286,12 @@ def main():
     if misses:
         print(f"derate_view: FAIL, {len(misses)} arcs can't be derated")
         return 1
+    if not periods:
+        print("derate_view: FAIL, the writer's view gives no clock a minimum period")
+        return 1
+    for clock, (written, timed) in sorted(periods.items()):
+        print(f"derate_view: minimum period of {clock} {timed:.3f} ps by the timer, in place of the writer's "
+              f"{written:.3f} ps")
     for side, values in factors.items():
         if values:
             print(f"derate_view: {side} figures {min(values):.5f} to {max(values):.5f} times those without derates")
@@ -304,9 +328,12 @@ def main():
         print(f"derate_view: output loads cut at {arguments.load_limit:g} fF in {cut} table templates")
         limit = (f" Its output tables and max_capacitance stop at {arguments.load_limit:g} fF, past which the outputs "
                  f"break the slew limit and the layout tool and sign-off's timer no longer agree.")
+    period_text = " and ".join(f"{clock} {timed:.3f} ps" for clock, (_, timed) in sorted(periods.items()))
     comment = (f"/* Derated by scripts/derate_view.py from the layout tool's view. Every arc carries the derates that "
                f"sign-off times the block with: {derate_text(derates)}. Integration must not derate the arcs of this "
-               f"block again.{limit} */\n")
+               f"block again.{limit} The minimum periods ({period_text}) are those that the layout tool's timer "
+               f"finds on the netlist over each clock's register, clock gate and latch paths in the session that wrote "
+               f"the view, in place of the writer's own. */\n")
     with open(arguments.out + ".part", "w") as out:
         out.write(comment + text)
     os.replace(arguments.out + ".part", arguments.out)
