@@ -9,16 +9,19 @@ export PYTHONDONTWRITEBYTECODE := 1
 CHECK_STAGE ?= place
 CHECK_DIR := $(BUILD)/checks/$(CHECK_STAGE)
 ifeq ($(CHECK_STAGE),final)
-CHECK_DB := $(ECO_DIR)/final/6_final.odb
-CHECK_DEF := $(ECO_DIR)/final/6_final.def
-CHECK_NETLIST := $(ECO_DIR)/final/$(DESIGN).v
-CHECK_SPEF := $(ECO_DIR)/final/$(DESIGN)_slow.spef
+CHECK_DB := $(SIGNED_DIR)/6_final.odb
+CHECK_DEF := $(SIGNED_DIR)/6_final.def
+CHECK_NETLIST := $(SIGNED_DIR)/$(DESIGN).v
+CHECK_SPEF := $(SIGNED_DIR)/$(DESIGN)_slow.spef
 else
 CHECK_DB := $(PLACE_DIR)/3_place.odb
 CHECK_DEF := $(PLACE_DIR)/3_place.def
 CHECK_NETLIST := $(PLACE_DIR)/3_place.v
 CHECK_SPEF :=
 endif
+
+# The final layout is the metal revision, whose edit list names the spare cells that it uses
+CHECK_EDITS := $(if $(filter final,$(CHECK_STAGE)),--edits $(METAL_EDITS))
 CHECK_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
 CHECK_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 CHECK_VIEWS := --lib $(CHECK_LIBS) --lef $(CHECK_LEFS)
@@ -56,7 +59,8 @@ checks: $(CHECKS)
 checks_fault: $(CHECKS:%=%_fault)
 
 # Clock gating share
-GATING_CHECK = python3 scripts/clock_gating.py $(CHECK_VIEWS) --least $(GATED_LEAST) --spares '$(SPARE_PATTERN)'
+GATING_CHECK = python3 scripts/clock_gating.py $(CHECK_VIEWS) --least $(GATED_LEAST) --spares '$(SPARE_PATTERN)' \
+  $(CHECK_EDITS)
 
 check_clock_gating: $(CHECK_DB)
 	@$(GATING_CHECK) --netlist $(CHECK_NETLIST)
@@ -75,7 +79,8 @@ check_slvt_fault:
 
 # Scan chains traced in the netlist, then shifted in simulation
 SCAN_CHECK = python3 scripts/scan_shift.py $(CHECK_VIEWS) --models $(MACRO_MODELS) --bench tests/scan_shift_tb.sv \
-  --chains $(SCAN_CHAINS) --balance $(SCAN_SPREAD_MOST) --simulate "$(RUN_SCAN_SIMULATION)" --spares '$(SPARE_PATTERN)'
+  --chains $(SCAN_CHAINS) --balance $(SCAN_SPREAD_MOST) --simulate "$(RUN_SCAN_SIMULATION)" \
+  --spares '$(SPARE_PATTERN)' $(CHECK_EDITS)
 
 check_scan_shift: $(CHECK_DB)
 	@$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
@@ -106,7 +111,15 @@ $(POWER_PROGRAM): $(POWER_DIR)/files.f
 
 POWER_CHECK = python3 scripts/power.py --program $(POWER_PROGRAM) --run-options "$(POWER_RUN_OPTIONS)" \
   --layout "$(RUN_CHECK_LAYOUT)" --report-script scripts/power_report.tcl --database $(CHECK_DB) --spef "$(CHECK_SPEF)" \
-  --scope power_dump/bench/dut --least-annotated 0.99 --parallel 3 --reference full
+  --scope power_dump/bench/dut --least-annotated 0.99 --parallel 3 --reference full --spares '$(SPARE_PATTERN)' \
+  $(CHECK_EDITS)
+
+# The bench expects the shipping function, which the placed base of release 1.4 lacks, so power takes the final layout
+.PHONY: power_stage
+check_power check_power_fault: power_stage
+power_stage:
+	@test "$(CHECK_STAGE)" = final || { echo "power: FAIL, the placed base lacks the function that the bench expects, \
+	  so measure power with CHECK_STAGE=final"; exit 1; }
 
 # Measure full load, quarter load and idle at the slow corner, and hold the last two against full load
 check_power: $(POWER_PROGRAM)
@@ -169,13 +182,23 @@ check_gate_activity_fault: $(GATE_DIR)/fault.f
 # Spare groups and revision bits of the placed or final DEF
 SPARE_VIEWS := --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl
 SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_VIEWS) --synthesis-summary $(SYNTH_DIR)/summary.txt \
-  --least $(SPARE_SHARE_LEAST)
+  --least $(SPARE_SHARE_LEAST) $(CHECK_EDITS)
 SPARE_FAULT_DIR := $(CHECK_DIR)/fault/spares
+REVISION_BIT_0 := u_cfg_regs.u_revision.g_bit\[0\].u_bit
+
+# Group spare_21_ gives four cells to the metal revision, so on the final layout the moved input of one of its
+# unused cells must also fail the group's leftover cells. On the placed base every group is unused.
+ifeq ($(CHECK_STAGE),final)
+SPARE_LEFT_MISS := '^spares: left +MISS group spare_21_ keeps [0-9]+ unused cells, but not all of them are tied'
+else
+SPARE_LEFT_MISS := '^spares: wiring +MISS spare_21_aoi21/A1 is on the design net u_cfg_regs._172_'
+endif
 
 check_spares: $(CHECK_DB)
 	@$(SPARE_CHECK) --def $(CHECK_DEF)
 
-# Move an input of a spare cell onto a port's net, then another onto VSS
+# Move an input of a spare cell onto a port's net, then another onto VSS, then an input of an unused cell of a used
+# group onto a design net, and take REVISION bit 0 off both of its tie cells
 check_spares_fault: $(CHECK_DB)
 	@python3 scripts/spare_fault.py move-pin $(CHECK_DEF) $(SPARE_FAULT_DIR)/design_net.def spare_00_nand2 A cfg_req
 	@python3 scripts/expect_failure.py --name $@ --log $(SPARE_FAULT_DIR)/design_net.log \
@@ -185,10 +208,21 @@ check_spares_fault: $(CHECK_DB)
 	@python3 scripts/expect_failure.py --name $@ --log $(SPARE_FAULT_DIR)/supply.log \
 	  --expect '^spares: wiring +MISS spare_01_aoi21/B is on the supply net VSS' \
 	  -- $(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/supply.def
-	@rm -f $(SPARE_FAULT_DIR)/design_net.def $(SPARE_FAULT_DIR)/supply.def
+	@python3 scripts/spare_fault.py move-pin $(CHECK_DEF) $(SPARE_FAULT_DIR)/left_cell.def \
+	  spare_21_aoi21 A1 u_cfg_regs._172_
+	@python3 scripts/expect_failure.py --name $@ --log $(SPARE_FAULT_DIR)/left_cell.log --expect $(SPARE_LEFT_MISS) \
+	  -- $(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/left_cell.def
+	@python3 scripts/spare_fault.py open-pins $(CHECK_DEF) $(SPARE_FAULT_DIR)/revision_open.def \
+	  '$(REVISION_BIT_0).u_low/L' '$(REVISION_BIT_0).u_high/H'
+	@python3 scripts/expect_failure.py --name $@ --log $(SPARE_FAULT_DIR)/revision_open.log \
+	  --expect '^spares: revision +MISS the net of bit 0 is on neither of its tie cells' \
+	  -- $(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/revision_open.def
+	@rm -f $(SPARE_FAULT_DIR)/design_net.def $(SPARE_FAULT_DIR)/supply.def $(SPARE_FAULT_DIR)/left_cell.def \
+	  $(SPARE_FAULT_DIR)/revision_open.def
 
-# Distance from every standard cell to the farthest cell of its nearest group
-SPARE_REACH = python3 scripts/spare_reach.py $(SPARE_VIEWS) --most $(SPARE_REACH_MOST)
+# Distance from every standard cell to the farthest cell of its nearest group, and on a metal revision to the groups
+# that it leaves whole, which is printed and not judged
+SPARE_REACH = python3 scripts/spare_reach.py $(SPARE_VIEWS) --most $(SPARE_REACH_MOST) $(CHECK_EDITS)
 
 check_spare_reach: $(CHECK_DB)
 	@$(SPARE_REACH) --def $(CHECK_DEF)
@@ -206,4 +240,4 @@ SPARE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
 
 spare_leakage: $(CHECK_DB)
 	@python3 scripts/spare_leakage.py --def $(CHECK_DEF) $(SPARE_VIEWS) --slow $(CELL_LIBS) \
-	  --typical $(SPARE_TYPICAL_LIBS) --out $(CHECK_DIR)/spare_leakage.txt
+	  --typical $(SPARE_TYPICAL_LIBS) --out $(CHECK_DIR)/spare_leakage.txt $(CHECK_EDITS)

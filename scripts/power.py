@@ -10,6 +10,9 @@ import shlex
 import subprocess
 import sys
 
+from netlist import ViewError
+from spares import read_used_spares
+
 
 class PowerError(Exception):
     pass
@@ -80,12 +83,10 @@ def read_power(path):
 
 
 def read_spares(path):
-    """Count, leakage and total power in watts of the spare cells, from their report of each instance"""
+    """Leakage and total power in watts of each spare cell and tie cell, from their report of each instance"""
     if not os.path.exists(path):
         raise PowerError(f"no report of the spare cells {path}, so the design holds none")
-    count = 0
-    leakage = 0.0
-    total = 0.0
+    cells = {}
     body = False
     for line in open(path):
         words = line.split()
@@ -96,12 +97,10 @@ def read_spares(path):
             continue
         if len(words) != 5:
             raise PowerError(f"{path}: cannot read '{line.strip()}'")
-        count += 1
-        leakage += float(words[2])
-        total += float(words[3])
-    if count == 0:
+        cells[words[4].replace("\\", "")] = (float(words[2]), float(words[3]))
+    if not cells:
         raise PowerError(f"{path} lists no spare cell")
-    return count, leakage, total
+    return cells
 
 
 def read_annotation(path):
@@ -131,9 +130,14 @@ def main():
     parser.add_argument("--least-annotated", type=float, required=True, help="least share of pins with activity")
     parser.add_argument("--parallel", type=int, default=1)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--edits", default="", help="edit list of the design's metal revision, whose spare cells count "
+                                                    "as design cells")
+    parser.add_argument("--spares", required=True, help="name pattern of the spare cells, such as spare_*")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     workloads = {name: (plusargs, window) for name, plusargs, window in arguments.workload}
+    edits = read_used_spares(arguments.edits, arguments.spares)
+    used = edits.used if edits else set()
     for name, _ in arguments.ratio + [(arguments.reference, None)]:
         if name not in workloads:
             raise PowerError(f"no workload named {name}")
@@ -209,14 +213,28 @@ def main():
               f"{1000 * parts['Combinational']:.3f}, clock {1000 * parts['Clock']:.3f}, leakage {1000 * leakage:.3f}), "
               f"{100 * covered:.1f}% of pins annotated")
 
-        # Spare cells and their tie cells, which only leak
-        spare_count, spare_leakage, spare_total = read_spares(f"{prefix}_spares.rpt")
-        print(f"power: {name} {spare_count} spare and tie cells leak {1e6 * spare_leakage:.3f} uW at the slow corner "
-              f"and draw {1e6 * spare_total:.3f} uW in all, {100 * spare_total / cells:.3f}% of the standard cells' "
-              f"power and {100 * spare_leakage / leakage:.2f}% of their leakage")
+        # Unused spare cells and their tie cells, which only leak, and the spare cells of the metal revision, which
+        # count as design cells
+        spares = read_spares(f"{prefix}_spares.rpt")
+        missing = sorted(used - set(spares))
+        if missing:
+            raise PowerError(f"{prefix}_spares.rpt lacks {', '.join(missing)}, which the edit list uses")
+        unused = [power for name, power in spares.items() if name not in used]
+        spare_leakage = sum(leakage for leakage, _ in unused)
+        spare_total = sum(total for _, total in unused)
+        print(f"power: {name} {len(unused)} unused spare and tie cells leak {1e6 * spare_leakage:.3f} uW at the slow "
+              f"corner and draw {1e6 * spare_total:.3f} uW in all, {100 * spare_total / cells:.3f}% of the standard "
+              f"cells' power and {100 * spare_leakage / leakage:.2f}% of their leakage")
+        if edits:
+            design_total = sum(spares[cell][1] for cell in used)
+            design_leakage = sum(spares[cell][0] for cell in used)
+            print(f"power: {name} {len(used)} spare cells used by {edits.path} count as design cells and draw "
+                  f"{1e6 * design_total:.3f} uW, {1e6 * design_leakage:.3f} uW of it leakage")
         if name == arguments.reference:
             print(f"FIGURE power_spares_leakage_uw {1e6 * spare_leakage:.3f}")
             print(f"FIGURE power_spares_pct {100 * spare_total / cells:.3f}")
+            print(f"FIGURE power_spares_unused {len(unused)}")
+            print(f"FIGURE power_spares_used {len(used)}")
 
     # Judge the ratios
     reference = results[arguments.reference][0]
@@ -248,6 +266,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, PowerError) as error:
+    except (OSError, PowerError, ViewError) as error:
         print(f"power: FAIL, {error}")
         sys.exit(1)

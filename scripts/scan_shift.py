@@ -11,7 +11,7 @@ import sys
 
 from cell_models import write_models
 from netlist import Design, Function, Liberty, Netlist, ViewError, lef_classes, physical_cells
-from spares import tied_value
+from spares import read_used_spares, tied_value
 
 
 def output_inversions(cell, storage):
@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the chain table, cell models and log")
     parser.add_argument("--simulate", required=True, help="simulator command, followed by a file list and plusargs")
     parser.add_argument("--spares", required=True, help="name pattern of the spare cells, such as spare_*")
+    parser.add_argument("--edits", default="", help="edit list of the netlist's metal revision, whose spare flops are "
+                                                    "functional flops")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -176,25 +178,48 @@ def main():
         print(f"scan: chain {chain:2d} traced through {len(flops)} flops, "
               f"{'inverting' if inverts else 'not inverting'}{extra}")
 
-    # Every scan flop must sit on one chain, but for the spare flops, whose SI, SE and CLK are tied low
+    # Every scan flop must sit on one chain, but for the unused spare flops, whose SI, SE and CLK are tied low, and the
+    # spare flops that the metal revision uses as functional flops, whose SI and SE stay tied low
+    edits = read_used_spares(arguments.edits, arguments.spares)
+    used = edits.used if edits else set()
     on_chains = sum(length for length, _ in chains)
     scan_flops = 0
     spares = 0
     off_chains = []
+    functional = []
+    faults = []
     for instance, (cell_name, _) in netlist.instances.items():
         scan = tracer.scan_cells.get(cell_name)
         if not scan:
             continue
-        pins = [scan[0], scan[1]] + design.liberty.cell(cell_name).clock_pins()
-        if fnmatch.fnmatchcase(instance, arguments.spares) and \
-                all(tied_value(design, netlist.net(instance, pin)) == 0 for pin in pins):
+        clocks = design.liberty.cell(cell_name).clock_pins()
+        spare = fnmatch.fnmatchcase(instance, arguments.spares)
+        if spare and instance in used:
+            scan_tied = all(tied_value(design, netlist.net(instance, pin)) == 0 for pin in scan[:2])
+            clock_tied = all(tied_value(design, netlist.net(instance, pin)) is not None for pin in clocks)
+            if not scan_tied or instance in stitched:
+                faults.append(f"the metal-revision flop {instance} is not held off the chains, its {scan[0]} and "
+                              f"{scan[1]} must stay tied low")
+            elif clock_tied:
+                faults.append(f"{edits.path} uses the spare flop {instance}, whose clock pin is still tied")
+            else:
+                clock = ", ".join(str(netlist.net(instance, pin)) for pin in clocks)
+                functional.append(f"{instance} ({scan[0]} and {scan[1]} tied low, so it never shifts, clocked from "
+                                  f"{clock})")
+            continue
+        if spare and all(tied_value(design, netlist.net(instance, pin)) == 0 for pin in list(scan[:2]) + clocks):
             spares += 1
             continue
         scan_flops += 1
         if instance not in stitched:
             off_chains.append(instance)
     print(f"scan: {on_chains} of {scan_flops} scan flops lie on the chains")
-    print(f"scan: {spares} spare flops lie off the chains, as spare cells with SI, SE and CLK tied low")
+    print(f"scan: {spares} unused spare flops lie off the chains, as spare cells with SI, SE and CLK tied low")
+    if edits:
+        count = len(functional)
+        print(f"scan: {count} metal-revision flop{' lies' if count == 1 else 's lie'} off the chains as "
+              f"{'a functional flop' if count == 1 else 'functional flops'}"
+              + (f": {', '.join(functional)}" if functional else ""))
 
     # Balance
     lengths = [length for length, _ in chains]
@@ -202,7 +227,6 @@ def main():
     print(f"FIGURE scan_spread_pct {100 * spread:.2f}")
     print(f"scan: chains of {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.2f}% against "
           f"{100 * arguments.balance:.0f}%")
-    faults = []
     if spread > arguments.balance:
         faults.append(f"chain spread {100 * spread:.2f}% over {100 * arguments.balance:.0f}%")
     if on_chains != scan_flops or off_chains:

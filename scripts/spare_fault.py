@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a DEF with one pin of a cell moved to another net, or with one spare group removed, as a fault for the
-spare checks"""
+"""Copy of a DEF with one pin of a cell moved to another net, with pins taken off their nets, or with one spare group
+removed, as a fault for the spare checks"""
 
 import argparse
 import os
@@ -81,6 +81,30 @@ def move_pin(source, target, instance, pin, net):
         raise FaultError(f"no net {net}")
 
 
+def open_pins(source, target, pins):
+    """Take each pin off its net, where a pin that is already open is left as it is"""
+    connections = {}
+    for text in pins:
+        instance, _, pin = text.rpartition("/")
+        if not instance or not pin:
+            raise FaultError(f"'{text}' is no instance pin")
+        connections[f"( {instance} {pin} )"] = text
+    removed = 0
+    with open(source) as lines, open(target, "w") as output:
+        for section, block in statements(lines):
+            if section in ("NETS", "SPECIALNETS"):
+                head, rest = split_head(block)
+                for connection, text in connections.items():
+                    if connection in "".join(head):
+                        head = [line.replace(f" {connection}", "").replace(connection, "") for line in head]
+                        print(f"spare_fault: {text} taken off {statement_name(block)}")
+                        removed += 1
+                block = head + rest
+            output.writelines(block)
+    if removed == 0:
+        raise FaultError(f"none of {', '.join(pins)} is on a net")
+
+
 def remove_group(source, target, prefix):
     instance = re.compile(r"\( (" + re.escape(prefix) + r"\S+) \S+ \)")
     counts = {section: 0 for section in SECTIONS}
@@ -127,6 +151,10 @@ def main():
     move.add_argument("instance", help="the instance as the DEF spells it")
     move.add_argument("pin")
     move.add_argument("net", help="a net or special net of the DEF, such as VSS")
+    opening = commands.add_parser("open-pins", help="take pins off their nets, at least one of them connected")
+    opening.add_argument("source")
+    opening.add_argument("target")
+    opening.add_argument("pins", nargs="+", help="INSTANCE/PIN, the instance as the DEF spells it")
     remove = commands.add_parser("remove-group", help="remove every cell whose name starts with a prefix")
     remove.add_argument("source")
     remove.add_argument("target")
@@ -136,6 +164,8 @@ def main():
     os.makedirs(os.path.dirname(arguments.target) or ".", exist_ok=True)
     if arguments.command == "move-pin":
         move_pin(arguments.source, arguments.target, arguments.instance, arguments.pin, arguments.net)
+    elif arguments.command == "open-pins":
+        open_pins(arguments.source, arguments.target, arguments.pins)
     else:
         remove_group(arguments.source, arguments.target, arguments.prefix)
     print(f"spare_fault: wrote {arguments.target}")

@@ -2,12 +2,13 @@
 """Area and leakage of the spare groups at two corners, from the Liberty views"""
 
 import argparse
+import collections
 import itertools
 import re
 import sys
 
 from netlist import Function, ViewError, open_text
-from spares import DefView, SpareRules, group_faults, read_lef, spare_groups
+from spares import DefView, SpareRules, group_faults, read_lef, read_used_spares, spare_groups
 
 UNITS = {"1pW": 1e-3, "10pW": 1e-2, "100pW": 1e-1, "1nW": 1.0, "10nW": 10.0, "100nW": 100.0, "1uW": 1e3, "1mW": 1e6}
 GROUP = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{')
@@ -125,10 +126,14 @@ def main():
     parser.add_argument("--slow", nargs="+", required=True, help="Liberty views at SS")
     parser.add_argument("--typical", nargs="+", required=True, help="Liberty views at TT")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--edits", default="", help="edit list of the layout's metal revision, whose spare cells "
+                                                    "count as design cells")
     arguments = parser.parse_args()
 
-    # Count the complete groups
+    # Count the complete groups, and the cells of them that the metal revision uses
     rules = SpareRules(arguments.settings)
+    edits = read_used_spares(arguments.edits, rules.pattern)
+    used = edits.used if edits else set()
     masters = read_lef(arguments.lef)
     print(f"spare_leakage: reading {arguments.def_path}")
     groups, _ = spare_groups(DefView(arguments.def_path), rules)
@@ -136,6 +141,12 @@ def main():
     if not complete:
         print("spare_leakage: FAIL, the layout holds no complete spare group")
         return 1
+    roles = {component.name: role for number in complete for role, component in groups[number].items()}
+    missing = sorted(used - set(roles))
+    if missing:
+        print(f"spare_leakage: FAIL, {edits.path} uses {', '.join(missing)}, which is no cell of a complete group")
+        return 1
+    taken = collections.Counter(roles[name] for name in used)
 
     # Read each corner's view of the mix and the tie cells
     wanted = set(rules.masters.values())
@@ -144,14 +155,20 @@ def main():
         print(f"spare_leakage: reading {len(paths)} Liberty files at {corner}")
         corners[corner] = read_leakage(paths, wanted)
 
-    # One row per role, then a group and every group
-    head = (f"{'role':12s} {'master':22s} {'area um2':>9s} {'SS nW':>8s} {'SS low nW':>10s} {'TT nW':>8s} "
-            f"{'TT low nW':>10s}")
-    lines = [f"Spare cells of {arguments.def_path}, {len(complete)} complete groups", "",
-             "Leakage from the Liberty views in nW. The low columns hold every input low, as the spare cells are "
-             "wired, averaged over the states that this leaves open. The other columns are the state-independent "
-             "figure of the views.", "", head, "-" * len(head)]
+    # One row per role with the count left unused, then a group, the unused cells and the used ones
+    head = (f"{'role':12s} {'master':22s} {'unused':>6s} {'area um2':>9s} {'SS nW':>8s} {'SS low nW':>10s} "
+            f"{'TT nW':>8s} {'TT low nW':>10s}")
+    unused_count = len(complete) * len(rules.mix) - sum(taken[role] for role, _ in rules.mix)
+    tie_count = len(complete) * len(rules.ties) - sum(taken[role] for role in rules.ties)
+    lines = [f"Spare cells of {arguments.def_path}, {len(complete)} complete groups, {unused_count} spare cells unused "
+             f"and {len(used)} used" + (f" by {edits.path}" if edits else ""), "",
+             "Leakage from the Liberty views in nW. The low columns hold every input low, as the unused spare cells "
+             "are wired, averaged over the states that this leaves open. The other columns are the state-independent "
+             "figure of the views. The spare cells that a metal revision uses count as design cells, and their "
+             "leakage depends on their inputs, so the low columns give none for them.", "", head, "-" * len(head)]
     sums = {kind: [0.0] * 5 for kind in ("spare", "tie")}
+    unused = {kind: [0.0] * 5 for kind in ("spare", "tie")}
+    taken_sum = [0.0] * 5
     for role, master in list(rules.mix) + list(rules.ties.items()):
         width, height = masters[master].size if master in masters and masters[master].size else (None, None)
         if width is None:
@@ -161,25 +178,35 @@ def main():
         typical = leakage_figures(corners["TT"][master])
         row = (area, slow[0], slow[1], typical[0], typical[1])
         kind = "tie" if role in rules.ties else "spare"
+        left = len(complete) - taken[role]
         sums[kind] = [total + value for total, value in zip(sums[kind], row)]
-        lines.append(f"{role:12s} {master:22s} " + " ".join(f"{value:{size}.3f}" for value, size in
-                                                           zip(row, (9, 8, 10, 8, 10))))
+        unused[kind] = [total + value * left for total, value in zip(unused[kind], row)]
+        taken_sum = [total + value * taken[role] for total, value in zip(taken_sum, row)]
+        lines.append(f"{role:12s} {master:22s} {left:6d} " + " ".join(f"{value:{size}.3f}" for value, size in
+                                                                    zip(row, (9, 8, 10, 8, 10))))
     lines.append("-" * len(head))
     group = [spare + tie for spare, tie in zip(sums["spare"], sums["tie"])]
+    total = [spare + tie for spare, tie in zip(unused["spare"], unused["tie"])]
     for label, row in (("spare cells of a group", sums["spare"]), ("tie cells of a group", sums["tie"]),
-                       ("one group", group), (f"{len(complete)} groups", [value * len(complete) for value in group])):
-        lines.append(f"{label:35s} " + " ".join(f"{value:{size}.3f}" for value, size in zip(row, (9, 8, 10, 8, 10))))
+                       ("one group", group), (f"{unused_count} unused spare cells", unused["spare"]),
+                       (f"{tie_count} tie cells", unused["tie"]), ("unused spare and tie cells", total)):
+        lines.append(f"{label:42s} " + " ".join(f"{value:{size}.3f}" for value, size in zip(row, (9, 8, 10, 8, 10))))
+    if used:
+        lines.append(f"{len(used):d} used spare cells, design cells now".ljust(42) + " "
+                     + " ".join(f"{value:{size}.3f}" if size != 10 else f"{'-':>10s}"
+                                for value, size in zip(taken_sum, (9, 8, 10, 8, 10))))
 
     with open(arguments.out, "w") as output:
         output.write("\n".join(lines) + "\n")
     for line in lines[4:]:
         print(f"spare_leakage: {line}")
-    total = [value * len(complete) for value in group]
     print(f"FIGURE spare_area_um2 {total[0]:.3f}")
     print(f"FIGURE spare_leakage_ss_nw {total[2]:.1f}")
     print(f"FIGURE spare_leakage_tt_nw {total[4]:.1f}")
-    print(f"spare_leakage: PASS, {len(complete)} groups of {total[0] / len(complete):.3f} um2, report in "
-          f"{arguments.out}")
+    print(f"FIGURE spare_cells_unused {unused_count}")
+    print(f"FIGURE spare_cells_used {len(used)}")
+    print(f"spare_leakage: PASS, {unused_count} unused spare cells and {tie_count} tie cells of {total[0]:.3f} um2 "
+          f"leak {total[2]:.1f} nW at SS, {len(used)} spare cells used as design cells, report in {arguments.out}")
     return 0
 
 

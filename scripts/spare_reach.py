@@ -7,7 +7,7 @@ import math
 import sys
 
 from netlist import ViewError
-from spares import DefView, SpareRules, group_faults, read_lef, spare_groups
+from spares import DefView, SpareRules, group_faults, read_lef, read_used_spares, spare_groups
 
 BIN_UM = 5.0
 
@@ -17,16 +17,40 @@ def centre(view, component, masters):
     return view.micron((box[0] + box[2]) / 2), view.micron((box[1] + box[3]) / 2)
 
 
+def nearest_groups(cells, extremes):
+    """The distance from each cell to the farthest cell of its nearest group, as (distance, name, group)"""
+    numbers = sorted(extremes)
+    low_sums = [extremes[number][0] for number in numbers]
+    high_sums = [extremes[number][1] for number in numbers]
+    low_differences = [extremes[number][2] for number in numbers]
+    high_differences = [extremes[number][3] for number in numbers]
+    distances = []
+    for name, (x, y) in cells:
+        total, difference = x + y, x - y
+        best = math.inf
+        nearest = None
+        for index in range(len(numbers)):
+            reach = max(total - low_sums[index], high_sums[index] - total,
+                        difference - low_differences[index], high_differences[index] - difference)
+            if reach < best:
+                best, nearest = reach, index
+        distances.append((best, name, numbers[nearest]))
+    return distances
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells and macros")
     parser.add_argument("--settings", required=True, help="the layout settings, for the spare mix and the names")
     parser.add_argument("--most", type=float, required=True, help="largest distance from a cell to a group, in um")
+    parser.add_argument("--edits", default="", help="edit list of the layout's metal revision, for the reach of the "
+                                                    "groups that it leaves whole")
     arguments = parser.parse_args()
 
     # Read the views
     rules = SpareRules(arguments.settings)
+    edits = read_used_spares(arguments.edits, rules.pattern)
     print(f"spare_reach: reading {len(arguments.lef)} LEF files")
     masters = read_lef(arguments.lef)
     print(f"spare_reach: reading {arguments.def_path}")
@@ -61,20 +85,19 @@ def main():
         return 1
 
     # Measure every standard cell: not a spare, a revision tie cell, a physical cell or a macro
-    numbers = sorted(extremes)
-    low_sums = [extremes[number][0] for number in numbers]
-    high_sums = [extremes[number][1] for number in numbers]
-    low_differences = [extremes[number][2] for number in numbers]
-    high_differences = [extremes[number][3] for number in numbers]
-    distances = []
+    cells = []
+    used_cells = []
     unplaced = []
     skipped = collections.Counter()
+    used = edits.used if edits else set()
     for name, component in view.components.items():
         master = masters.get(component.master)
         if master is None:
             raise ViewError(f"{component.master} ({name}) is in no LEF file given")
         if rules.is_spare(name):
             skipped["spare cells"] += 1
+            if name in used and component.x is not None:
+                used_cells.append((name, centre(view, component, masters)))
             continue
         if rules.revision_bit(name) is not None:
             skipped["revision tie cells"] += 1
@@ -85,23 +108,15 @@ def main():
         if component.x is None:
             unplaced.append(name)
             continue
-        x, y = centre(view, component, masters)
-        total, difference = x + y, x - y
-        best = math.inf
-        nearest = None
-        for index in range(len(numbers)):
-            reach = max(total - low_sums[index], high_sums[index] - total,
-                        difference - low_differences[index], high_differences[index] - difference)
-            if reach < best:
-                best, nearest = reach, index
-        distances.append((best, name, numbers[nearest]))
+        cells.append((name, centre(view, component, masters)))
     for kind, count in sorted(skipped.items()):
         print(f"spare_reach: {count:6d} {kind} left out")
     if unplaced:
         faults.append(f"{len(unplaced)} standard cells are not placed, such as {unplaced[0]}")
-    if not distances:
+    if not cells:
         print("spare_reach: FAIL, no placed standard cell to measure")
         return 1
+    distances = nearest_groups(cells, extremes)
 
     # Histogram by 5 um
     bins = collections.Counter(int(distance // BIN_UM) for distance, _, _ in distances)
@@ -118,12 +133,35 @@ def main():
     for distance, over_name, over_number in over[:10]:
         print(f"spare_reach: over {over_name} at {distance:.2f} um from group {rules.prefix}{over_number}_")
     print(f"FIGURE spare_reach_um {farthest:.2f}")
+
+    # Reach of the groups that the metal revision leaves whole, as information for the next revision. The spare cells
+    # that it uses are design cells now, so they are measured too.
+    left = ""
+    if edits:
+        touched = sorted({number for number, members in groups.items()
+                          if any(component.name in used for component in members.values())})
+        whole = {number: value for number, value in extremes.items() if number not in touched}
+        print(f"spare_reach: {edits.path} uses {len(used)} spare cells in groups "
+              f"{', '.join(rules.prefix + number + '_' for number in touched)}, which are left out below")
+        if not whole:
+            faults.append("the revision leaves no spare group whole")
+        else:
+            after = nearest_groups(cells + used_cells, whole)
+            farthest_left, name_left, number_left = max(after)
+            over_left = sum(1 for distance, _, _ in after if distance > arguments.most)
+            print(f"spare_reach: info after the revision {len(after)} cells, {len(used_cells)} used spares among "
+                  f"them, measured to the {len(whole)} whole groups, {over_left} of them over "
+                  f"{arguments.most:.0f} um")
+            print(f"spare_reach: info after the revision the farthest is {name_left} at {farthest_left:.2f} um "
+                  f"from group {rules.prefix}{number_left}_")
+            print(f"FIGURE spare_reach_whole_um {farthest_left:.2f}")
+            left = f"; {farthest_left:.2f} um to the {len(whole)} groups that the revision leaves whole, not judged"
     if over:
         faults.insert(0, f"{len(over)} cells over {arguments.most:.0f} um, the farthest {farthest:.2f} um")
     if faults:
         print(f"spare_reach: FAIL, {'; '.join(faults)}")
         return 1
-    print(f"spare_reach: PASS, every cell within {farthest:.2f} um of a group, limit {arguments.most:.0f} um")
+    print(f"spare_reach: PASS, every cell within {farthest:.2f} um of a group, limit {arguments.most:.0f} um{left}")
     return 0
 
 

@@ -1,4 +1,4 @@
-"""Spare groups, revision bits and the DEF and LEF readers of their checks"""
+"""Spare groups, revision bits, edit lists and the DEF and LEF readers of their checks"""
 
 import fnmatch
 import re
@@ -62,6 +62,75 @@ class SpareRules:
 
     def low_net(self, number):
         return f"{self.prefix}{number}_low"
+
+
+# Edit lists of metal revisions
+
+class EditList:
+    """The spare cells that a metal revision's edit list uses, and the net that it leaves on each spare pin that it
+    connects or disconnects, empty for an open pin. A pin that takes its net from a move gets None, because that net
+    is the base's and the edit list does not name it."""
+
+    ARGUMENTS = {"net": 1, "connect": 2, "disconnect": 1, "move": 2, "replace": 2}
+
+    def __init__(self, path, pattern):
+        self.path = path
+        self.pattern = pattern
+        self.used = set()
+        self.pins = {}
+        self.new_nets = []
+        self.moves = []
+        self.edits = 0
+        with open(path) as lines:
+            for number, line in enumerate(lines, 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if words[0] not in self.ARGUMENTS or len(words) != self.ARGUMENTS[words[0]] + 1:
+                    raise ViewError(f"{path}:{number} is no edit: '{line.strip()}'")
+                self.apply(words[0], [plain(word) for word in words[1:]], f"{path}:{number}")
+                self.edits += 1
+
+    def is_spare(self, name):
+        return fnmatch.fnmatchcase(name, self.pattern)
+
+    def split_pin(self, text, where):
+        instance, _, pin = text.rpartition("/")
+        if not instance or not pin:
+            raise ViewError(f"{where}: '{text}' is no instance pin")
+        return instance, pin
+
+    def apply(self, command, words, where):
+        if command == "net":
+            self.new_nets.append(words[0])
+        elif command == "connect":
+            instance, pin = self.split_pin(words[0], where)
+            self.note(instance, pin, words[1])
+        elif command == "disconnect":
+            instance, pin = self.split_pin(words[0], where)
+            self.note(instance, pin, "")
+        elif command == "move":
+            source, target = self.split_pin(words[0], where), self.split_pin(words[1], where)
+            self.moves.append((source, target))
+            self.note(*source, "")
+            self.note(*target, None)
+        elif self.is_spare(words[1]):
+            self.used.add(words[1])
+
+    def note(self, instance, pin, net):
+        if self.is_spare(instance):
+            self.used.add(instance)
+            self.pins[(instance, pin)] = net
+
+
+def read_used_spares(path, pattern):
+    """The edit list of the layout's metal revision, or None for a base layout without one"""
+    if not path:
+        return None
+    edits = EditList(path, pattern)
+    if not edits.edits:
+        raise ViewError(f"{path} holds no edit")
+    return edits
 
 
 def tie_value(cell):
