@@ -266,3 +266,100 @@
     log_config(core_fall_cycle, core_rise_cycle + 8, CONFIG_RESET);
     shadow = CONFIG_RESET;
   endtask
+
+  // Follow CU_STALL at the ports
+  localparam int PORT_IDLE = 0;
+  localparam int PORT_WAIT_ACK = 1;
+  localparam int PORT_ABANDONED = 2;
+  localparam int PORT_WAIT_LOW = 3;
+
+  stall_history   cu_stalls = new();
+  int             stall_reads = 0;
+  int             stall_reads_decided = 0;
+  int             stall_reads_set = 0;
+  int             stall_reads_wrong = 0;
+  bit             stall_summary_shown = 1'b0;
+  stall_outcome_t status_prediction = STALL_EITHER;
+  string          status_label = "";
+  int             port_state = PORT_IDLE;
+  logic           port_request_before = 1'b0;
+  longint         port_edge_cycle = 0;
+  longint         port_request_cycle = 0;
+  bit             port_write = 1'b0;
+  logic [7:0]     port_address = 8'h00;
+  logic [31:0]    port_data = 32'h0;
+
+  always @(posedge clk) begin
+    if (cu_tvalid === 1'b1 && cu_tready === 1'b0) cu_stalls.add_stall(cycle);
+    if (rst_n !== 1'b1) cu_stalls.core_reset_edge(cycle);
+    else cu_stalls.core_reset_end();
+  end
+
+  function automatic void show_stall_summary();
+    if (stall_summary_shown) return;
+    stall_summary_shown = 1'b1;
+    $display("bench: CU_STALL %0d reads, %0d decided (at least %0d), %0d wrong", stall_reads, stall_reads_decided,
+             stall_reads_needed(), stall_reads_wrong);
+    $display("bench: CU_STALL decided %0d set and %0d clear", stall_reads_set, stall_reads_decided - stall_reads_set);
+  endfunction
+
+  final show_stall_summary();
+
+  // Check a STATUS read against the stalls and clears before and within its window
+  function automatic void check_stall_read(longint request_cycle, longint ack_cycle, logic value);
+    status_prediction = cu_stalls.predict(request_cycle, ack_cycle);
+    stall_reads++;
+    if (status_prediction != STALL_EITHER) stall_reads_decided++;
+    if (status_prediction == STALL_SET) stall_reads_set++;
+    if ($isunknown(value) || (status_prediction != STALL_EITHER && value !== (status_prediction == STALL_SET))) begin
+      stall_reads_wrong++;
+      show_stall_summary();
+      $display("bench:   %s", cu_stalls.describe(request_cycle, ack_cycle));
+      fail($sformatf("%s: CU_STALL reads %b, expected %s, window from edge %0d to %0d",
+                     (status_label == "") ? "STATUS read" : status_label, value, outcome_text(status_prediction),
+                     request_cycle, ack_cycle));
+    end
+  endfunction
+
+  function automatic void finish_port_access(longint ack_cycle, logic [31:0] rdata, bit port_in_reset);
+    if (port_address != 8'h14) return;
+    if (port_write && port_data[3]) cu_stalls.add_clear(port_request_cycle, port_request_cycle, ack_cycle - 1, 1'b0);
+    if (!port_write && !port_in_reset) check_stall_read(port_request_cycle, ack_cycle, rdata[3]);
+  endfunction
+
+  // Time each access from the last cfg_clk edge before cfg_req rose to the edge that raised cfg_ack. A clearing
+  // write that a register port reset abandons may have acted at any edge until that reset ends, or not at all.
+  always @(posedge cfg_clk) begin
+    case (port_state)
+      PORT_IDLE: begin
+        if (cfg_req === 1'b1 && port_request_before !== 1'b1) begin
+          port_request_cycle = port_edge_cycle;
+          port_write = (cfg_we === 1'b1);
+          port_address = cfg_addr;
+          port_data = cfg_wdata;
+          port_state = (cfg_rst_n === 1'b1) ? PORT_WAIT_ACK : PORT_ABANDONED;
+        end
+      end
+      PORT_WAIT_ACK: begin
+        if (cfg_ack === 1'b1) begin
+          finish_port_access(port_edge_cycle, cfg_rdata, cfg_rst_n !== 1'b1);
+          port_state = PORT_WAIT_LOW;
+        end else if (cfg_rst_n !== 1'b1) begin
+          port_state = PORT_ABANDONED;
+        end
+      end
+      PORT_ABANDONED: begin
+        if (cfg_rst_n === 1'b1) begin
+          if (port_write && port_address == 8'h14 && port_data[3]) begin
+            cu_stalls.add_clear(port_request_cycle, port_request_cycle, cycle, 1'b1);
+          end
+          port_state = PORT_WAIT_LOW;
+        end
+      end
+      default: begin
+        if (cfg_req !== 1'b1 && cfg_ack !== 1'b1) port_state = PORT_IDLE;
+      end
+    endcase
+    port_request_before = cfg_req;
+    port_edge_cycle = cycle;
+  end

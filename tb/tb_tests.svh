@@ -82,17 +82,124 @@
     lanes = int'(info[7:0]);
     $display("bench: INFO reports %0d lanes", lanes);
     if (lanes < 6 || lanes > 12) fail($sformatf("INFO reports %0d lanes, outside 6 to 12", lanes));
+    if (info !== info_value(lanes)) fail($sformatf("INFO reads 0x%08h, expected REVISION 0x%02h", info, REVISION));
   endtask
 
   task automatic finish_run();
     logic [31:0] status;
-    register_read(8'h14, status);
+    read_status(status, "STATUS at the end of the run");
     if (status[1]) fail("FRAME_ERROR set by well-formed streams");
     if (status[2]) fail("BUSY set with no CTU in flight");
     register_expect(8'h18, 32'(completed_since_reset % 65536), "CTU_COUNT");
     $display("bench: %0d CTUs and %0d CUs match the model", ctus_checked, cus_checked);
+    show_stall_summary();
+    if (stall_reads_decided < stall_reads_needed()) begin
+      fail($sformatf("%0d decided CU_STALL reads, the run needs at least %0d", stall_reads_decided,
+                     stall_reads_needed()));
+    end
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // Least number of decided CU_STALL reads for each run
+  function automatic int stall_reads_needed();
+    case (test_name)
+      "random": return 12;
+      "backpressure": return 100;
+      "core_reset": return 4;
+      "cfg_reset": return 4;
+      "regs": return 32;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Read STATUS under a name that the CU_STALL check reports
+  task automatic read_status(output logic [31:0] value, input string what);
+    int reads = stall_reads;
+    status_label = what;
+    register_read(8'h14, value);
+    status_label = "";
+    if (stall_reads == reads) fail($sformatf("%s: the STATUS read was not seen at the register port", what));
+  endtask
+
+  // Compare STATUS whole, with CU_STALL as predicted from the ports
+  task automatic status_expect(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_status(value, what);
+    expected[3] = (status_prediction == STALL_EITHER) ? value[3] : (status_prediction == STALL_SET);
+    if (value !== expected) fail($sformatf("%s: 0x14 reads 0x%08h, expected 0x%08h", what, value, expected));
+  endtask
+
+  // Read CU_STALL where the run must decide it. The read's value is checked against the prediction as it is taken.
+  task automatic expect_cu_stall(bit expected, string what);
+    logic [31:0] value;
+    read_status(value, what);
+    if (status_prediction != (expected ? STALL_SET : STALL_CLEAR)) begin
+      fail($sformatf("%s: CU_STALL predicted %s, the run needs %s", what, outcome_text(status_prediction),
+                     expected ? "set" : "clear"));
+    end
+    $display("bench: %s reads %0d", what, value[3]);
+  endtask
+
+  // Hold cu_tready low until a CU beat has waited for a few cycles
+  task automatic hold_cu_stream(int timeout);
+    int waited = 0;
+    cu_hold = 1'b1;
+    while (cu_tvalid !== 1'b1) begin
+      tick();
+      waited++;
+      if (waited > timeout) fail($sformatf("no CU beat offered within %0d cycles of holding the CU stream", timeout));
+    end
+    wait_cycles(4);
+  endtask
+
+  // Draw the CU_STALL probes from their own generator, so that the other draws of a run stay as they were
+  int unsigned probe_state = 32'h2545_F491;
+  bit          probes_done = 1'b0;
+
+  function automatic int probe_draw(int count);
+    probe_state = xorshift(probe_state);
+    return int'(probe_state % 32'(count));
+  endfunction
+
+  // Read and clear CU_STALL at random times until the last CTU is in, and where a CU beat is offered within
+  // the gap, soon after it. Half of the accesses hold cu_tready high from before their request to after their
+  // acknowledge, so that their reads are decided.
+  task automatic probe_cu_stall(int gap_low, int gap_high);
+    logic [31:0] value;
+    int probes = 0;
+    probe_state = xorshift(probe_state ^ 32'(seed));
+    while (expect_index < records.size()) begin
+      int gap;
+      int accesses;
+      gap = gap_low + probe_draw(gap_high - gap_low + 1);
+      accesses = 1 + probe_draw(4);
+      while (gap > 0 && cu_tvalid !== 1'b1) begin
+        tick();
+        gap--;
+      end
+      if (expect_index >= records.size()) break;
+      repeat (accesses) begin
+        bit quiet;
+        int action;
+        int saved;
+        quiet = (probe_draw(2) == 0);
+        action = probe_draw(6);
+        wait_cycles(probe_draw(16));
+        saved = cu_ready_percent;
+        if (quiet) begin
+          cu_ready_percent = 100;
+          wait_cycles(2);
+        end
+        if (action >= 4) register_write(8'h14, 32'h8);
+        if (action <= 4) register_read(8'h14, value);
+        // Restore the share unless the test set a new one meanwhile
+        if (quiet && cu_ready_percent == 100) cu_ready_percent = saved;
+      end
+      probes++;
+    end
+    $display("bench: %0d CU_STALL probes", probes);
+    probes_done = 1'b1;
   endtask
 
   function automatic config_t random_config();
@@ -204,9 +311,10 @@
         end
         writer_done = 1'b1;
       end
+      probe_cu_stall(100, 600);
     join_none
     drain(300);
-    while (!writer_done) tick();
+    while (!writer_done || !probes_done) tick();
     finish_run();
   endtask
 
@@ -218,6 +326,9 @@
     picture.make_vectors(6, 2, 0);
     stall_percent[REF] = 10;
     schedule_row(0, 3);
+    fork
+      probe_cu_stall(100, 600);
+    join_none
 
     // Hold the CU stream across CTU 1's start
     cu_hold = 1'b1;
@@ -235,6 +346,7 @@
     $display("bench: CU stream held again until cycle %0d", cycle);
     cu_hold = 1'b0;
     drain(300);
+    while (!probes_done) tick();
 
     // Check that each search waited
     for (int i = 1; i < records.size(); i++) begin
@@ -325,7 +437,7 @@
 
   task automatic check_status(int reset_count, bit reset_seen, string what);
     logic [31:0] status;
-    register_read(8'h14, status);
+    read_status(status, what);
     if (status[0] !== reset_seen || status[15:8] !== 8'(reset_count) || status[1] !== 1'b0) begin
       fail($sformatf("%s: STATUS 0x%08h, expected RESET_SEEN %0d, RESET_COUNT %0d, FRAME_ERROR 0", what, status,
                      reset_seen, reset_count));
@@ -518,7 +630,7 @@
     $display("bench: the abandoned LAMBDA write left 0x%03h", shadow.lambda);
     if (shadow.lambda != 12'h020 && shadow.lambda != 12'h0A0) fail("LAMBDA neither old nor new after a cfg reset");
     if (shadow.depth_enable != 4'hB) fail("a cfg reset changed DEPTH_ENABLE");
-    register_read(8'h14, value);
+    read_status(value, "STATUS after a cfg reset");
     if (value[0] !== 1'b0 || value[15:8] !== 8'h00) fail($sformatf("STATUS 0x%08h after a cfg reset", value));
 
     // Reset while the acknowledge is high, so the write has reached the core
@@ -564,7 +676,18 @@
         cfg_reset_release();
       end
     join
-    register_expect(8'h1C, 32'(lanes), "INFO in the first access after a cfg reset");
+    register_expect(8'h1C, info_value(lanes), "INFO in the first access after a cfg reset");
+    drain(200);
+
+    // Keep CU_STALL across a register port reset
+    schedule_row(1, 1);
+    hold_cu_stream(30000);
+    expect_cu_stall(1'b1, "CU_STALL before a cfg reset");
+    cfg_reset_assert();
+    repeat (4) cfg_tick();
+    cfg_reset_release();
+    expect_cu_stall(1'b1, "CU_STALL after a cfg reset");
+    cu_hold = 1'b0;
     drain(200);
     finish_run();
   endtask
@@ -742,9 +865,9 @@
     register_expect(8'h08, 32'h40, "SPLIT_THRESHOLD reset value");
     register_expect(8'h0C, 32'h10, "LAMBDA reset value");
     register_expect(8'h10, 32'h0, "REF_INDEX reset value");
-    register_expect(8'h14, 32'h0, "STATUS after power-up");
+    status_expect(32'h0, "STATUS after power-up");
     register_expect(8'h18, 32'h0, "CTU_COUNT reset value");
-    register_expect(8'h1C, 32'(lanes), "INFO");
+    register_expect(8'h1C, info_value(lanes), "INFO");
 
     // Check writable bits
     for (int address = 0; address <= 8'h10; address += 4) config_write(8'(address), 32'hFFFF_FFFF);
@@ -772,9 +895,9 @@
     register_expect(8'h08, 32'h40, "SPLIT_THRESHOLD after writes elsewhere");
     register_expect(8'h0C, 32'h10, "LAMBDA after writes elsewhere");
     register_expect(8'h10, 32'h0, "REF_INDEX after writes elsewhere");
-    register_expect(8'h14, 32'h0, "STATUS after writing ones");
+    status_expect(32'h0, "STATUS after writing ones");
     register_expect(8'h18, 32'h0, "CTU_COUNT after a write");
-    register_expect(8'h1C, 32'(lanes), "INFO after a write");
+    register_expect(8'h1C, info_value(lanes), "INFO after a write");
 
     // Count the shortest core reset
     core_reset_pulse(4);
@@ -915,7 +1038,7 @@
     stream_limit[MV] = NO_LIMIT;
     drain(200);
     register_expect(8'h18, 32'h3, "CTU_COUNT after three CTUs");
-    register_read(8'h14, value);
+    read_status(value, "STATUS after the traffic");
     if (value[2:1] !== 2'b01) fail($sformatf("STATUS 0x%08h after the traffic, expected FRAME_ERROR 1 and BUSY 0", value));
 
     // Count past 32 CTUs, searching 8x8 alone to keep them short
@@ -923,6 +1046,35 @@
     for (int row = 0; row < 8; row++) schedule_row(row % 2, (row < 7) ? 4 : 2);
     drain(200);
     register_expect(8'h18, 32'd33, "CTU_COUNT after 33 CTUs");
+
+    // Set CU_STALL by a held CU beat, and keep it through writes that leave bit 3 at 0
+    first = records.size();
+    schedule_row(1, 2);
+    hold_cu_stream(30000);
+    expect_cu_stall(1'b1, "CU_STALL after a held CU beat");
+    register_write(8'h14, 32'h0);
+    expect_cu_stall(1'b1, "CU_STALL after writing 0 to STATUS");
+    register_write(8'h14, 32'hFFFF_FFF7);
+    expect_cu_stall(1'b1, "CU_STALL after writing ones to the other STATUS bits");
+
+    // Clear it while the held beat stalls at every edge of the write's window
+    register_write(8'h14, 32'h8);
+    expect_cu_stall(1'b1, "CU_STALL after a clear that met a stall");
+
+    // Clear it with the stream running
+    cu_hold = 1'b0;
+    wait_checked(first + 1, 30000);
+    register_write(8'h14, 32'h8);
+    expect_cu_stall(1'b0, "CU_STALL after a clear");
+
+    // Clear it by a core reset while a beat is held, which loses the second CTU
+    hold_cu_stream(30000);
+    expect_cu_stall(1'b1, "CU_STALL before a core reset");
+    core_reset_pulse(6);
+    resets++;
+    cu_hold = 1'b0;
+    realign_after_core_reset();
+    expect_cu_stall(1'b0, "CU_STALL after a core reset");
 
     // Saturate RESET_COUNT
     for (int i = resets; i < 256; i++) begin
@@ -937,7 +1089,7 @@
     cfg_reset_assert();
     repeat (4) cfg_tick();
     cfg_reset_release();
-    register_read(8'h14, value);
+    read_status(value, "STATUS after a cfg reset");
     if (value[0] !== 1'b0 || value[15:8] !== 8'h00) fail($sformatf("STATUS 0x%08h after a cfg reset", value));
     finish_run();
   endtask

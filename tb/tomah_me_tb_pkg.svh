@@ -105,6 +105,127 @@ package tomah_me_tb_pkg;
     endfunction
   endclass
 
+  typedef enum int {
+    STALL_CLEAR,
+    STALL_SET,
+    STALL_EITHER
+  } stall_outcome_t;
+
+  // CU stream stalls and the events that clear CU_STALL
+  // Each clk edge is numbered by the bench's cycle count before it. A clear acts at one edge from
+  // clear_from to clear_until and removes every stall before clear_below. A write has clear_below equal to
+  // clear_from. A core reset can act from its first low edge on, but it removes every stall up to its last
+  // one, because the ports are closed before its logic leaves reset.
+  class stall_history;
+    localparam longint NEVER = 64'sh4000_0000_0000_0000;
+
+    longint run_first[$];
+    longint run_last[$];
+    longint clear_from[$];
+    longint clear_below[$];
+    longint clear_until[$];
+    bit     clear_maybe[$];
+    bit     reset_open;
+    int     reset_index;
+
+    function new();
+      reset_open = 1'b0;
+      reset_index = -1;
+    endfunction
+
+    // Note a stall, joining it to a run of stalls on consecutive edges
+    function void add_stall(longint at);
+      int last = run_last.size() - 1;
+      if (last >= 0 && run_last[last] == at - 1) begin
+        run_last[last] = at;
+      end else begin
+        run_first.push_back(at);
+        run_last.push_back(at);
+      end
+    endfunction
+
+    // Note a clear, or one that may not have acted at all
+    function void add_clear(longint earliest, longint below, longint latest, bit maybe);
+      clear_from.push_back(earliest);
+      clear_below.push_back(below);
+      clear_until.push_back(latest);
+      clear_maybe.push_back(maybe);
+    endfunction
+
+    // Note an edge at which the core reset is low
+    function void core_reset_edge(longint at);
+      if (!reset_open) begin
+        add_clear(at, at + 1, at + 1, 1'b0);
+        reset_index = clear_from.size() - 1;
+        reset_open = 1'b1;
+      end else begin
+        clear_below[reset_index] = at + 1;
+        clear_until[reset_index] = at + 1;
+      end
+    endfunction
+
+    function void core_reset_end();
+      reset_open = 1'b0;
+    endfunction
+
+    function longint until_edge(int index);
+      return (reset_open && index == reset_index) ? NEVER : clear_until[index];
+    endfunction
+
+    // Last stall before an edge, or -NEVER
+    function longint last_stall_before(longint at);
+      for (int i = run_first.size() - 1; i >= 0; i--) begin
+        if (run_first[i] < at) return (run_last[i] < at) ? run_last[i] : at - 1;
+      end
+      return -NEVER;
+    endfunction
+
+    // Latest edge at which a clear may act before a read whose window ends at stop
+    function longint latest_clear(longint stop);
+      longint latest = -NEVER;
+      foreach (clear_from[i]) begin
+        if (clear_from[i] < stop && until_edge(i) > latest) latest = until_edge(i);
+      end
+      return latest;
+    endfunction
+
+    // Edge before which every stall was certainly removed ahead of a window that starts at start
+    function longint certain_clear(longint start);
+      longint below = -NEVER;
+      foreach (clear_from[i]) begin
+        if (!clear_maybe[i] && until_edge(i) < start && clear_below[i] > below) below = clear_below[i];
+      end
+      return below;
+    endfunction
+
+    // Outcome of a read that acts at one edge from start to stop - 1 and sees the stalls before that edge
+    function stall_outcome_t predict(longint start, longint stop);
+      longint seen = last_stall_before(start);
+      if (seen != -NEVER && seen >= latest_clear(stop)) return STALL_SET;
+      if (last_stall_before(stop) < certain_clear(start)) return STALL_CLEAR;
+      return STALL_EITHER;
+    endfunction
+
+    function string edge_text(longint at);
+      return (at == -NEVER) ? "none" : (at == NEVER) ? "open" : $sformatf("%0d", at);
+    endfunction
+
+    function string describe(longint start, longint stop);
+      return $sformatf({"last stall before the window at edge %s, before its end at %s, ",
+                        "latest clear at %s, stalls removed below %s"},
+                       edge_text(last_stall_before(start)), edge_text(last_stall_before(stop)),
+                       edge_text(latest_clear(stop)), edge_text(certain_clear(start)));
+    endfunction
+  endclass
+
+  function automatic string outcome_text(stall_outcome_t outcome);
+    case (outcome)
+      STALL_CLEAR: return "clear";
+      STALL_SET: return "set";
+      default: return "either";
+    endcase
+  endfunction
+
   // Test pictures and vectors
   // Loops over pictures and windows stay in classes, where the simulator compiler neither unrolls them
   // nor copies them into every caller.
