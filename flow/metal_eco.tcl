@@ -406,10 +406,25 @@ foreach net [dict values $touched_nets] {
   }
 }
 
+# Route the nets that the edits make with the clock tree's rule, which doubles their spacing, because the router
+# otherwise lays a new wire at the minimum spacing from a clock wire that it may not move. The rule comes off again
+# after the route, so the nets keep the plain rule in the netlist and the DEF.
+set spacing_rule [lindex [$block getNonDefaultRules] 0]
+if {$spacing_rule eq ""} {
+  fail "the base has no non-default rule to space the touched nets with"
+}
+set spaced {}
+foreach net [dict values $touched_nets] {
+  if {[$net getName] in $new_nets && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $spacing_rule
+    lappend spaced $net
+  }
+}
+puts "eco: [llength $spaced] new nets routed with the spacing of [$spacing_rule getName]"
+
 # Hold the other nets when HOLD_NETS is set: plain nets as special wiring, which the router neither routes nor moves,
-# and the nets with a non-default rule (the clock nets) as fixed wiring, which keeps their wider spacing. As special
-# wiring the clock nets lost that spacing and the router laid touched nets inside it. The comparison with the base
-# shows whether anything moved.
+# and the nets with a non-default rule (the clock nets) as fixed wiring. The comparison with the base shows whether
+# anything moved.
 set hold [expr {[info exists ::env(HOLD_NETS)] && $::env(HOLD_NETS)}]
 set held [dict create]
 set fixed {}
@@ -442,6 +457,9 @@ dict for {net wire} $held {
 }
 foreach net $fixed {
   $net setWireType ROUTED
+}
+foreach net $spaced {
+  $net setNonDefaultRule NULL
 }
 
 # Check the route as the final outputs do

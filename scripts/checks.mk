@@ -118,8 +118,8 @@ POWER_CHECK = python3 scripts/power.py --program $(POWER_PROGRAM) --run-options 
 .PHONY: power_stage
 check_power check_power_fault: power_stage
 power_stage:
-	@test "$(CHECK_STAGE)" = final || { echo "power: FAIL, the placed base lacks the function that the bench expects, \
-	  so measure power with CHECK_STAGE=final"; exit 1; }
+	@test "$(CHECK_STAGE)" = final || { echo "power: FAIL, the placed base lacks the shipping function, use CHECK_STAGE=final"; \
+	  exit 1; }
 
 # Measure full load, quarter load and idle at the slow corner, and hold the last two against full load
 check_power: $(POWER_PROGRAM)

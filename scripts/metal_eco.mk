@@ -23,6 +23,10 @@ $(1)/layers.txt: $(1)/6_final.gds $(2)/6_final.gds scripts/gds_layer_diff.py $(L
 	@$$(PYTHON_EXE) scripts/gds_layer_diff.py --tech $(LAYER_MAP) $(METAL_LAYERS) $(2)/6_final.gds $$< > $$@; \
 	  status=$$$$?; cat $$@; exit $$$$status
 
+$(1)/ndr_spacing.txt: $(1)/6_final.odb scripts/ndr_spacing.py
+	@python3 scripts/ndr_spacing.py --def $(1)/6_final.def --nets $(1)/metal_eco/rerouted_nets.txt --tech $(TECH_LEF) \
+	  --report $(1)/ndr_spacing_pairs.txt > $$@; status=$$$$?; cat $$@; exit $$$$status
+
 $(1)/metal_eco.png: $(1)/6_final.odb flow/metal_eco_picture.tcl
 	@RESULT_DIR=$(1) DEF=$(1)/6_final.def NETS=$(1)/metal_eco/rerouted_nets.txt \
 	  scripts/run_stage.sh picture $(1)/picture.log $$(RUN_PICTURE) flow/metal_eco_picture.tcl
@@ -59,7 +63,7 @@ DRILL_RTL := $(patsubst base/rtl/revision.sv,eco/drill/revision.sv,$(BASE_RTL))
 DRILL_CHECKS := frozen,rtl,equiv,structure,routing,antenna,drc,lvs,parasitics,slack,electrical,clocks
 $(eval $(call metal_eco,$(DRILL_DIR),$(ECO_DIR)/final,$(DRILL_EDITS)))
 
-.PHONY: drill drill_signoff metal_eco_fault gds_layer_diff_fault
+.PHONY: drill drill_signoff metal_eco_fault gds_layer_diff_fault ndr_spacing_fault check_eco_spacing
 drill: $(DRILL_DIR)/6_final.gds $(DRILL_DIR)/layers.txt $(DRILL_DIR)/metal_eco.png $(DRILL_DIR)/paths/touched_paths.txt
 
 # Synthesis of the RTL with the drill's revision field, which sign-off compares the final netlist with
@@ -113,6 +117,19 @@ metal_eco_fault: $(ECO_DIR)/final/6_final.odb $(METAL_ECO_SCRIPTS) $(METAL_EDITS
 	@cp $(DRILL_EDITS) $(METAL_ECO_FAULT_DIR)/moved.eco
 	@$(call run_metal_eco_fault,moved,1 untouched nets moved all the same,$(METAL_ECO_FAULT_DIR)/segment_cut.def)
 	@rm -f $(METAL_ECO_FAULT_DIR)/segment_cut.def
+
+# Spacing of the revision's re-routed nets to the clock wires, which misses (signoff/pending, eco_clock_spacing)
+check_eco_spacing: $(METAL_DIR)/ndr_spacing.txt
+
+# The spacing check must fail once the clock tree's rule asks ten times its spacing
+ndr_spacing_fault: $(METAL_DIR)/6_final.odb scripts/ndr_spacing.py
+	@mkdir -p $(METAL_ECO_FAULT_DIR)
+	@sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/ s/SPACING \([0-9]*\)/SPACING \10/' $(METAL_DIR)/6_final.def \
+	  > $(METAL_ECO_FAULT_DIR)/wide_rule.def
+	@python3 scripts/expect_failure.py --name $@ --expect '^ndr_spacing: FAIL, [0-9]+ wire pairs closer than their rule' \
+	  --log $(METAL_ECO_FAULT_DIR)/wide_rule.log -- python3 scripts/ndr_spacing.py --def $(METAL_ECO_FAULT_DIR)/wide_rule.def \
+	  --nets $(METAL_DIR)/metal_eco/rerouted_nets.txt --tech $(TECH_LEF)
+	@rm -f $(METAL_ECO_FAULT_DIR)/wide_rule.def
 
 # The layer comparison must find no difference between two copies of the base's GDS, and one shape on GATE once a
 # box is added to the copy's top cell
