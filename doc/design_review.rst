@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by re
 
 A second review of the plan added cases SR-1 to SR-6 after the RTL was started. They were taken the same way.
 
+The plan of release 1.5's metal revision, which adds STATUS[3] CU_STALL in spare cells, was reviewed for faults at limits, errors and mode changes. That review added cases MR-1 to MR-5.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -109,3 +111,28 @@ A second review of the plan added cases SR-1 to SR-6 after the RTL was started. 
      - moderate
      - The start is the first cycle of the search. The registers are copied there and held until the CTU's last CU. A write acknowledged before it applies, and one still waiting may or may not.
      - ``test=regs``, ``test=random``
+   * - MR-1
+     - The flag takes its clock from a leaf behind one of the merge unit's gates. One gate is off during every search, when a clearing write can arrive, and another is off while a beat waits, when the stall must set the flag, so both are lost.
+     - serious
+     - The flag is clocked from ``clknet_leaf_89_clk_trunk_4_out``, the ungated leaf of ``cu_tvalid``'s register, which no gate stands in front of.
+     - gate-level runs of every test on the metal revision's netlist, the clock gating check listing the flag as not gated, sign-off frozen (clock_tree with the one new sink)
+   * - MR-2
+     - ``cu_tready`` has a minimum input delay of 0 ps, and a spare group's cells alone give less delay than hold at FF needs with the late derate, the uncertainty and the leaf's offset, while a new hold buffer would be a new cell.
+     - serious
+     - The flag takes ``cu_tready`` behind the base's hold and input buffers and then through group 30's buffer, and its setup is shown against the port's 450 ps budget.
+     - sign-off slack, touched paths of record 23
+   * - MR-3
+     - Connecting the flag's clock pin re-routes and loads the whole leaf, so ``cu_tvalid``'s register, a port register, moves off the clock's mean and its paths change.
+     - moderate
+     - The leaf was chosen by the margins of its sink's paths, and its load and the sinks' arrival before and after are recorded. The CU stream's registers stay within 30 ps of the mean at each corner.
+     - touched paths and clock leaves of record 23, the final clock report, sign-off clocks and slack
+   * - MR-4
+     - A read or a clearing write of STATUS acts at one ``clk`` edge somewhere in its handshake, so a stall that comes during the access may or may not be seen, and a bench that expects either outcome fails at random or checks nothing.
+     - moderate
+     - The specification gives the window from the request's edge to the acknowledge's edge and the set latency. The bench predicts every read of STATUS[3] as set, clear or either, and each run needs a least number of decided reads. A stall in the clearing write's own cycle is an assertion with a cover in the RTL.
+     - ``test=regs``, ``test=random``, ``test=backpressure``, the RTL's ``stall_over_clear`` and ``stall_meets_clear``, sign-off equiv
+   * - MR-5
+     - The lane proof's netlist copy stops on a used spare, because the step that took out every spare refused an instance that shares a net with the design.
+     - moderate
+     - The copy takes out only the spares whose outputs nothing reads, and keeps those that the revision wired in.
+     - ``make equivalence_lanes`` on the metal revision

@@ -1,7 +1,9 @@
 Tomah-ME metal-only ECO guide
 =============================
 
-From release 1.4 the base layers of Tomah-ME carry spare cells and a revision field that metal sets, so that you can fix the block's function in the metal and via masks alone and tell one metal revision from the next. The ECO stage wires a list of edits into the routed base, routes only the nets that the edits touch, and writes the final netlist, SPEF, DEF and GDS into a build folder of its own. The base's build stays as it is. A drill ran once through the whole stage on the base of release 1.4 before the base was frozen (record 21).
+From release 1.4 the base layers of Tomah-ME carry spare cells and a revision field that metal sets, so that you can fix the block's function in the metal and via masks alone and tell one metal revision from the next. The ECO stage wires a list of edits into the routed base, routes only the nets that the edits touch, and writes the final netlist, SPEF, DEF and GDS into a build folder of its own. The base's build stays as it is. A drill ran once through the whole stage on the base of release 1.4 before the base was frozen (record 21), and release 1.5 is the first metal revision that was released (record 23).
+
+``make`` builds the base from release 1.4's RTL, constraints and stage scripts, so that its routed DEF and GDS keep release 1.4's bytes. The files of the RTL that a revision changed keep their release 1.4 text in ``base/rtl/``, and the base's synthesis reads them in place of those in ``rtl/``, which holds the shipping function. A change to the constraints or to a script of the layout stages would rebuild the base differently, so leave them alone while a revision stands on it.
 
 Spare groups
 ------------
@@ -89,8 +91,10 @@ An edit list is a text file with one edit a line. A ``#`` starts a comment. Name
 
    * - edit
      - effect
+   * - ``net NAME``
+     - makes a new net, for a spare's output
    * - ``connect INST/PIN NET``
-     - puts the pin on the net
+     - puts the pin on the net, which must be open first
    * - ``disconnect INST/PIN``
      - takes the pin off its net
    * - ``move INST/PIN INST/PIN``
@@ -98,16 +102,16 @@ An edit list is a text file with one edit a line. A ``#`` starts a comment. Name
    * - ``replace INST SPARE``
      - gives the spare each of the cell's nets, pin by pin, then ties the cell's inputs to the spare group's ``spare_NN_low`` and leaves its outputs open. Both cells must have the same function.
 
-The stage applies the edits in their order. It stops before it routes anything if a line can't be read, if a name is unknown, if a spare is already in use, if an input is left open or a net without a driver, or if a net gets two drivers. Registers and clock gates must be replaced by a spare of the same cell. It makes no cell and moves none, and it checks this before it writes.
+The stage applies the edits in their order. It stops before it routes anything if a line can't be read, if a name is unknown, if a new net's name is taken, if a spare is already in use, if an input is left open, a net without a driver or a new net without an input, or if a net gets two drivers. Registers and clock gates must be replaced by a spare of the same cell. It makes no cell and moves none, and it checks this before it writes.
 
 Running the stage
 -----------------
 
-The stage starts from the routed base that ``make`` builds (``build/tomah_me/eco/final/6_final.odb``) and reads one edit list. It destroys the wires of the nets that the edits touch, routes them globally and in detail, and checks the route for router markers and antenna violations. It then compares every net's wiring with the base's DEF. If the router moved a net that no edit touched, the stage routes again from the base with every other net held as special wiring, which the router may neither route nor move, and fails if an untouched net still differs. Clock nets are not held that way, because special wiring loses their double spacing, so the comparison alone guards them. The fill of the base stays, because no cell moves. The stage writes ``rerouted_nets.txt`` with the nets that it routed again.
+The stage starts from the routed base that ``make`` builds (``build/tomah_me/eco/final/6_final.odb``) and reads one edit list. It destroys the wires of the nets that the edits touch, routes them globally and in detail, and checks the route for router markers and antenna violations. It then compares every net's wiring with the base's DEF. If the router moved a net that no edit touched, the stage routes again from the base with every other net held, and fails if an untouched net still differs. Plain nets are held as special wiring, which the router may neither route nor move, and clock nets as fixed wiring. The first revision needed the fixed clock wiring: with the clock nets free, the router moved four of them around the new wires in the register block.
 
-For the drill, ``make drill`` runs the stage with ``eco/drill.eco`` and writes its results under ``build/tomah_me/drill/``, with the final outputs that the base also has, the layers whose GDS shapes differ from the base's (``scripts/gds_layer_diff.py``) and a picture with the re-routed nets marked. ``make drill_signoff`` judges it with its own sign-off configuration, ``signoff/tomah_me_drill.toml``, which includes the locked limits of the block and adds ``[frozen]``: the base layers, the pins, their order, the outline and the ports must stay those of the base's DEF. For a revision of your own, copy the drill's edit list, RTL and configuration, and point the stage at them.
+The router keeps a new wire only at the minimum spacing from a clock wire that it may not move, not at the clock tree's double spacing. The stage therefore routes the nets that the edits make with the clock tree's rule, which it takes off again afterwards. That is not enough either, and ``make check_eco_spacing`` (``scripts/ndr_spacing.py``) measures every re-routed wire against the clock wires on its layer. In release 1.5, 7 wire pairs stand closer than the rule (6 of them on ``net8788``, an old net routed again in full), so the check misses and the item stands open in ``signoff/pending`` as ``eco_clock_spacing``. The coupling of those pairs is in the extracted parasitics that sign-off times. The fill of the base stays, because no cell moves. The stage writes ``rerouted_nets.txt`` with the nets that it routed again.
 
-The synthesized netlist and the RTL of a metal revision are its own. The drill synthesizes the RTL with ``eco/drill/revision.sv`` in place of ``rtl/revision.sv``, and sign-off's ``equiv`` and ``rtl`` compare the drill's final netlist with that netlist and that RTL. The locked testbench expects REVISION 0x00, so the bench runs stay out of a revision's sign-off.
+``make metal`` runs the stage with release 1.5's edit list, ``eco/metal_01.eco``, into ``build/tomah_me/metal_01/``, and everything after it (the hand-off, the checks and the sign-off) reads that folder. For the drill, ``make drill`` runs the stage with ``eco/drill.eco`` and writes its results under ``build/tomah_me/drill/``, with the final outputs that the base also has, the layers whose GDS shapes differ from the base's (``scripts/gds_layer_diff.py``) and a picture with the re-routed nets marked. ``make drill_signoff`` judges it with its own sign-off configuration, ``signoff/tomah_me_drill.toml``, which includes the locked limits of the block and adds ``[frozen]``: the base layers, the pins, their order, the outline and the ports must stay those of the base's DEF. The synthesized netlist and the RTL of a metal revision are its own. A released revision's RTL is ``rtl/`` itself, which the stage synthesizes into the revision's folder, and sign-off's ``equiv`` and ``rtl`` compare the revision's final netlist with that netlist and that RTL. The drill still builds against the base. It synthesizes release 1.4's RTL with ``eco/drill/revision.sv`` in place of its revision field, and its own configuration leaves the bench out, because the bench expects the shipping REVISION.
 
 The drill
 ---------
@@ -119,6 +123,59 @@ The drill set REVISION to 0x01 and moved the NOR2x1 ``u_ctu_ctrl._122_`` of the 
 
 The stage took 9 seconds and routed the five touched nets again, with no other net changed. Their new wires differ from the base on M1 to M7 and V1 to V6, so the fix needs 13 new masks, and every layer below M1 is the same. Its sign-off configuration passed ``frozen``, ``rtl`` (against the RTL with REVISION 0x01), ``equiv``, ``structure``, ``routing``, ``drc``, ``lvs``, ``parasitics``, ``slack``, ``electrical`` and ``clocks``, and the touched paths kept at least 213.7 ps of setup slack at SS and 36.3 ps of hold slack at FF. Record 21 gives the details.
 
+
+Release 1.5, metal revision 0x01
+--------------------------------
+
+Release 1.5 adds STATUS[3] CU_STALL (see the Tomah-ME interface, "Registers") and sets REVISION to 0x01. The flag is a spare flop in group 30, 12 um from the CU stream's pins, and it is clocked from ``clknet_leaf_89_clk_trunk_4_out``, the ungated leaf of ``cu_tvalid``'s register, which is never gated off and which the tree holds near the clock's mean. The clearing write is decoded in group 21 beside FRAME_ERROR's, and both the clear term and the flag travel the 112 um between the groups along the row at 14 um, through spare buffers and inverters of groups 24 and 27. ``cu_tready`` reaches the flag through the base's hold and input buffers and then through group 30's buffer, which hold at FF needed. The edit list, ``eco/metal_01.eco``, gives each edit its reason.
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - group
+     - cell
+     - function in release 1.5
+   * - 21
+     - ``spare_21_nor2``
+     - a register write to STATUS
+   * - 21
+     - ``spare_21_nand2``
+     - the keep term, low for a write of 1 to bit 3 of STATUS
+   * - 21
+     - ``spare_21_oai21``
+     - bit 3 of the read value, the old bit or STATUS's flag
+   * - 21
+     - ``spare_21_inv_0``
+     - bit 3 inverted, into the INVx4 that drives it west
+   * - 24
+     - ``spare_24_buf``
+     - the keep term, first repeater
+   * - 24
+     - ``spare_24_inv_0``
+     - the flag on its way west, second inversion
+   * - 27
+     - ``spare_27_buf``
+     - the keep term, second repeater
+   * - 27
+     - ``spare_27_inv_0``
+     - the flag on its way west, first inversion
+   * - 30
+     - ``spare_30_buf``
+     - ``cu_tready`` delayed for hold
+   * - 30
+     - ``spare_30_nor2``
+     - a stall, ``cu_tvalid`` and not ``cu_tready``
+   * - 30
+     - ``spare_30_ao32``
+     - the flag's next state, rst_n and (stall or flag and keep)
+   * - 30
+     - ``spare_30_flop_0``
+     - the CU_STALL flag
+   * - 30
+     - ``spare_30_inv_0``
+     - the flag, true polarity
+
+The revision takes 13 of the 546 spare cells and REVISION bit 0's tie-high cell. Group 21 keeps 9 of its 13 cells, groups 24 and 27 keep 11 each and group 30 keeps 8, with every cell left tied to its group's tie-low net. The other 38 groups are complete. The next revision can take inverters, NAND2, AOI21, XOR2, AO22 and a flop from group 30 beside the CU stream, and an AO32, two flops and a clock gate from group 21 beside the register block.
 
 A fix that needs more than one group
 ------------------------------------

@@ -52,11 +52,11 @@ Runs
      - The full load. Five CTUs run back to back (a row of four, then the first CTU of the next row with its priming strip), with inputs at full rate and ``cu_tready`` held at 1. Every lane and depth is enabled, SPLIT_THRESHOLD is 0x7FFF and every vector carries REF_INDEX, so all 85 nodes of every CTU are searched (6,144 search cycles), and the run fails if the model skips a node. It prints ``FIGURE ctu_cycles``, the largest number of cycles between the last CUs of two successive CTUs, and fails above 8,000. ``FIGURE load_from_ns`` and ``load_to_ns`` bound the steady part for the full-load power figure.
      - throughput, power
    * - ``+test=random +seed=1``, ``+seed=2``
-     - A random picture, random register values (LANE_MASK 0 among them), random stalls on all three input streams and on ``cu_tready``, regions whose vectors carry another reference index, and register writes at random times during the traffic.
-     - DR-1, DR-10, SR-6
+     - A random picture, random register values (LANE_MASK 0 among them), random stalls on all three input streams and on ``cu_tready``, regions whose vectors carry another reference index, and register writes at random times during the traffic. STATUS is read, and 0x8 written to it, 100 to 600 cycles apart between CU beats, with ``cu_tready`` held at 1 through half of these accesses.
+     - DR-1, DR-10, SR-6, MR-4
    * - ``+test=backpressure``
-     - ``cu_tready`` is held low for 16,000 cycles from the start, while the second CTU is ready to start, and again for 9,000 cycles inside the second CTU's emission. Each CTU must match the model, and its first CU must come at least 1,536 cycles (an 8x8 search alone) after the previous CTU's last CU.
-     - DR-9
+     - ``cu_tready`` is held low for 16,000 cycles from the start, while the second CTU is ready to start, and again for 9,000 cycles inside the second CTU's emission. Each CTU must match the model, and its first CU must come at least 1,536 cycles (an 8x8 search alone) after the previous CTU's last CU. STATUS is probed as in ``+test=random``, mostly while the CU stream is held.
+     - DR-9, MR-4
    * - ``+test=splits``
      - Sixteen CTUs with DEPTH_ENABLE 0 to 15 and LANE_MASK alternating between 0 and a random mask. The vectors force splits at every depth (a quadrant of moved 16x16 blocks, a 16x16 of moved 8x8 blocks and an 8x8 with a wide spread, SPLIT_THRESHOLD 24). The run fails if any depth has no forced node.
      - DR-1
@@ -67,8 +67,8 @@ Runs
      - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT. Then a ``tuser`` is put on beat 100 of a source transfer, and later on beat 200 of a reference strip. Each time the run checks that the stream stops as the readings below allow, that input and CU traffic stop once the CTU before has been sent and stay stopped for a further 4,000 cycles, that no CU of the interrupted CTU appears, and that a core reset resumes work at the next row.
      - DR-5, DR-6, DR-7, SR-1, SR-2, SR-3
    * - ``+test=cfg_reset``
-     - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect), one while ``cfg_req`` and ``cfg_ack`` are both held high, so that only the reset can lower ``cfg_ack`` (the write must take effect), and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0.
-     - DR-5, SR-3
+     - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect), one while ``cfg_req`` and ``cfg_ack`` are both held high, so that only the reset can lower ``cfg_ack`` (the write must take effect), and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0. A held CU beat sets CU_STALL before a last register port reset, and the bit must still be set after it.
+     - DR-5, SR-3, MR-4
    * - ``+test=quarter``
      - The quarter-load setting: LANE_MASK with the four centre lanes and one CTU of input every 9,000 cycles (``+ctu_period=N`` changes it), then 2,000 idle cycles. ``FIGURE quarter_from_ns``, ``quarter_to_ns``, ``idle_from_ns`` and ``idle_to_ns`` bound the windows for the power figures.
      - power
@@ -76,8 +76,8 @@ Runs
      - A picture of 136 by 100 pixels, so that the CTUs cross the bottom and right edges, with REF_INDEX 3, 5 and 9 in turn, foreign reference indices in 8x8 and 16x16 regions, vectors that point outside the picture, and blocks outside the picture marked with index 15. REF_INDEX is rewritten during an emission and must reach only the next CTU. Only 8x8 CUs may reach outside the picture.
      - DR-8, DR-12, SR-5
    * - ``+test=regs``
-     - Reset values, writable bits, unlisted and unaligned addresses, read-only registers, W1C bits, RESET_COUNT up to its hold at 255 with core resets as short as 4 cycles, reads and writes that arrive during a core reset, clears of RESET_SEEN and FRAME_ERROR around the events that set them, FRAME_ERROR from a stray and a missing ``tlast``, BUSY during a search, and CTU_COUNT after 3 and after 33 CTUs (the last 30 with DEPTH_ENABLE 0x8, which keeps them short).
-     - DR-7, SR-6
+     - Reset values, writable bits, unlisted and unaligned addresses, read-only registers, W1C bits, RESET_COUNT up to its hold at 255 with core resets as short as 4 cycles, reads and writes that arrive during a core reset, clears of RESET_SEEN and FRAME_ERROR around the events that set them, FRAME_ERROR from a stray and a missing ``tlast``, BUSY during a search, and CTU_COUNT after 3 and after 33 CTUs (the last 30 with DEPTH_ENABLE 0x8, which keeps them short). A held CU beat must set CU_STALL, writes of 0 and of 0xFFFF_FFF7 must leave it set, a clear whose whole window meets the held beat must leave it set, a clear with the stream running must clear it, and so must a core reset with a beat held.
+     - DR-7, SR-6, MR-4
    * - ``+test=quadtree``
      - A CTU that moves as one block, a CTU with different motion at every depth, a random CTU and one with DEPTH_ENABLE 0x6. Then a row of four CTUs that move as one block, with SPLIT_THRESHOLD 16. In the first three, every node has a vertical spread of exactly 16 (DEPTH_ENABLE 0xF, 0xE and 0xC), so no node is forced. In the fourth, every node has a spread of 17, so every node above 8x8 is forced. The run fails unless depths 0 to 2 each have a searched node that is kept and one that loses to its children, and unless the threshold CTUs give 1, 4, 16 and 64 CUs.
      - DR-1, DR-10
@@ -105,6 +105,10 @@ Checks in every run
      - ``cfg_ack`` rises only while ``cfg_req`` is 1 and falls only after ``cfg_req`` is 0, and read data holds while ``cfg_ack`` is 1.
    * - end of run
      - FRAME_ERROR and BUSY are 0, and CTU_COUNT equals the number of CTUs sent since the last core reset.
+   * - INFO
+     - INFO equals ``info_value``, the lane count with REVISION 0x01, at the start of the run and wherever the run reads it.
+   * - CU_STALL
+     - Each read of STATUS[3] that the run's prediction decides must match it (see "CU_STALL reads" below), and the run must decide at least the number of reads that it states.
 
 RTL assertions
 --------------
@@ -195,10 +199,141 @@ This runs the quarter-load run at CTU periods of 9,000 and 32,680 cycles in the 
 
 Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_bench]]`` in ``signoff/tomah_me.toml``) in its coverage and mutants checks. Sign-off reads only the run's verdict, so the watch itself raises an error when it finds no gate cell, or when the quarter-load run is never idle or leaves no lane out. Extra benches do not count at a release.
 
-Revision field
---------------
+Revision field and CU_STALL
+---------------------------
 
-The testbench compares INFO in full with N, so it holds REVISION (INFO[15:8]) at 0x00, the value of the RTL and of the base layout. The model gives the whole word as ``info_value``. ``make revision_compare`` proves the synthesized netlist equal to release 1.3's register by register at 0x00, and shows that each revision bit, moved to its tie-high cell, changes only its own INFO read register. A metal revision with another value is judged by sign-off's ``rtl`` and ``equiv`` checks against its own RTL and netlist, without the testbench (Tomah-ME metal-only ECO guide).
+Release 1.5 adds STATUS[3] CU_STALL and moves REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). The model gives INFO as ``info_value`` with REVISION 0x01, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
+
+The bench is out of the lock for this release. Every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
+
+* The two checks that compared STATUS whole, after power-up and after writing ones, take bit 3 from the prediction instead of 0. The other STATUS checks compare the same bits as before.
+* Every INFO check compares with ``info_value`` instead of the lane count, and every run checks INFO at its start.
+* ``+test=random`` and ``+test=backpressure`` gain the STATUS probes, ``+test=regs`` and ``+test=cfg_reset`` the directed steps of the table above. The probes draw from a generator of their own, so the other draws of a run are unchanged.
+* The CU_STALL monitor, its prediction and the least number of decided reads of each run are new.
+
+The clear in ``+test=regs`` that meets a held beat is the case of the RTL's cover ``stall_meets_clear`` and assertion ``stall_over_clear`` in ``cfg_regs``. The ports can't tell whether the clear or the stall won at that edge, because the held beat sets the bit again at the next edge, so only the assertion checks it. A scratch copy of ``cfg_regs`` that printed each such edge showed the cover reached once in ``+test=regs`` and 74 times in ``+test=backpressure``.
+
+CU_STALL reads
+~~~~~~~~~~~~~~
+
+Each ``clk`` edge is numbered by the testbench's cycle count before it. The window of an access runs from the last ``cfg_clk`` edge before ``cfg_req`` rises to the ``cfg_clk`` edge that raises ``cfg_ack``, and the access acts at one ``clk`` edge inside it. The testbench raises ``cfg_req`` 1 ns after a ``cfg_clk`` edge, so it takes that edge as the request's edge, which can only widen the window.
+
+A clear removes every stall before the edge at which it acts and keeps a stall at that edge. The clears are:
+
+* a write of 1 to bit 3 of STATUS, which acts at one edge of its window,
+* a write of 1 to bit 3 that a register port reset abandons, which acts at one edge from its request's edge until that reset ends, or not at all,
+* a core reset, which can act from its first low edge on and removes every stall up to its last low edge, because the ports are closed before the logic behind them leaves reset.
+
+A read returns the bit as it stood before its edge. The prediction is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - prediction
+     - rule
+   * - set
+     - The last stall before the window comes no earlier than the latest edge at which any clear that started before the window ends can act.
+   * - clear
+     - A clear that certainly acted before the window removed every stall below some edge, and no stall lies from that edge to the end of the window.
+   * - either
+     - Any other read. It is counted but not checked.
+
+A stall inside a read's window, or inside the window of the last clear, therefore leaves the read undecided, as the specification allows. A read whose window overlaps a core reset is also undecided when a stall came before the reset, although the specification completes a request that arrives during the reset against the reset values, because the testbench does not tell from the ports whether the request arrived before the logic entered reset.
+
+.. list-table:: CU_STALL reads in Verilator
+   :header-rows: 1
+
+   * - run
+     - reads
+     - decided
+     - least
+   * - ``+test=workload``
+     - 1
+     - 1
+     - 1
+   * - ``+test=random +seed=1``
+     - 23
+     - 22
+     - 12
+   * - ``+test=random +seed=2``
+     - 59
+     - 57
+     - 12
+   * - ``+test=backpressure``
+     - 226
+     - 223
+     - 100
+   * - ``+test=splits``
+     - 1
+     - 1
+     - 1
+   * - ``+test=lambda``
+     - 1
+     - 1
+     - 1
+   * - ``+test=core_reset``
+     - 4
+     - 4
+     - 4
+   * - ``+test=cfg_reset``
+     - 5
+     - 5
+     - 4
+   * - ``+test=quarter``
+     - 1
+     - 1
+     - 1
+   * - ``+test=refidx``
+     - 1
+     - 1
+     - 1
+   * - ``+test=regs``
+     - 35
+     - 35
+     - 32
+   * - ``+test=quadtree``
+     - 1
+     - 1
+     - 1
+
+Across ``+test=random`` with seeds 1 to 150, every run passed with at least 18 decided reads, so the least number of 12 leaves room for later changes of the stimulus. The counts are the same from the random start states ``+verilator+rand+reset+2 +verilator+seed+N`` with N from 1 to 3 and in the four-state simulator (``core_reset``, ``cfg_reset``, ``regs`` and ``backpressure``). No run was added, and each of the twelve runs takes under 2 s in Verilator.
+
+Fault runs
+~~~~~~~~~~
+
+Each fault was put into a scratch copy of the RTL or of the testbench, outside the repository, and all twelve runs were made against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - fault
+     - runs that fail
+     - first failure
+   * - CU_STALL never sets
+     - ``random`` (both seeds), ``backpressure``, ``cfg_reset``, ``regs``
+     - ``BENCH FAIL: CU_STALL after a held CU beat: CU_STALL reads 0, expected set, window from edge 95828 to 95878 (test regs, cycle 95888, 95888240)``
+   * - a write of 1 never clears it
+     - ``random`` (both seeds), ``backpressure``, ``regs``
+     - ``BENCH FAIL: CU_STALL after a clear: CU_STALL reads 1, expected clear, window from edge 96638 to 96688 (test regs, cycle 96698, 96698240)``
+   * - a core reset leaves it
+     - ``regs``
+     - ``BENCH FAIL: CU_STALL after a core reset: CU_STALL reads 1, expected clear, window from edge 98338 to 98388 (test regs, cycle 98398, 98398240)``
+   * - ``cfg_rst_n`` clears it
+     - ``cfg_reset``
+     - ``BENCH FAIL: STATUS after a cfg reset: CU_STALL reads 0, expected set, window from edge 4618 to 4668 (test cfg_reset, cycle 4678, 4678240)``
+   * - a clearing write wins over a stall at the same edge
+     - ``regs``, ``backpressure``
+     - ``%Error: cfg_regs.sv:195: Assertion failed in tomah_me_tb.dut.u_cfg_regs.stall_over_clear: 'assert' failed.`` (at 96,253 ns in ``regs``)
+   * - REVISION 0x00
+     - all twelve
+     - ``BENCH FAIL: INFO reads 0x0000000a, expected REVISION 0x01 (test regs, cycle 269, 269240)``
+   * - ``+test=random`` needs 60 decided reads (testbench copy)
+     - ``random`` (both seeds)
+     - ``BENCH FAIL: 22 decided CU_STALL reads, the run needs at least 60 (test random, cycle 7649, 7649240)``
+
+With the assertion taken out as well, the design in which a clearing write wins passes all twelve runs. Its outcome differs from the correct one only when a stall falls inside the clear's window, which the specification leaves open, so on the RTL only the assertion catches it. The netlists carry it through their proofs against the RTL (sign-off's ``equiv`` and ``rtl``), not through a run. A design that sets CU_STALL one edge after the stall also passes all twelve runs for the same reason.
 
 Not covered
 -----------
@@ -206,7 +341,8 @@ Not covered
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
 * A ``tuser`` inside a vector transfer is not tested, nor is the bound of three cycles on the acceptance of a row start.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
-* No run reads INFO with REVISION other than 0x00, and no run simulates a spare cell, since the spares are not in the RTL.
+* No RTL run simulates a spare cell, since the spares are not in the RTL. The gate-level runs of the metal revision's netlist simulate the 13 spare cells that it uses.
+* A read with a stall inside its own window or inside the window of the last clear is counted but not checked, and the clear that meets a stall in its own cycle is checked only by the RTL assertion.
 
 Throughput
 ----------
