@@ -121,14 +121,20 @@ metal_eco_fault: $(ECO_DIR)/final/6_final.odb $(METAL_ECO_SCRIPTS) $(METAL_EDITS
 # Spacing of the revision's re-routed nets to the clock wires, which misses (signoff/pending, eco_clock_spacing)
 check_eco_spacing: $(METAL_DIR)/ndr_spacing.txt
 
-# The spacing check must fail once the clock tree's rule asks ten times its spacing
-ndr_spacing_fault: $(METAL_DIR)/6_final.odb scripts/ndr_spacing.py
+# The spacing check must pass on the base's own routes of five nets that the revision touches, and fail on them once
+# the clock tree's rule asks ten times its spacing
+SPACING_FAULT_NETS := net8788 net2631 net3797 net8712 _3493_
+ndr_spacing_fault: $(ECO_DIR)/final/6_final.odb scripts/ndr_spacing.py
 	@mkdir -p $(METAL_ECO_FAULT_DIR)
-	@sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/ s/SPACING \([0-9]*\)/SPACING \10/' $(METAL_DIR)/6_final.def \
+	@printf '%s\n' $(SPACING_FAULT_NETS) > $(METAL_ECO_FAULT_DIR)/base_nets.txt
+	@python3 scripts/ndr_spacing.py --def $(ECO_DIR)/final/6_final.def --nets $(METAL_ECO_FAULT_DIR)/base_nets.txt \
+	  --tech $(TECH_LEF) | tee $(METAL_ECO_FAULT_DIR)/base_rule.log | grep -q '^ndr_spacing: PASS' \
+	  || { cat $(METAL_ECO_FAULT_DIR)/base_rule.log; exit 1; }
+	@sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/ s/SPACING \([0-9]*\)/SPACING \10/' $(ECO_DIR)/final/6_final.def \
 	  > $(METAL_ECO_FAULT_DIR)/wide_rule.def
 	@python3 scripts/expect_failure.py --name $@ --expect '^ndr_spacing: FAIL, [0-9]+ wire pairs closer than their rule' \
 	  --log $(METAL_ECO_FAULT_DIR)/wide_rule.log -- python3 scripts/ndr_spacing.py --def $(METAL_ECO_FAULT_DIR)/wide_rule.def \
-	  --nets $(METAL_DIR)/metal_eco/rerouted_nets.txt --tech $(TECH_LEF)
+	  --nets $(METAL_ECO_FAULT_DIR)/base_nets.txt --tech $(TECH_LEF)
 	@rm -f $(METAL_ECO_FAULT_DIR)/wide_rule.def
 
 # The layer comparison must find no difference between two copies of the base's GDS, and one shape on GATE once a
