@@ -70,6 +70,7 @@ ECO_DIR := $(BUILD)/eco
 # off from its own folder
 METAL_DIR := $(BUILD)/metal_01
 METAL_EDITS := eco/metal_01.eco
+METAL_REGISTERS := eco/metal_01.registers
 SIGNED_DIR := $(METAL_DIR)
 FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   flow/spares.tcl
