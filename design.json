@@ -74,7 +74,8 @@
       "+test=quarter",
       "+test=refidx",
       "+test=regs",
-      "+test=quadtree"
+      "+test=quadtree",
+      "+test=vector_stray"
     ]
   },
   "spec": "doc/interface.rst",

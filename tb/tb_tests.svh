@@ -1108,6 +1108,7 @@
       "refidx": test_refidx();
       "regs": test_regs();
       "quadtree": test_quadtree();
+      "vector_stray": test_vector_stray();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

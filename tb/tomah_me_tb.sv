@@ -118,4 +118,5 @@ module tomah_me_tb;
   `include "tb_ports.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_stream_checks.svh"
 endmodule
