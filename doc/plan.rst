@@ -232,7 +232,7 @@ The input stream pins sit on the north edge over the logic that takes them, and 
 
 The clock enters at the west edge and runs on a trunk to the centre before the tree. Each clock gate stands at the centre of its registers, and the trees behind the gates are built first, of RVT buffers sized for their load. The trunk and the tree above the gates, about 200 cells, are SLVT and balance against them. The SRAMs' clock pins hang on the register tree through a buffer at each pin, fed from a net into the clock gates nearby whose arrival puts the bank about 20 ps ahead of the mean, which eases the banks' 50 ps hold. Port budgets count from the register nearest the mean clock arrival at each corner, so the trunk's delay is not charged to them, but each interface's port registers must arrive within 30 ps of their mean. The builder balances at SS, and the RVT cells behind the gates speed up more from SS to FF than the SLVT cells above them, so an ungated leaf lands late at FF. Once the trees are built, a leaf whose port registers stand more than 15 ps off the mean at either corner takes its input one level higher, where that brings them nearer at both corners.
 
-The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use.
+The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use. Release 1.5 is the first metal revision on this base. Its CU_STALL flag in STATUS[3] stands in a spare flop of the group beside the CU stream's pins, clocked from the ungated leaf of ``cu_tvalid``'s register, and the base layers stay those of release 1.4.
 
 The power grid has M1 and M2 rails, straps on M5 to M7, and M8 and M9 straps at the chip grid's pitch, with the supply pins on M9. The macros' M4 supply pins join M5 straps laid over them. Signals stay on M2 to M7.
 

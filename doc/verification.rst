@@ -81,6 +81,9 @@ Runs
    * - ``+test=quadtree``
      - A CTU that moves as one block, a CTU with different motion at every depth, a random CTU and one with DEPTH_ENABLE 0x6. Then a row of four CTUs that move as one block, with SPLIT_THRESHOLD 16. In the first three, every node has a vertical spread of exactly 16 (DEPTH_ENABLE 0xF, 0xE and 0xC), so no node is forced. In the fourth, every node has a spread of 17, so every node above 8x8 is forced. The run fails unless depths 0 to 2 each have a searched node that is kept and one that loses to its children, and unless the threshold CTUs give 1, 4, 16 and 64 CUs.
      - DR-1, DR-10
+   * - ``+test=vector_stray``
+     - Beats 100 and 101 of a vector transfer carry ``mv_tuser``, after which the vector stream offers no beat and its idle pins show a row start with ``tlast`` until a core reset has ended. The block must come out of the reset with its vector buffer empty, so that STATUS then shows RESET_SEEN and RESET_COUNT 1 and no FRAME_ERROR.
+     - mutant ``skid_buffer.sv:126``
 
 Checks in every run
 -------------------
@@ -297,7 +300,7 @@ A stall inside a read's window, or inside the window of the last clear, therefor
      - 1
      - 1
 
-Across ``+test=random`` with seeds 1 to 150, every run passed with at least 18 decided reads, so the least number of 12 leaves room for later changes of the stimulus. The counts are the same from the random start states ``+verilator+rand+reset+2 +verilator+seed+N`` with N from 1 to 3 and in the four-state simulator (``core_reset``, ``cfg_reset``, ``regs`` and ``backpressure``). No run was added, and each of the twelve runs takes under 2 s in Verilator.
+Across ``+test=random`` with seeds 1 to 150, every run passed with at least 18 decided reads, so the least number of 12 leaves room for later changes of the stimulus. The counts are the same from the random start states ``+verilator+rand+reset+2 +verilator+seed+N`` with N from 1 to 3 and in the four-state simulator (``core_reset``, ``cfg_reset``, ``regs`` and ``backpressure``). No run was added for CU_STALL, and each run takes under 2 s in Verilator.
 
 Fault runs
 ~~~~~~~~~~
@@ -339,7 +342,7 @@ Not covered
 -----------
 
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
-* A ``tuser`` inside a vector transfer is not tested, nor is the bound of three cycles on the acceptance of a row start.
+* A ``tuser`` inside a vector transfer is tested only by ``+test=vector_stray`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
 * No RTL run simulates a spare cell, since the spares are not in the RTL. The gate-level runs of the metal revision's netlist simulate the 13 spare cells that it uses.
 * A read with a stall inside its own window or inside the window of the last clear is counted but not checked, and the clear that meets a stall in its own cycle is checked only by the RTL assertion.
@@ -368,12 +371,12 @@ The full-load run gives these spans between the last CUs of successive CTUs.
      - priming strip and strip 1
      - 7,170
 
-``FIGURE ctu_cycles`` is therefore 7,170, against the limit of 8,000. The twelve runs take about 16 s of simulation together in sign-off's bench check, whose limit is 40 s, and they reach every line and branch of the RTL.
+``FIGURE ctu_cycles`` is therefore 7,170, against the limit of 8,000. The thirteen runs take about 17 s of simulation together in sign-off's bench check, whose limit is 40 s, and they reach every line and branch of the RTL.
 
 Mutation testing
 ----------------
 
-Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. You start it with the first command below, and the second gives another draw::
+Sign-off's mutants check runs all thirteen runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the runs did not catch. The tables below come from draws made before ``+test=vector_stray`` was added, with twelve runs. You start it with the first command below, and the second gives another draw::
 
    signoff run signoff/tomah_me.toml --only mutants -j 4
    signoff run signoff/tomah_me.toml --only mutants -j 4 --seed 2
@@ -486,4 +489,17 @@ Neither the runs nor the watch catch the mutants below, because none of them cha
    * - ``skid_buffer.sv:59`` (default draw, control), the reference buffer is taken as empty while its head entry is full
      - A first beat is taken only when its bank may be written, and the head entry is then written in the cycle after each beat. The head entry is therefore never full while the empty test is read, except behind a ``tuser`` inside a strip, where the row start test does not use it.
 
-The remaining control survivors of the second draw (``skid_buffer.sv:126``, ``bcast_stage.sv:65`` and ``skid_buffer.sv:96``) change a reset value or a gate term in the stream buffers and the east broadcast stage. No run shows an output change, the watch sees no gate pulse, and they have not been analysed further.
+Three control survivors of the second draw are left after the runs and the watch above. The run ``vector_stray`` was added for the first of them. The other two change no output under any input that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - what it changes, and the verdict
+   * - ``skid_buffer.sv:126`` (seed 2, control), the tail flag of the vector buffer left out of the core reset
+     - The tail entry of the vector buffer fills only behind a row start that came inside a transfer, which waits in the head entry. The entry gates are open through a reset, so the head takes the tail entry at the edge that closes the ports. At the first edge of the reset the logic then writes or drops that beat, unless it is a row start inside a transfer too. After two such row starts in a row, the mutant leaves the reset with both entries full of what the idle pins showed, and writes a ``tuser`` seen there as vector 0. It is caught by ``vector_stray``, which sends beats 100 and 101 of CTU 1 with ``mv_tuser``, offers no vector beat after them and shows a row start with ``tlast`` on the idle pins until the core reset has ended. The mutant sets FRAME_ERROR (STATUS reads 0x00000103 after the reset), and the design passes. The four-state simulator catches the mutant in every run, because the flag and ``mv_tready`` stay unknown after the power-up reset. Sign-off's mutant runs start from known values, so that does not count there.
+   * - ``bcast_stage.sv:65`` (seed 2, control), ``out_node_start`` of the east broadcast stage left out of the core reset
+     - At the first edge of a core reset the flag takes the node start of the aligner's output stage instead of 0. That stage is reset at the same edge, and the flag gate is held open through the reset, so the flag is 0 again from the second edge on. Every core reset has at least two edges, because ``rst_n`` is low for at least 4 cycles. In the cycle between, lanes 5 to 9 take the flag into their input stage, and it moves on to their column stage. A lane reads it there only together with its column valid bit, which is reset, and that bit is set again only by a beat after the reset, which brings its own flag. No output changes. A bounded formal check of the stage behind the aligner's output stage against the mutant, from any start state, made outside the repository and not kept in it, agreed that the two differ only in this flag and only in that cycle, and it failed as it should when a reset could be one edge long. Its extension to the lanes did not finish in 30 minutes, so that part rests on the argument above.
+   * - ``skid_buffer.sv:96`` (seed 2, control), ``row_ready`` of the vector buffer given as if the buffer were empty
+     - ``row_ready`` is used only to release the three row starts, together with ``row_waiting``. The mutant differs only while a row start waits at the vector pins and the buffer holds a beat. Under the inputs that the specification allows, the vector buffer writes every beat in the cycle after it takes it, because the vector bank is free from the first beat of a transfer to the last, and after the last the port stays closed until the buffer is empty and the bank is free. A row start waits at the pins only after an edge at which the port took no beat, so the buffer is empty then, and no output changes. A formal check of the vector ingress against the mutant, made outside the repository and not kept in it, from any start state through the power-up reset, with the bank flag set by the ingress and cleared at any time and the other streams left free, found no difference in ``mv_tready``, the bank writes or the release while ``mv_tuser`` comes only on the first beat of a transfer. The same harness finds ``skid_buffer.sv:126`` at once. With a ``tuser`` inside a transfer, which the specification does not allow, it did not finish in 60 minutes.
