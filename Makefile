@@ -496,16 +496,17 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff_sources signoff_early ci
 # Add SIGNOFF_OPTIONS=--record after a change that moves the figures, or --release for the release bars
 SIGNOFF_OPTIONS ?=
-signoff: $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/views/$(DESIGN).lef $(SIGNED_DIR)/layout.png handoff
+signoff: $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/synth/$(DESIGN).v $(SIGNED_DIR)/views/$(DESIGN).lef \
+  $(SIGNED_DIR)/layout.png handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
 
 # Sources alone: lock, design, bench, coverage and mutants
-signoff_sources:
+signoff_sources: $(SIGNED_DIR)/synth/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources -j $(THREADS)
 
 # Constraints and taps on the placed design
-signoff_early: $(PLACE_DIR)/3_place.odb
+signoff_early: $(PLACE_DIR)/3_place.odb $(SIGNED_DIR)/synth/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 include scripts/analysis.mk

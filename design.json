@@ -74,8 +74,7 @@
       "+test=quarter",
       "+test=refidx",
       "+test=regs",
-      "+test=quadtree",
-      "+test=vector_stray"
+      "+test=quadtree"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,32 +28,28 @@
 
   // Put two row starts in a row inside a vector transfer, so that the vector buffer holds a row start in each
   // entry when the core reset comes, and stop the stream after them. Its idle pins show a row start through the
-  // reset, and the block must come out of the reset with the buffer empty.
-  task automatic test_vector_stray();
+  // reset, and the block must come out of the reset with the buffer empty. The run counts the core reset among the
+  // resets before it.
+  task automatic vector_stray(int resets);
+    int first = records.size();
     int index;
     idle_row_start = '{1'b1, 1'b1, 1'b1};
-    start_up();
-    picture.make_reference(256, 128, 100);
-    picture.set_motion_random(5, 30);
-    picture.make_source(2);
-    picture.make_vectors(6, 2, 0);
     schedule_row(0, 2);
     schedule_row(1, 2);
 
-    // Mark beats 100 and 101 of CTU 1, and offer no vector beat after them
-    index = records[1].first_beat[MV] + 100;
+    // Mark beats 100 and 101 of the row's second CTU, and offer no vector beat after them
+    index = records[first + 1].first_beat[MV] + 100;
     streams[MV].beats[index + 1].user = 1'b1;
     second_stray = index + 1;
     stream_limit[MV] = index + 2;
-    stray_row_start(MV, 1, 100);
+    stray_row_start(MV, first + 1, 100);
 
     // Keep the pins idle until the logic is out of reset
     wait_cycles(10);
-    check_status(1, 1'b1, "after the core reset");
+    check_status(resets, 1'b1, "after the core reset behind two vector row starts");
     second_stray = -1;
     stream_limit[MV] = NO_LIMIT;
-    if (expect_index != 2) fail($sformatf("work resumes at CTU %0d, expected CTU 2", expect_index));
+    idle_row_start = '{1'b0, 1'b0, 1'b0};
+    if (expect_index != first + 2) fail($sformatf("work resumes at CTU %0d, expected CTU %0d", expect_index, first + 2));
     drain(200);
-    check_status(1, 1'b1, "at the end");
-    finish_run();
   endtask

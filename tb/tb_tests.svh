@@ -589,6 +589,10 @@
     resets++;
     if (expect_index != 16) fail($sformatf("work resumes at CTU %0d, expected CTU 16", expect_index));
     drain(200);
+
+    // Stop on two row starts in a row inside a vector transfer
+    resets++;
+    vector_stray(resets);
     check_status(resets, 1'b1, "at the end");
     finish_run();
   endtask
@@ -1108,7 +1112,6 @@
       "refidx": test_refidx();
       "regs": test_regs();
       "quadtree": test_quadtree();
-      "vector_stray": test_vector_stray();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
