@@ -152,10 +152,17 @@ class Layout:
         if missing:
             raise ViewError(f"{len(missing)} components of the DEF are not in the netlist, such as {missing[0]}")
 
+    def spare_in_use(self, name):
+        """A spare that a metal revision wired in has a pin on a net other than its group's tie net"""
+        group = re.match(r"(.*?_\d+_)", name)
+        tie = f"{group.group(1)}low" if group else None
+        pins = self.netlist.instances.get(name, (None, {}))[1]
+        return any(bit not in (None, tie) for bits in pins.values() for bit in bits)
+
     def place_by_master(self):
         for name, master in self.masters.items():
-            if fnmatch.fnmatchcase(name, self.spare_pattern):
-                # Spare cells have their clock pins tied, so no clock trace reaches them
+            if fnmatch.fnmatchcase(name, self.spare_pattern) and not self.spare_in_use(name):
+                # Unused spare cells have their clock pins tied, so no clock trace reaches them
                 self.group[name] = "spare"
             elif matches(master, PHYSICAL_MASTERS):
                 self.group[name] = "physical"
