@@ -175,7 +175,7 @@ Release 1.5 adds STATUS[3] CU_STALL (see the Tomah-ME interface, "Registers") an
      - ``spare_30_inv_0``
      - the flag, true polarity
 
-The revision takes 13 of the 546 spare cells and REVISION bit 0's tie-high cell. Group 21 keeps 9 of its 13 cells, groups 24 and 27 keep 11 each and group 30 keeps 8, with every cell left tied to its group's tie-low net. The other 38 groups are complete. The next revision can take inverters, NAND2, AOI21, XOR2, AO22 and a flop from group 30 beside the CU stream, and an AO32, two flops and a clock gate from group 21 beside the register block.
+A revision that puts a register into a spare flop names the RTL register that the flop holds in a file beside its edit list (``eco/metal_01.registers``), and the equivalence proofs give the flop that name in their copy of the netlist, so that they pair it with the RTL. The revision takes 13 of the 546 spare cells and REVISION bit 0's tie-high cell. Group 21 keeps 9 of its 13 cells, groups 24 and 27 keep 11 each and group 30 keeps 8, with every cell left tied to its group's tie-low net. The other 38 groups are complete. The next revision can take inverters, NAND2, AOI21, XOR2, AO22 and a flop from group 30 beside the CU stream, and an AO32, two flops and a clock gate from group 21 beside the register block.
 
 A fix that needs more than one group
 ------------------------------------

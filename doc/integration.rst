@@ -1,11 +1,11 @@
 Tomah-ME integration notes
 ==========================
 
-Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. Its closing sign-off ends in SIGNOFF PASS, and two targets of the project's own stay open, the starting utilization and the minimum period of ``cfg_clk`` in the timing views at SS (see Open items).
+Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC CU quadtree. The chip carries four copies, one for each 2160p60 output channel, in the long slot between the decoder back end to the north and the encoder core to the south. Each copy is the flat ASAP7 block ``tomah_me``, closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, with about 50,000 standard cells and eight SRAM macros. Its closing sign-off ends in SIGNOFF PASS, and two targets of the project's own stay open, the starting utilization and the clock spacing of some wires that the metal revision re-routed (see Open items).
 
-``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views of both modes (``func`` and ``shift``) at SS and FF, and the standalone SDC of each mode at each corner. The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (records 09, 19 and 21). What the block does at its ports and registers is specified in the Tomah-ME interface.
+``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views of both modes (``func`` and ``shift``) at SS and FF, and the standalone SDC of each mode at each corner. The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (records 09, 19, 21 and 23). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
-Unless a figure names another record, it was taken on the final layout of release 1.4, which ``make`` builds from commit c479971 (record 21). Release 1.4 adds spare cells and a revision field to the base layers, and keeps the outline, pins and supplies of release 1.3, whose abstract LEF it repeats byte for byte (see Spare cells and metal revisions). Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+Unless a figure names another record, it was taken on the final layout of release 1.5, which ``make`` builds from commit 6167f38 (record 23). Release 1.5 is metal revision 0x01 of release 1.4's base layers: it adds STATUS[3] CU_STALL in spare cells, sets REVISION to 0x01, and keeps the outline, pins and supplies of releases 1.3 and 1.4, whose abstract LEF it repeats byte for byte (see Spare cells and metal revisions). Figures marked "measured" were read off the base's ``build/tomah_me/eco/final/6_final.def``, whose cells, pins and grid the revision keeps, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
 Outline and orientation
 -----------------------
@@ -21,7 +21,7 @@ MX (FS), R180 (S)  no       the input streams would face the encoder and the CU 
 R90, R270          no       a FinFET macro can't be turned by 90 degrees, and the macros' M4 supply pins run east to west
 =================  =======  ======================================================================
 
-The abstract declares SYMMETRY Y, so you can place a copy in R0 or in MY. The block already places its banks both as N and as FN, and every cell and macro of the kit allows MY. ``make mirror_check`` builds a frame of an R0 copy and an MY copy at the closest pitch given below, and checks that the MY copy's pins and M9 straps match the abstract mirrored, that its M4 and M5 pins lie on the same tracks and its gates on the same 54 nm grid as the R0 copy's, and that the kit's KLayout deck finds no marker over both east edges and the strip between them beyond those of a single copy (record 19). It passes on the layout of release 1.4 with the same offsets and pitch (record 21).
+The abstract declares SYMMETRY Y, so you can place a copy in R0 or in MY. The block already places its banks both as N and as FN, and every cell and macro of the kit allows MY. ``make mirror_check`` builds a frame of an R0 copy and an MY copy at the closest pitch given below, and checks that the MY copy's pins and M9 straps match the abstract mirrored, that its M4 and M5 pins lie on the same tracks and its gates on the same 54 nm grid as the R0 copy's, and that the kit's KLayout deck finds no marker over both east edges and the strip between them beyond those of a single copy (record 19). It passes on the layout of release 1.4 with the same offsets and pitch (record 21), and on the metal revision of release 1.5 (record 23).
 
 The table gives how near the block's own metal comes to each edge (measured). Every row was measured on the layout of release 1.4, whose power grid is that of release 1.3. Signal wires are taken at their centre lines and the power grid at the outer edges of its shapes. Inside the pins, the wires that end on them reach 0.012 um from the edge, and the first row leaves those ends out.
 
@@ -97,8 +97,8 @@ The static analysis of the closing sign-off feeds both rails ideally at their M9
 =======  =================  ======================  =======================
 rail     drop in the block  from                    left to the chip's grid
 =======  =================  ======================  =======================
-``VSS``  1.18% (8.3 mV)     record 21               0.82% (5.7 mV)
-``VDD``  1.96% (13.7 mV)    record 21               0.04% (0.3 mV)
+``VSS``  1.18% (8.3 mV)     record 23               0.82% (5.7 mV)
+``VDD``  1.96% (13.7 mV)    record 23               0.04% (0.3 mV)
 =======  =================  ======================  =======================
 
 The drop of your grid from the chip's supply to the M9 pins of each copy, with all four copies at full load, must stay within the last column. On ``VDD`` that leaves almost nothing (see Open items).
@@ -118,16 +118,16 @@ The insertion is the mean arrival over the registers of each clock, and the skew
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the register nearest its clock's mean arrival at the block's registers, at the corner where it is timed, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 429.2 ps after the edge at the ``clk`` pin at SS and 268.1 ps at FF, and 437.1 ps and 232.6 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 16.5 ps of the mean at SS, 12.6 ps at TT and 18.5 ps at FF, and those of ``cfg_clk`` within 2.9, 11.4 and 16.5 ps (record 21).
+Every port budget counts from the register nearest its clock's mean arrival at the block's registers, at the corner where it is timed, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 429.3 ps after the edge at the ``clk`` pin at SS and 268.1 ps at FF, and 437.1 ps and 232.6 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 16.4 ps of the mean at SS, 12.6 ps at TT and 18.5 ps at FF, and those of ``cfg_clk`` within 2.9, 11.4 and 16.5 ps (record 23). The CU_STALL flag is a port register of ``cu_tready``.
 
-The reference register differs by corner, as the table shows for sign-off's timing of this layout (record 21). Each standalone SDC in ``views/`` is written for one mode at one corner (``tomah_me_func_slow.sdc``, ``tomah_me_func_fast.sdc``, ``tomah_me_shift_slow.sdc`` and ``tomah_me_shift_fast.sdc``) and names that corner's register, so you must read each one with the block's netlist at its own corner. For ``clk`` at SS and FF the flow, which writes the standalone SDCs, and sign-off name different registers at the same mean arrival (see Open items).
+The reference register differs by corner, as the table shows for sign-off's timing of this layout (record 23). The metal revision moved the mean by 0.1 ps at SS, so the registers differ from release 1.4's. Each standalone SDC in ``views/`` is written for one mode at one corner (``tomah_me_func_slow.sdc``, ``tomah_me_func_fast.sdc``, ``tomah_me_shift_slow.sdc`` and ``tomah_me_shift_fast.sdc``) and names that corner's register, so you must read each one with the block's netlist at its own corner. For ``clk`` at SS and FF the flow, which writes the standalone SDCs, and sign-off name different registers at the same mean arrival (see Open items).
 
 ===========  ======  ==============================================  ==============================================
 clock        corner  reference register (sign-off)                   reference register (standalone SDC)
 ===========  ======  ==============================================  ==============================================
-``clk``      SS      ``u_aligner.span_row[0][115]``                  ``g_lane[6].u_lane.cost[65]``
-``clk``      TT      ``u_cluster.leaf_sum_y[10]``                    none
-``clk``      FF      ``u_win3.rd_data[113]``                         ``g_lane[9].u_lane.column_stage[1][0][5]``
+``clk``      SS      ``g_lane[0].u_lane.column_stage[1][1][3]``      ``g_lane[7].u_lane.cost[24]``
+``clk``      TT      ``g_lane[9].u_lane.g_rate[2].value[10]``        none
+``clk``      FF      ``g_lane[6].u_lane.dmv_y[12]``                  ``g_lane[9].u_lane.pair_stage[1][0][5]``
 ``cfg_clk``  SS      ``u_cfg_port.request_wdata[2]``                 ``u_cfg_port.request_wdata[2]``
 ``cfg_clk``  TT      ``u_cfg_port.cfg_rdata[29]``                    none
 ``cfg_clk``  FF      ``u_cfg_port.cfg_rdata[19]``                    ``u_cfg_port.cfg_rdata[19]``
@@ -157,14 +157,14 @@ The output tables and ``max_capacitance`` stop at 46.08 fF. Each output is drive
 =======================  ===================  ===================  ===================  ===================
 figure                   ``clk`` at SS        ``clk`` at FF        ``cfg_clk`` at SS    ``cfg_clk`` at FF
 =======================  ===================  ===================  ===================  ===================
-minimum period           967.9 ps             561.7 ps             472.2 ps             264.5 ps
+minimum period           967.9 ps             561.7 ps             466.9 ps             264.4 ps
 minimum high pulse       143.3 ps             119.9 ps             52.4 ps              45.6 ps
 minimum low pulse        174.4 ps             140.4 ps             183.9 ps             63.1 ps
 =======================  ===================  ===================  ===================  ===================
 
-The minimum period is the shortest period at which the block's register-to-register paths of that clock meet setup with the 30 ps setup uncertainty and the derates, and it is the same in both modes. For ``cfg_clk`` at SS it is set by a half-cycle path into the lockup latch ``scan_lockup_0``. The minimum pulse widths are those at a clock transition of 5 ps, and the views of ``shift`` give the same figures but for the low pulse of ``cfg_clk`` at FF, 62.9 ps. They assume the worst of the two pulse width groups of each register's cell and take no credit for the common part of the tree, so they are more pessimistic than sign-off's own pulse width check, which leaves at least 415 ps of room at every clock pin in ``func`` at SS.
+The minimum period is the shortest period at which the block's register, clock gate and latch paths of that clock meet setup with the 30 ps setup uncertainty and the derates, as the layout tool's timer finds it on the netlist in the session that writes the view, and it is the same in both modes. For ``cfg_clk`` at SS it is set by the clock gate path from ``u_reset_cfg.rst_late`` to the enable of ``u_cfg_port.u_bundle_gate``. Release 1.4's views took the view writer's figure, 472.2 ps, from the half-cycle scan path into the lockup latch ``scan_lockup_0``, which the writer times without credit for the common part of the tree. The minimum pulse widths are those at a clock transition of 5 ps, and the views of ``shift`` give the same figures but for the low pulse of ``cfg_clk`` at FF, 62.9 ps. They assume the worst of the two pulse width groups of each register's cell and take no credit for the common part of the tree, so they are more pessimistic than sign-off's own pulse width check, which leaves at least 415 ps of room at every clock pin in ``func`` at SS.
 
-``make handoff_check`` holds each view to the final netlist with its SPEF, the mode's constraints and sign-off's derates. It times both at every combination of the input transitions 5, 40 and 319.5 ps (319.4 ps at FF), taken on every input and the clock pins, and of the output loads 0.0372, 1.44 and 46.08 fF, which span the views' tables. It asks every setup, hold, clock-to-output and clock figure to lie within 2 ps or 1% of the netlist's, whichever is larger, and every output transition and input capacitance within 5%. Both views at FF pass with all 22,270 figures. Each view at SS misses on one figure, the minimum period of ``cfg_clk``, at each of the three transitions, and its other 22,267 figures pass (record 21, see Open items).
+``make handoff_check`` holds each view to the final netlist with its SPEF, the mode's constraints and sign-off's derates. It times both at every combination of the input transitions 5, 40 and 319.5 ps (319.4 ps at FF), taken on every input and the clock pins, and of the output loads 0.0372, 1.44 and 46.08 fF, which span the views' tables. It asks every setup, hold, clock-to-output and clock figure to lie within 2 ps or 1% of the netlist's, whichever is larger, and every output transition and input capacitance within 5%. All four views pass with all 22,270 figures (record 23).
 
 Resets
 ------
@@ -192,27 +192,27 @@ In functional use, hold ``scan_en`` and ``scan_mode`` at 0. For shift, hold both
 figure                                      value                                                        from
 ==========================================  ===========================================================  ======================
 chains                                      16, from ``scan_in[i]`` to ``scan_out[i]``
-chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 21, and measured
+chain lengths                               924 to 925 flops (spread 0.11%), 14,798 flops in all          record 23, and measured
 chain 0                                     64 ``cfg_clk`` flops, the lockup latch ``scan_lockup_0``,     measured
                                             then 861 ``clk`` flops
-shift simulation through all 16 chains      passes                                                       record 21
-setup slack in ``shift`` at SS              +464.2 ps                                                    record 21
-hold slack, both modes, worst at FF         +9.8 ps                                                      record 21
+shift simulation through all 16 chains      passes                                                       record 23
+setup slack in ``shift`` at SS              +461.5 ps                                                    record 23
+hold slack, both modes, worst at FF         +9.6 ps                                                      record 23
 ==========================================  ===========================================================  ======================
 
-The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
+The CU_STALL flag of the metal revision is not on a chain, because its scan enable and scan input stay tied low in metal. The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
 
 Power
 -----
 
-The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 21). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts. The standard cells include the 630 spare and tie cells, which leak 0.92 uW.
+The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 23). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts. The standard cells include the 617 unused spare and tie cells, which leak 0.91 uW, and the 13 spares that hold CU_STALL, which draw 0.98 uW.
 
 ============  ==============  ===========  ========  ==================  =====
 workload      standard cells  clock group  leakage   share of full load  limit
 ============  ==============  ===========  ========  ==================  =====
 full load     22.60 mW        5.09 mW      0.32 mW   100%
-quarter load  3.50 mW         1.64 mW      0.39 mW   15.5%               40%
-idle          1.84 mW         1.35 mW      0.44 mW   8.2%                15%
+quarter load  3.50 mW         1.65 mW      0.39 mW   15.5%               40%
+idle          1.85 mW         1.35 mW      0.45 mW   8.2%                15%
 ============  ==============  ===========  ========  ==================  =====
 
 The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.86 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 67.1 mW for a copy at full load, of which 39.9 mW are macros and 6.2 mW clock (73.7 and 12.4 mW in release 1.1). Four copies at full load take 90.4 mW of standard cell power at SS, with the macros on top. SLVT cells are 5.41% of the 60,864 standard cells (``make checks``), against a ceiling of 25%.
@@ -220,19 +220,19 @@ The eight SRAM macros are kept apart, because their power is an estimate. Their 
 Spare cells and metal revisions
 -------------------------------
 
-From release 1.4 the base layers hold 42 spare groups of 13 cells each, 546 spare cells in all, so that a later fix of the function can be made in the metal and via masks alone. Every input of a group is tied low through the group's own tie cell, and every output is open. No spare cell is on a port, a clock tree or a scan chain, so the spares change nothing at the pins, and the chains are those given under Scan. The clock pins of the 84 spare flops are tied low, so your timer will list them as unclocked register pins. That is expected, and ``make handoff_check`` finds no other unclocked pin.
+From release 1.4 the base layers hold 42 spare groups of 13 cells each, 546 spare cells in all, so that a later fix of the function can be made in the metal and via masks alone. Release 1.5 uses 13 of them in groups 21, 24, 27 and 30 for STATUS[3] CU_STALL. Every input of an unused spare is tied low through its group's own tie cell, and every output is open. No spare cell is on a port or a scan chain, so the chains are those given under Scan. The flop that holds CU_STALL, ``spare_30_flop_0``, is clocked from the ungated leaf of ``cu_tvalid``'s register. The clock pins of the other 83 spare flops are tied low, so your timer will list them as unclocked register pins. That is expected, and ``make handoff_check`` finds no other unclocked pin.
 
-REVISION (INFO[15:8], see the Tomah-ME interface, section Registers) reads 0x00 in this release. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side, so a metal revision can give it a new value, and you can tell the revision of a part by reading INFO.
+REVISION (INFO[15:8], see the Tomah-ME interface, section Registers) reads 0x01 in this release and read 0x00 in release 1.4. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side, so a metal revision can give it a new value, and you can tell the revision of a part by reading INFO. STATUS[3] CU_STALL is set when the encoder holds a CU beat with ``cu_tready`` low, which is the first sign that a CTU may run past its cycle budget. Software clears it by writing 1 to it.
 
-A metal revision changes only M1 to M7 and V1 to V6. It keeps the outline, the pins, their order and the ports, which sign-off's ``frozen`` check holds in each revision's own sign-off, so the abstract LEF and your placement of the copies stay valid. Its netlist, SPEF and GDS are new, and you must time the copies with them. A drill through the metal-only ECO stage on this base changed 13 masks, M1 to M7 and V1 to V6, and no layer below M1 (record 21). The Tomah-ME metal-only ECO guide gives the places and cells of the groups, the revision bits and the way a fix is made.
+A metal revision changes only M1 to M7 and V1 to V6. It keeps the outline, the pins, their order and the ports, which sign-off's ``frozen`` check holds in each revision's own sign-off, so the abstract LEF and your placement of the copies stay valid. Its netlist, SPEF and GDS are new, and you must time the copies with them. Release 1.5 changed 13 masks, M1 to M7 and V1 to V6, and no layer below M1, as the drill before it did (records 21 and 23). The Tomah-ME metal-only ECO guide gives the places and cells of the groups, the revision bits and the way a fix is made.
 
 Open items
 ----------
 
 * The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. At 5:1 the 52% core would be lower than the 84 um bank, so the core is raised to the bank's height, where it can start at 51.3% at most, and the floorplan starts at 50.9% (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
-* The timing views of both modes at SS give ``cfg_clk`` a minimum period of 472.2 ps, where ``make handoff_check`` finds 466.8 ps on the netlist, 1.15% apart against a bound of 1%. The longest ``cfg_clk`` path is now the scan path from ``u_cfg_port.cfg_rdata[28]`` through two inverters to the lockup latch ``scan_lockup_0``, a half-cycle path into a latch, on which the layout tool's minimum period and the timer's differ. The view gives the larger period, so it errs on the safe side, and both figures lie far below the 10 ns period of ``cfg_clk``. The miss stays listed in ``signoff/pending`` under the project's own key ``timing_view_period`` (record 21).
-* The block's static drop on ``VDD`` is 1.96%, which leaves only 0.04% (0.3 mV) of the 2% limit to your grid. Its worst nodes lie in the south row beside the bank ``u_win2``, around x = 188 um, where the rails end at the bank (record 21).
-* For ``clk`` at SS and FF the standalone SDCs and sign-off name different reference registers. Their mean arrivals agree within 0.03 ps, but in the flow's final timing the late arrival of the SDCs' register is 2.2 ps later at SS and 1.0 ps later at FF than that of sign-off's, and its early arrival is as much earlier. The block's side of each ``clk`` port path therefore comes out up to that much tighter with a standalone SDC than in sign-off, which is the safe side.
+* Seven pairs of wires that the metal revision re-routed lie at the minimum spacing from clock wires instead of the clock tree's double spacing, six of them on ``net8788`` in the register block. Their coupling is in the extracted parasitics that sign-off times and in the SPEF that you receive. The item stays listed in ``signoff/pending`` under the project's own key ``eco_clock_spacing`` (record 23).
+* The block's static drop on ``VDD`` is 1.96%, which leaves only 0.04% (0.3 mV) of the 2% limit to your grid. Its worst nodes lie in the south row beside the bank ``u_win2``, around x = 188 um, where the rails end at the bank (record 23).
+* For ``clk`` at SS and FF the standalone SDCs and sign-off name different reference registers. Their mean arrivals agree within 0.03 ps. In late arrival the SDCs' register is 0.4 ps earlier at SS and 0.6 ps later at FF than sign-off's (record 23), so the block's side of a ``clk`` port path differs by that much between a standalone SDC and sign-off.
 * The views' minimum pulse widths take no credit for the common part of the tree and are two to three times what sign-off's own check needs. They are safe for your timing, and ``make handoff_check`` holds them to the netlist by the layout tool's definition (record 19).
-* Sign-off's own comparison of the final netlist with the RTL leaves 105 of 46,091 points in the lanes to random cycles (record 21). ``make equivalence_lanes`` proves those registers one by one on the placed netlist (record 08), with the spare cells taken out of its copy of the netlist, since they drive nothing and the checker refuses their clock gates' tied enables.
+* Sign-off's own comparison of the final netlist with the RTL leaves about a hundred points in the lanes to random cycles. ``make equivalence`` proves every register of the final netlist one by one against the RTL, and ``make equivalence_lanes`` the lanes alone (record 23).
 * The mirrored frame's DRC ran over both east edges and the strip between the copies, not over two whole copies.

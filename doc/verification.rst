@@ -64,8 +64,8 @@ Runs
      - LAMBDA 0x0C0, 0x600 and 0xFFF on a low-contrast picture whose vectors are biased away from the true motion, mostly at 8x8. The run fails unless at least three CUs have different SATD and cost minima.
      - DR-2
    * - ``+test=core_reset``
-     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT. Then a ``tuser`` is put on beat 100 of a source transfer, and later on beat 200 of a reference strip. Each time the run checks that the stream stops as the readings below allow, that input and CU traffic stop once the CTU before has been sent and stay stopped for a further 4,000 cycles, that no CU of the interrupted CTU appears, and that a core reset resumes work at the next row.
-     - DR-5, DR-6, DR-7, SR-1, SR-2, SR-3
+     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT. Then a ``tuser`` is put on beat 100 of a source transfer, and later on beat 200 of a reference strip. Each time the run checks that the stream stops as the readings below allow, that input and CU traffic stop once the CTU before has been sent and stay stopped for a further 4,000 cycles, that no CU of the interrupted CTU appears, and that a core reset resumes work at the next row. Last, beats 100 and 101 of a vector transfer carry ``mv_tuser``, after which the vector stream offers no beat and its idle pins show a row start with ``tlast`` until the fifth core reset has ended. The block must come out of that reset with its vector buffer empty, so that STATUS shows no FRAME_ERROR.
+     - DR-5, DR-6, DR-7, SR-1, SR-2, SR-3, mutant ``skid_buffer.sv:126``
    * - ``+test=cfg_reset``
      - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect), one while ``cfg_req`` and ``cfg_ack`` are both held high, so that only the reset can lower ``cfg_ack`` (the write must take effect), and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0. A held CU beat sets CU_STALL before a last register port reset, and the bit must still be set after it.
      - DR-5, SR-3, MR-4
@@ -81,9 +81,6 @@ Runs
    * - ``+test=quadtree``
      - A CTU that moves as one block, a CTU with different motion at every depth, a random CTU and one with DEPTH_ENABLE 0x6. Then a row of four CTUs that move as one block, with SPLIT_THRESHOLD 16. In the first three, every node has a vertical spread of exactly 16 (DEPTH_ENABLE 0xF, 0xE and 0xC), so no node is forced. In the fourth, every node has a spread of 17, so every node above 8x8 is forced. The run fails unless depths 0 to 2 each have a searched node that is kept and one that loses to its children, and unless the threshold CTUs give 1, 4, 16 and 64 CUs.
      - DR-1, DR-10
-   * - ``+test=vector_stray``
-     - Beats 100 and 101 of a vector transfer carry ``mv_tuser``, after which the vector stream offers no beat and its idle pins show a row start with ``tlast`` until a core reset has ended. The block must come out of the reset with its vector buffer empty, so that STATUS then shows RESET_SEEN and RESET_COUNT 1 and no FRAME_ERROR.
-     - mutant ``skid_buffer.sv:126``
 
 Checks in every run
 -------------------
@@ -342,7 +339,7 @@ Not covered
 -----------
 
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
-* A ``tuser`` inside a vector transfer is tested only by ``+test=vector_stray`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested.
+* A ``tuser`` inside a vector transfer is tested only at the end of ``+test=core_reset`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
 * No RTL run simulates a spare cell, since the spares are not in the RTL. The gate-level runs of the metal revision's netlist simulate the 13 spare cells that it uses.
 * A read with a stall inside its own window or inside the window of the last clear is counted but not checked, and the clear that meets a stall in its own cycle is checked only by the RTL assertion.
@@ -371,12 +368,12 @@ The full-load run gives these spans between the last CUs of successive CTUs.
      - priming strip and strip 1
      - 7,170
 
-``FIGURE ctu_cycles`` is therefore 7,170, against the limit of 8,000. The thirteen runs take about 17 s of simulation together in sign-off's bench check, whose limit is 40 s, and they reach every line and branch of the RTL.
+``FIGURE ctu_cycles`` is therefore 7,170, against the limit of 8,000. The twelve runs take about 17 s of simulation together in sign-off's bench check, whose limit is 40 s, and they reach every line and branch of the RTL.
 
 Mutation testing
 ----------------
 
-Sign-off's mutants check runs all thirteen runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the runs did not catch. The tables below come from draws made before ``+test=vector_stray`` was added, with twelve runs. You start it with the first command below, and the second gives another draw::
+Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. The tables below come from draws made before the vector row starts were added to ``+test=core_reset``. You start it with the first command below, and the second gives another draw::
 
    signoff run signoff/tomah_me.toml --only mutants -j 4
    signoff run signoff/tomah_me.toml --only mutants -j 4 --seed 2
@@ -489,7 +486,7 @@ Neither the runs nor the watch catch the mutants below, because none of them cha
    * - ``skid_buffer.sv:59`` (default draw, control), the reference buffer is taken as empty while its head entry is full
      - A first beat is taken only when its bank may be written, and the head entry is then written in the cycle after each beat. The head entry is therefore never full while the empty test is read, except behind a ``tuser`` inside a strip, where the row start test does not use it.
 
-Three control survivors of the second draw are left after the runs and the watch above. The run ``vector_stray`` was added for the first of them. The other two change no output under any input that the specification allows.
+Three control survivors of the second draw are left after the runs and the watch above. The last part of ``+test=core_reset`` was added for the first of them, as a part of an existing run, because sign-off allows the bench twelve runs. The other two change no output under any input that the specification allows.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +495,7 @@ Three control survivors of the second draw are left after the runs and the watch
    * - mutant
      - what it changes, and the verdict
    * - ``skid_buffer.sv:126`` (seed 2, control), the tail flag of the vector buffer left out of the core reset
-     - The tail entry of the vector buffer fills only behind a row start that came inside a transfer, which waits in the head entry. The entry gates are open through a reset, so the head takes the tail entry at the edge that closes the ports. At the first edge of the reset the logic then writes or drops that beat, unless it is a row start inside a transfer too. After two such row starts in a row, the mutant leaves the reset with both entries full of what the idle pins showed, and writes a ``tuser`` seen there as vector 0. It is caught by ``vector_stray``, which sends beats 100 and 101 of CTU 1 with ``mv_tuser``, offers no vector beat after them and shows a row start with ``tlast`` on the idle pins until the core reset has ended. The mutant sets FRAME_ERROR (STATUS reads 0x00000103 after the reset), and the design passes. The four-state simulator catches the mutant in every run, because the flag and ``mv_tready`` stay unknown after the power-up reset. Sign-off's mutant runs start from known values, so that does not count there.
+     - The tail entry of the vector buffer fills only behind a row start that came inside a transfer, which waits in the head entry. The entry gates are open through a reset, so the head takes the tail entry at the edge that closes the ports. At the first edge of the reset the logic then writes or drops that beat, unless it is a row start inside a transfer too. After two such row starts in a row, the mutant leaves the reset with both entries full of what the idle pins showed, and writes a ``tuser`` seen there as vector 0. It is caught by the last part of ``+test=core_reset``, which sends beats 100 and 101 of a row's second CTU with ``mv_tuser``, offers no vector beat after them and shows a row start with ``tlast`` on the idle pins until the core reset has ended. The mutant sets FRAME_ERROR (STATUS reads 0x00000603 after that fifth reset), and the design passes. The four-state simulator catches the mutant in every run, because the flag and ``mv_tready`` stay unknown after the power-up reset. Sign-off's mutant runs start from known values, so that does not count there.
    * - ``bcast_stage.sv:65`` (seed 2, control), ``out_node_start`` of the east broadcast stage left out of the core reset
      - At the first edge of a core reset the flag takes the node start of the aligner's output stage instead of 0. That stage is reset at the same edge, and the flag gate is held open through the reset, so the flag is 0 again from the second edge on. Every core reset has at least two edges, because ``rst_n`` is low for at least 4 cycles. In the cycle between, lanes 5 to 9 take the flag into their input stage, and it moves on to their column stage. A lane reads it there only together with its column valid bit, which is reset, and that bit is set again only by a beat after the reset, which brings its own flag. No output changes. A bounded formal check of the stage behind the aligner's output stage against the mutant, from any start state, made outside the repository and not kept in it, agreed that the two differ only in this flag and only in that cycle, and it failed as it should when a reset could be one edge long. Its extension to the lanes did not finish in 30 minutes, so that part rests on the argument above.
    * - ``skid_buffer.sv:96`` (seed 2, control), ``row_ready`` of the vector buffer given as if the buffer were empty

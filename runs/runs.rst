@@ -223,3 +223,31 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0098
      - 19,320
      - ``slack``, ``electrical``, ``clocks`` and ``power`` passed; clock buffers 5.99 mW at TT; 2,109 hold buffers; SIGNOFF PASS with 29 checks from a clean checkout of 6683097; IR drop 1.96%; the SS timing views miss on the minimum period of ``cfg_clk``
+   * - metal revision 0x01, first edit list, ``cu_tready`` straight behind the base's hold buffer (record 23)
+     - metal ECO, final
+     - not timed
+     -
+     -
+     - 19,320
+     - the flow's hold at FF 3.9 ps into the CU_STALL flag, under 9.0 ps; ``frozen``, ``equiv``, ``rtl`` and ``structure`` passed
+   * - metal revision 0x01, group 30's buffer on ``cu_tready``, plain route (record 23)
+     - metal ECO, final
+     - 0 (+0.027)
+     - 0
+     - +0.0095
+     - 19,320
+     - ``slack``, ``electrical`` and ``clocks`` passed; 13 wire pairs inside the clock tree's spacing
+   * - metal revision 0x01, every touched signal net routed with the clock rule (record 23)
+     - metal ECO, final
+     - not timed
+     -
+     -
+     - 19,320
+     - the flow's setup at SS -39.2 ps, ``net8788`` detoured; 4 wire pairs inside the clock tree's spacing
+   * - metal revision 0x01, the new nets routed with the clock rule, commit 6167f38, the layout of release 1.5 (record 23)
+     - metal ECO, final
+     - 0 (+0.032)
+     - 0
+     - +0.0096
+     - 19,320
+     - SIGNOFF PASS with 30 checks from a clean checkout of 6167f38; 7 wire pairs inside the clock tree's spacing; IR drop 1.96%; every timing view passes
