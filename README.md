@@ -5,7 +5,7 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 1.5 is the first metal revision of the base that release 1.4 froze. It adds STATUS[3] CU_STALL, which notes that the encoder held a CU beat, and sets REVISION to 0x01, in the metal and via masks alone: 13 spare cells and a tie cell are wired into the design, and the base layers, outline, pins and abstract are release 1.4's (record 23, Tomah-ME metal-only ECO guide). `make` builds release 1.4's base from its own RTL to the bytes of record 22 and then the metal revision, which is handed off and signed off. Its layout is the one that `make` builds from commit 6167f38. The closing whole sign-off (record 23), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit follows in record 24. Sign-off judges its own checks alone, and two targets of the project's own stay open: the 52% starting utilization (design review DR-3) and the clock tree's double spacing, which 7 pairs of the revision's re-routed wires don't keep. Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 23 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 1.5 is the first metal revision of the base that release 1.4 froze. It adds STATUS[3] CU_STALL, which notes that the encoder held a CU beat, and sets REVISION to 0x01, in the metal and via masks alone: 13 spare cells and a tie cell are wired into the design, and the base layers, outline, pins and abstract are release 1.4's (record 23, Tomah-ME metal-only ECO guide). `make` builds release 1.4's base from its own RTL to the bytes of record 22 and then the metal revision, which is handed off and signed off. Its layout is the one that `make` builds from commit 6167f38. The closing whole sign-off (record 23), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit 22797df passed as well (SIGNOFF PASS, 31 passed, record 24). Sign-off judges its own checks alone, and two targets of the project's own stay open: the 52% starting utilization (design review DR-3) and the clock tree's double spacing, which 7 pairs of the revision's re-routed wires don't keep. Both are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 23 unless the row names another run; the run records under `runs/` hold the report lines.
 
 ![Re-routed nets of metal revision 0x01](runs/metal_revision.png)
 
@@ -49,7 +49,7 @@ Release 1.5 is the first metal revision of the base that release 1.4 froze. It a
 | gate-level simulation | every run from three random starts and all ones | all 24 runs pass on both netlists | record 23 | met |
 | timing views | both modes at SS and FF, every figure within 2 ps or 1% of the netlist at three transitions by three loads, the clocks' period and pulse widths held | all four views pass with 22,270 figures each; `cfg_clk`'s minimum period at SS 466.87 ps against the netlist's 466.82 ps | `make handoff_check`, record 23 | met |
 | hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC, read back | `make handoff_check` passes all 12 checks; sign-off's `rebuilt` compares the committed views | record 23 | met |
-| record of figures | `runs/signoff.csv` | written by the closing run of record 23, and compared in the release run | records 23 and 24 | met |
+| record of figures | `runs/signoff.csv` | written by the closing run of record 23, and compared in the release run, 22 of 22 | records 23 and 24 | met |
 
 Open items
 ----------
@@ -79,7 +79,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 | 1.2 | 01f505d | e20115c | SIGNOFF PASS (record 17) | SIGNOFF PASS (record 18) |
 | 1.3 | 82fd489 | fded9e0 | SIGNOFF PASS (record 19) | SIGNOFF PASS (record 20) |
 | 1.4 | c479971 | 3924be0 | SIGNOFF PASS (record 21) | SIGNOFF PASS (record 22) |
-| 1.5 | base c479971, metal revision 6167f38 | record 24 | SIGNOFF PASS (record 23) | record 24 |
+| 1.5 | base c479971, metal revision 6167f38 | 22797df | SIGNOFF PASS (record 23) | SIGNOFF PASS (record 24) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
