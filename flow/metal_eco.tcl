@@ -444,7 +444,83 @@ if {$hold} {
   puts "eco: [dict size $held] other nets held as special wiring and [llength $fixed] as fixed wiring in [seconds_since $step_start] s"
 }
 
-# Route the touched nets, then give the held nets their wires back
+# The router keeps a rule's spacing only from wires that it may move, and the held clock wires are fixed. With
+# CLOCK_KEEPOUT set, keep the touched nets at the rule's spacing from them all the same: lay a routing blockage beside
+# each fixed clock wire on the clock layers, from the layer's minimum spacing out to the rule's, so that a wire kept at
+# the minimum spacing from the blockage stands at the rule's spacing from the clock wire. Only wires within 10 um of
+# the touched nets' cells get them, and they are taken away once the route is done. Release 1.5 is routed without
+# them, because the detour that they force on net8788 costs 28 ps of setup at SS (record 23).
+proc clock_keepout {fixed touched_nets layers reach} {
+  set units [[$::block getDataBase] getDbuPerMicron]
+  set reach [expr {round($reach * $units)}]
+  set x_low Inf
+  set y_low Inf
+  set x_high -Inf
+  set y_high -Inf
+  foreach net [dict values $touched_nets] {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set x_low [expr {min($x_low, $x - $reach)}]
+      set y_low [expr {min($y_low, $y - $reach)}]
+      set x_high [expr {max($x_high, $x + $reach)}]
+      set y_high [expr {max($y_high, $y + $reach)}]
+    }
+  }
+  set blockages {}
+  foreach net $fixed {
+    set rule [$net getNonDefaultRule]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $::shape_iterator begin $wire
+    while {[$::shape_iterator next $::shape]} {
+      if {[$::shape isVia]} {
+        continue
+      }
+      set layer [$::shape getTechLayer]
+      if {[$layer getName] ni $layers} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} {
+        continue
+      }
+      set near [$layer getSpacing]
+      set far [$layer_rule getSpacing]
+      if {$far <= $near} {
+        continue
+      }
+      lassign [list [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]] x1 y1 x2 y2
+      if {$x2 < $x_low || $x1 > $x_high || $y2 < $y_low || $y1 > $y_high} {
+        continue
+      }
+      foreach box [list \
+          [list [expr {$x1 - $far}] [expr {$y2 + $near}] [expr {$x2 + $far}] [expr {$y2 + $far}]] \
+          [list [expr {$x1 - $far}] [expr {$y1 - $far}] [expr {$x2 + $far}] [expr {$y1 - $near}]] \
+          [list [expr {$x1 - $far}] [expr {$y1 - $near}] [expr {$x1 - $near}] [expr {$y2 + $near}]] \
+          [list [expr {$x2 + $near}] [expr {$y1 - $near}] [expr {$x2 + $far}] [expr {$y2 + $near}]]] {
+        lappend blockages [odb::dbObstruction_create $::block $layer {*}$box]
+      }
+    }
+  }
+  return $blockages
+}
+
+set keepout {}
+if {$hold && [info exists ::env(CLOCK_KEEPOUT)] && $::env(CLOCK_KEEPOUT) eq "1"} {
+  if {![regexp {^M(\d+)-M(\d+)$} $clock_layers -> first last]} {
+    fail "the clock layers $clock_layers are not a range of metals"
+  }
+  set keepout_layers {}
+  for {set level $first} {$level <= $last} {incr level} {
+    lappend keepout_layers M$level
+  }
+  set keepout [clock_keepout $fixed $touched_nets $keepout_layers 10.0]
+  puts "eco: [llength $keepout] routing blockages keep the touched nets at the clock rule's spacing from fixed clock wires"
+}
+
+# Route the touched nets, take the blockages away, then give the held nets their wires back
 set step_start [clock milliseconds]
 global_route -end_incremental
 puts "eco: global routing of the touched nets took [seconds_since $step_start] s"
@@ -452,6 +528,9 @@ set step_start [clock milliseconds]
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $result_dir/metal_eco_drc.rpt
 puts "eco: detailed routing took [seconds_since $step_start] s"
+foreach blockage $keepout {
+  odb::dbObstruction_destroy $blockage
+}
 dict for {net wire} $held {
   release_net $net $wire
 }

@@ -6,14 +6,16 @@ METAL_ECO_PATH_SCRIPTS := flow/open.tcl flow/settings.tcl flow/modes.tcl flow/me
 # A metal-only change may touch wires and vias from M1 up, and nothing below
 METAL_LAYERS := --allow 'M[1-9]*' --allow 'V[1-9]*'
 
-# A metal-only ECO, given its folder, the folder of the base's final outputs and the edits: the edited and re-routed
-# database, then the final outputs, the layer comparison, the pictures and the paths through the touched nets
+# A metal-only ECO, given its folder, the folder of the base's final outputs, the edits and, where wanted, 1 to route
+# with blockages beside the fixed clock wires: the edited and re-routed database, then the final outputs, the layer
+# comparison, the pictures and the paths through the touched nets
 define metal_eco
 $(1)/metal_eco/inputs.sha256: $(2)/6_final.odb FORCE
-	@python3 scripts/stamp.py $$@ $$< $(2)/6_final.def $(3) $(METAL_ECO_SCRIPTS) $(KIT_VIEWS)
+	@python3 scripts/stamp.py $$@ $(if $(4),--word CLOCK_KEEPOUT=$(4)) $$< $(2)/6_final.def $(3) $(METAL_ECO_SCRIPTS) \
+	  $(KIT_VIEWS)
 
 $(1)/metal_eco/metal_eco.odb: $(1)/metal_eco/inputs.sha256
-	@RESULT_DIR=$(1)/metal_eco INPUT_DB=$(2)/6_final.odb BASE_DEF=$(2)/6_final.def EDITS=$(3) \
+	@RESULT_DIR=$(1)/metal_eco INPUT_DB=$(2)/6_final.odb BASE_DEF=$(2)/6_final.def EDITS=$(3) CLOCK_KEEPOUT=$(4) \
 	  scripts/run_stage.sh eco $(1)/metal_eco/metal_eco.log $$(RUN_LAYOUT) flow/metal_eco.tcl
 	@python3 scripts/check_log.py $(1)/metal_eco/metal_eco.log $$(LAYOUT_LOG_FAULTS)
 
@@ -46,6 +48,18 @@ endef
 
 # Release 1.5: STATUS[3] CU_STALL and REVISION 0x01 on the base's final layout
 $(eval $(call metal_eco,$(METAL_DIR),$(ECO_DIR)/final,$(METAL_EDITS)))
+
+# The fourth route tried for the clock spacing of release 1.5's re-routed wires: the same edits, routed with blockages
+# beside the fixed clock wires. It keeps the spacing, but net8788 takes a detour, so the release is routed without
+# them (record 23).
+KEEPOUT_DIR := $(BUILD)/metal_01_keepout
+$(eval $(call metal_eco,$(KEEPOUT_DIR),$(ECO_DIR)/final,$(METAL_EDITS),1))
+
+.PHONY: metal_keepout
+metal_keepout: $(KEEPOUT_DIR)/6_final.gds $(KEEPOUT_DIR)/layers.txt $(KEEPOUT_DIR)/paths/touched_paths.txt
+	@python3 scripts/ndr_spacing.py --def $(KEEPOUT_DIR)/6_final.def --nets $(KEEPOUT_DIR)/metal_eco/rerouted_nets.txt \
+	  --tech $(TECH_LEF) --report $(KEEPOUT_DIR)/ndr_spacing_pairs.txt
+	@grep slow_setup_worst_ps $(KEEPOUT_DIR)/timing.txt
 
 # Synthesis of the shipping RTL, which sign-off compares the metal revision's final netlist with
 $(METAL_DIR)/synth/inputs.sha256: FORCE
