@@ -26,7 +26,7 @@ Release 1.5 is the first metal revision of the base that release 1.4 froze. It a
 | base layers | every layer that is not a metal or a via equal to release 1.4's | equal shape for shape; 13 masks change (M1 to M7, V1 to V6) | `layers.txt` of `make metal`, sign-off's `frozen`, record 23 | met |
 | spares used | only spare cells, tie cells and existing nets; each group outside those used whole | 13 spares in groups 21, 24, 27 and 30, which keep 9, 11, 11 and 8 cells tied; 38 groups whole | `make check_spares CHECK_STAGE=final`, record 23 | met |
 | the new paths | setup at SS and hold at FF of every path through an edited net or an edited clock net, before and after | worst +35.3 ps setup (the clear) and +16.5 ps hold (from `cu_tready`), both modes | `paths` and `paths_before` of `make metal`, record 23 | met |
-| clock spacing of re-routed wires | the clock tree's double spacing | 7 wire pairs at the minimum spacing, 6 of them on `net8788` | `make check_eco_spacing`, record 23 | **open**: a listed row of `signoff/pending`, three attempts |
+| clock spacing of re-routed wires | the clock tree's double spacing | 7 wire pairs at the minimum spacing, 6 of them on `net8788` | `make check_eco_spacing`, record 23 | **open**: a listed row of `signoff/pending`, four attempts; the one that keeps the spacing leaves +3.8 ps of setup (`make metal_keepout`, commit f0c1501) |
 | equivalence | final netlist equal to the synthesized one and to the RTL | proved register by register, 14,799 flops; the lanes again on their own | `make equivalence`, `make equivalence_lanes`, sign-off's `equiv` and `rtl`, record 23 | met |
 | control mutants of the second draw | `skid_buffer.sv:126`, `bcast_stage.sv:65`, `skid_buffer.sv:96` analysed | the first caught by the last part of `+test=core_reset`, the other two change no output under the specification's inputs | the verification document, record 23 | met |
 | spare reach | every standard cell within 40 um of a whole group | at most 35.83 um over all 42 groups; 56.11 um over the 38 whole ones, not judged | `make check_spare_reach`, record 23 | met over all groups |
@@ -55,7 +55,7 @@ Open items
 ----------
 
 * The 52% starting utilization can't be met at 5:1. The core must be at least 312 rows (84.24 um) for the upright 84 um bank, and no 5:1 core of that height is smaller than 421.2 x 84.24 um, so the start can be at most 51.3%, and the floorplan starts at 50.9% (design review DR-3). It stands in `signoff/pending` as a row of the project's own, which the layout check lists. Sign-off judges only rows keyed by its own checks, so the closing and release runs both passed with this row open.
-* Seven wire pairs of the revision's re-routed nets lie at the minimum spacing from clock wires, against the clock tree's double spacing: six on `net8788`, an old net that the ECO stage routes again in full, and one on a new net. The router keeps that spacing only from clock wires that it may move, and with the clock nets free it moved four of them. Of three routes tried, the best is the revision's (record 23). The coupling is in the extracted parasitics that sign-off times. The row is `eco_clock_spacing` in `signoff/pending`, and `make check_eco_spacing` fails on it.
+* Seven wire pairs of the revision's re-routed nets lie at the minimum spacing from clock wires, against the clock tree's double spacing: six on `net8788`, an old net that the ECO stage routes again in full, and one on a new net. The router keeps that spacing only from clock wires that it may move, and with the clock nets free it moved four of them. A fourth route, with routing blockages beside the fixed clock wires (`make metal_keepout`, commit f0c1501), keeps the spacing, but `net8788` then runs 155.4 um instead of 107.1 um along the crowded south edge and the clear of CU_STALL keeps only +3.8 ps of setup at SS, against +32.1 ps for the block. The revision keeps its route and its 28 ps (record 23). The coupling is in the extracted parasitics that sign-off times. The row is `eco_clock_spacing` in `signoff/pending`, and `make check_eco_spacing` fails on it.
 * The VDD drop, 1.96%, lies just under its 2% limit. It is set by the row ends beside the bank `u_win2` at the south edge, where the rails stop at the bank (record 23).
 * The revision's gates come from release 1.4's synthesis, and the shipping RTL's synthesis draws about 2,700 cells anew. Equivalence is therefore proved register by register, with the CU_STALL flag named after its RTL register in the proof's copy of the netlist (`eco/metal_01.registers`); the proof that left registers free found no answer on the revision (record 23).
 * The read and clear of CU_STALL race a stall inside an access's window, where the specification allows either outcome. The bench leaves such reads undecided, and a clearing write in the very cycle of a stall is checked only by the RTL's assertion and, on the netlists, by the proofs.
@@ -113,13 +113,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed base against release 1.4's RTL register by register, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 22 steps in 12 minutes 55 seconds on 6 threads at commit 6167f38, while the closing run used 8 more. The metal revision needs the routed base, so CI leaves it to `make signoff`.
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the equivalence proof of the placed base against release 1.4's RTL register by register, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 22 steps in 11 minutes 28 seconds on 6 threads at commit f63ce6e, the last of release 1.5 (record 24). The metal revision needs the routed base, so CI leaves it to `make signoff`.
 
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` | each stage, with a database (.odb and .def) in `build/tomah_me/STAGE/`; a stage reruns only when the content of its inputs changes |
 | `make build/tomah_me/eco/final/6_final.gds` | final netlists, SPEF at both corners, DEF and GDS of the base, release 1.4's repaired layout |
-| `make metal` | the metal revision of `eco/metal_01.eco` on the base, in `build/tomah_me/metal_01/`: final outputs, views, the GDS layers that differ from the base's, pictures, the touched paths before and after with each touched clock leaf, and the synthesis of the shipping RTL; `make check_eco_spacing` measures the re-routed wires against the clock wires |
+| `make metal` | the metal revision of `eco/metal_01.eco` on the base, in `build/tomah_me/metal_01/`: final outputs, views, the GDS layers that differ from the base's, pictures, the touched paths before and after with each touched clock leaf, and the synthesis of the shipping RTL; `make check_eco_spacing` measures the re-routed wires against the clock wires; `make metal_keepout` routes the same edits with blockages beside the clock wires into `build/tomah_me/metal_01_keepout/`, the fourth route of record 23 |
 | `make handoff` | the hand-off in `build/tomah_me/handoff/`: GDS, abstract LEF, netlist, SPEF at the slow and fast corners, Liberty and standalone SDC of both modes at both corners, and `release.txt` with every file's size and SHA-256 |
 | `make handoff_check` | each hand-off view read back by another tool and held to the final layout, the timing views over a grid of transitions and loads, and an MY copy beside an R0 copy (`make mirror_check`); `make handoff_check_fault` shows each check failing on a damaged view |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off and the own checks on the metal revision (40 minutes on 8 threads in record 23); `SIGNOFF_OPTIONS=--record` or `--release` is passed to sign-off |
