@@ -41,7 +41,7 @@ Both runs ended in SIGNOFF PASS. The release run, on the same checkout after it 
 
 Sign-off judges only rows keyed by its own checks, so the project's two rows in ``signoff/pending`` did not fail the release run. The 52% starting utilization and the clock spacing of seven re-routed wire pairs stay unmet although sign-off passes. Their rows and the README keep them in view.
 
-CI (``.ci/run`` on a clean clone with an empty home folder) passed all 22 steps in 12 minutes 55 seconds on 6 threads at the layout commit 6167f38, while the closing run used 8 threads beside it. The release commit changes nothing that CI runs. After the release, ``.ci/run`` passed all 22 steps again in 11 minutes 28 seconds on 6 threads, on a clean clone of f63ce6e with an empty home folder, and ``make metal`` in the repository at that commit, from a build folder that started empty, built the base GDS with the SHA-256 660a0bd5... of record 22 and the metal revision with c2b52f9c... of this release. An earlier CI run, on 207ffd3, failed at sign-off's ``design`` check, because the bench then had thirteen runs, one more than sign-off allows, which led to folding the vector row starts into ``+test=core_reset``.
+CI (``.ci/run`` on a clean clone with an empty home folder) passed all 22 steps in 12 minutes 55 seconds on 6 threads at the layout commit 6167f38, while the closing run used 8 threads beside it. The release commit changes nothing that CI runs. After the release, ``.ci/run`` passed all 22 steps again in 11 minutes 28 seconds on 6 threads, on a clean clone of f63ce6e with an empty home folder, and ``make metal`` in the repository at that commit, from a build folder that started empty, built the base GDS with the SHA-256 660a0bd5... of record 22 and the metal revision with c2b52f9c... of this release. A whole ``make signoff``, without options, on a clean clone of f1397de, which adds the fourth clock spacing route of record 23 as ``make metal_keepout`` and leaves the release route alone, ended in SIGNOFF PASS with 31 passed in 36 minutes 14 seconds on 8 threads, with an empty home folder, and built the metal revision with the same SHA-256, c2b52f9c.... An earlier CI run, on 207ffd3, failed at sign-off's ``design`` check, because the bench then had thirteen runs, one more than sign-off allows, which led to folding the vector row starts into ``+test=core_reset``.
 
 Hand-off
 --------
