@@ -401,10 +401,32 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - number of lanes
    * - [15:8]
      - REVISION
-     - 0x01 in release 1.5
-     - metal revision of the layout
+     - 0x10 in release 2.0
+     - base layer set and metal revision of the layout
 
-REVISION tells one metal revision of a layout from the next. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side in the base layers, so that a fix in metal alone can set it. It was 0x00 in the base layout of release 1.4, and each metal revision sets it to the value that its ECO record gives. Release 1.5 is metal revision 0x01, and its RTL holds the same value.
+REVISION tells the layouts of the block apart, so that no two releases read the same value. Its upper four bits, [15:12], number the set of base layers (the layers below the first metal, which a new base of all layers changes), counting from 0 for the base of release 1.4. Its lower four bits, [11:8], number the metal revisions of that base, counting from 0 for the base's own layout. Each of the eight bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side in the base layers, so that a fix in metal alone can set any bit either way.
+
+.. list-table:: REVISION by release
+   :header-rows: 1
+
+   * - release
+     - base layer set
+     - metal revision
+     - REVISION
+   * - 1.4
+     - 0
+     - 0
+     - 0x00
+   * - 1.5
+     - 0
+     - 1
+     - 0x01
+   * - 2.0
+     - 1
+     - 0
+     - 0x10
+
+A metal revision of release 2.0's base reads 0x11, 0x12 and so on, as its ECO record gives. The RTL of each release holds that release's value.
 
 Register access
 ~~~~~~~~~~~~~~~
