@@ -9,21 +9,19 @@ space := $(empty) $(empty)
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach library,$(CELL_LIBS) $(MACRO_LIBS),'$(library)')))
 EQUIV_WALL_SECONDS ?= 2400
 
-# Prove the metal revision's final netlist against the shipping RTL, or with EQUIV_STAGE=place the base's placed
-# netlist against release 1.4's RTL, which needs no routing. The spare flops that the revision wired into the design
-# take the names of the RTL registers that they hold, so that the checker pairs them.
+# Prove the final netlist against the RTL, or with EQUIV_STAGE=place the placed netlist, which needs no routing. A
+# metal revision that wires spare flops into the design names them after the RTL registers that they hold in
+# EQUIV_REGISTER_MAP, so that the checker pairs them.
 EQUIV_STAGE ?= final
 ifeq ($(EQUIV_STAGE),place)
 EQUIV_DB := $(PLACE_DIR)/3_place.odb
 EQUIV_NETLIST := $(PLACE_DIR)/3_place.v
-EQUIV_RTL := $(BASE_RTL)
-EQUIV_REGISTER_MAP :=
 else
 EQUIV_DB := $(SIGNED_DIR)/6_final.odb
 EQUIV_NETLIST := $(SIGNED_DIR)/$(DESIGN).v
-EQUIV_RTL := $(RTL)
-EQUIV_REGISTER_MAP := $(METAL_REGISTERS)
 endif
+EQUIV_RTL := $(RTL)
+EQUIV_REGISTER_MAP ?=
 
 # Every register of the design lies under one of these prefixes, and the lane proof keeps the lanes and the cost select
 ALL_REGISTERS := u_ g_lane[
@@ -89,13 +87,13 @@ equivalence: $(EQUIV_DB)
 	  || { echo "equivalence: FAIL, some registers lie outside $(ALL_REGISTERS) and were made inputs"; exit 1; }
 	@echo "equivalence: PASS"
 
-# The proof must fail on the metal revision's netlist with the stall gate of CU_STALL swapped for a NAND2
+# The proof must fail on the final netlist with one gate of the register block swapped for another function
 EQUIV_FAULT_DIR = $(EQUIV_DIR)_fault
 .PHONY: equivalence_fault equivalence_run
 equivalence_fault: $(SIGNED_DIR)/6_final.odb
 	@mkdir -p $(EQUIV_FAULT_DIR)
 	@python3 scripts/netlist_fault.py $(SIGNED_DIR)/$(DESIGN).v $(EQUIV_FAULT_DIR)/swapped_gate.v \
-	  --cell NOR2x1_ASAP7_75t_R --instance spare_30_nor2 --index 0 --swap NAND2x1_ASAP7_75t_R
+	  --cell AND2x2_ASAP7_75t_R --instance 'u_cfg_regs.*' --index 0 --swap OR2x2_ASAP7_75t_R
 	@python3 scripts/expect_failure.py --name $@ --expect '^Verdict: NOT-EQUIVALENT' --log $(EQUIV_FAULT_DIR)/check.log \
 	  -- $(MAKE) --no-print-directory equivalence_run EQUIV_STAGE=final EQUIV_RUN_DIR=$(EQUIV_FAULT_DIR)/run \
 	  EQUIV_RUN_NETLIST=$(EQUIV_FAULT_DIR)/swapped_gate.v
@@ -120,51 +118,3 @@ equivalence_lanes_fault: $(EQUIV_DB)
 
 equivalence_lanes_run:
 	$(call prove_registers,$(LANES_RUN_DIR),$(LANES_RUN_NETLIST),$(LANE_REGISTERS),equivalence_lanes)
-
-
-# Synthesized netlist against release 1.3's, to show that the revision field changed only its bits and their read path
-
-# The netlist of the new RTL must equal release 1.3's register by register while REVISION is 0x00, and with any one
-# bit moved to its tie-high cell it must differ from it at that bit's read register alone
-REVISION_BASE := 82fd489
-REVISION_DIR = $(realpath $(BUILD))/revision
-REVISION_JOB = printf '%s\n' \
-  "input_paths: ['in/base.v', 'in/$(1).v']" \
-  "verilog_design1_top: '$(DESIGN)'" \
-  "verilog_design2_top: '$(DESIGN)'" \
-  "liberty_files: [$(EQUIV_LIBS)]" \
-  "registers: paired" \
-  "clock: ['clk', 'cfg_clk']" \
-  "control_rule: off" \
-  "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
-  "threads: $(THREADS)" \
-  "report_json: '$(1).json'" \
-  "log_file: '$(1).log'" > $(REVISION_DIR)/$(1).yaml
-
-.PHONY: revision_compare
-revision_compare: $(SYNTH_DIR)/$(DESIGN).v
-	@echo "revision_compare: synthesizing the RTL of $(REVISION_BASE) with its own script"
-	@rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)/in $(REVISION_DIR)/base
-	@git archive $(REVISION_BASE) rtl tools/synth.tcl | tar -x -C $(REVISION_DIR)/base
-	@RESULT_DIR=$(REVISION_DIR)/base/synth TOP=$(DESIGN) RTL_FILES="$$(ls $(REVISION_DIR)/base/rtl/*.sv)" \
-	  PARAMETERS="LANES=$(LANES)" $(SYNTHESIS) $(REVISION_DIR)/base/tools/synth.tcl > $(REVISION_DIR)/base/synth.log 2>&1 \
-	  || { tail -n 20 $(REVISION_DIR)/base/synth.log; exit 1; }
-	@cp $(REVISION_DIR)/base/synth/$(DESIGN).v $(REVISION_DIR)/in/base.v
-	@cp $(SYNTH_DIR)/$(DESIGN).v $(REVISION_DIR)/in/new.v
-	@python3 scripts/revision_netlist.py compare --before $(REVISION_DIR)/in/base.v --after $(REVISION_DIR)/in/new.v \
-	  | tee $(REVISION_DIR)/cells.txt
-	@$(call REVISION_JOB,new)
-	@cd $(REVISION_DIR) && eqcheck --config new.yaml > new.run 2>&1; status=$$?; \
-	  grep -h 'Verdict' new.run | sed 's/^.*\] /revision_compare: REVISION 0x00: /'; \
-	  if [ $$status -ne 0 ]; then echo "revision_compare: FAIL, the netlists differ with REVISION 0x00"; exit 1; fi
-	@for bit in 0 1 2 3 4 5 6 7; do \
-	  python3 scripts/revision_netlist.py set --netlist $(REVISION_DIR)/in/new.v --bit $$bit --out $(REVISION_DIR)/in/bit_$$bit.v \
-	    || exit 1; \
-	  $(call REVISION_JOB,bit_$$bit); \
-	  (cd $(REVISION_DIR) && eqcheck --config bit_$$bit.yaml > bit_$$bit.run 2>&1); status=$$?; \
-	  points=$$(grep -h 'diagnosis: points that differ' $(REVISION_DIR)/bit_$$bit.run | sed 's/^.*): //'); \
-	  echo "revision_compare: bit $$bit set, exit $$status, differs at $$points"; \
-	  if [ $$status -ne 1 ] || [ "$$points" != "u_cfg_regs.acknowledge_rdata[$$((bit + 8))]\$$_DFF_P_:data" ]; then \
-	    echo "revision_compare: FAIL, bit $$bit does not reach INFO[$$((bit + 8))] alone"; exit 1; fi; \
-	done
-	@echo "revision_compare: PASS"
