@@ -42,8 +42,6 @@ export KIT_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 # Design sources and constraints
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# The base layers come from release 1.4's RTL: base/ keeps the files that later metal revisions changed
-BASE_RTL := $(foreach file,$(RTL),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 export FUNC_SDC SHIFT_SDC
@@ -66,12 +64,8 @@ ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 ECO_DIR := $(BUILD)/eco
 
-# Release 1.5 is metal revision 0x01 on the base layers that the stages above build, and it is signed off and handed
-# off from its own folder
-METAL_DIR := $(BUILD)/metal_01
-METAL_EDITS := eco/metal_01.eco
-METAL_REGISTERS := eco/metal_01.registers
-SIGNED_DIR := $(METAL_DIR)
+# The routed and repaired base is signed off and handed off
+SIGNED_DIR := $(ECO_DIR)/final
 FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   flow/spares.tcl
 PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/scan_enable_tree.tcl \
@@ -85,7 +79,7 @@ FINAL_SCRIPTS := flow/open.tcl flow/settings.tcl flow/final.tcl flow/extract.tcl
   flow/clock_report.tcl flow/timing_report.tcl flow/marker_count.tcl
 VIEW_SCRIPTS := flow/open.tcl flow/settings.tcl flow/views.tcl
 
-.PHONY: all synth floorplan place cts route final eco metal views picture paths check_layout check_layout_fault clean FORCE
+.PHONY: all synth floorplan place cts route final eco views picture paths check_layout check_layout_fault clean FORCE
 .DELETE_ON_ERROR:
 all: check_layout
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -94,15 +88,13 @@ place: $(PLACE_DIR)/3_place.odb
 cts: $(CTS_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/5_route.odb
 final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds views
-eco: $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.gds
-metal: $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/views/$(DESIGN).lef $(SIGNED_DIR)/layers.txt $(SIGNED_DIR)/metal_eco.png \
-  $(SIGNED_DIR)/paths/touched_paths.txt $(SIGNED_DIR)/paths_before/touched_paths.txt picture
+eco: $(SIGNED_DIR)/6_final.odb $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/views/$(DESIGN).lef picture
 views: $(FINAL_DIR)/views/$(DESIGN).lef
 picture: $(SIGNED_DIR)/layout.png
 
 # Each stage reruns only when the stamp of its inputs' content changes
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(BASE_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
+	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(KIT_VIEWS)
@@ -112,7 +104,7 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/2_floorplan.odb FORCE
 
 # Synthesis
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
-	@RESULT_DIR=$(SYNTH_DIR) TOP=$(DESIGN) RTL_FILES="$(BASE_RTL)" PARAMETERS="LANES=$(LANES)" \
+	@RESULT_DIR=$(SYNTH_DIR) TOP=$(DESIGN) RTL_FILES="$(RTL)" PARAMETERS="LANES=$(LANES)" \
 	  scripts/run_stage.sh synth $(SYNTH_DIR)/synth.log $(RUN_SYNTHESIS)
 	@python3 scripts/check_log.py $(SYNTH_DIR)/synth.log $(SYNTH_LOG_FAULTS)
 
@@ -496,17 +488,17 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff_sources signoff_early ci
 # Add SIGNOFF_OPTIONS=--record after a change that moves the figures, or --release for the release bars
 SIGNOFF_OPTIONS ?=
-signoff: $(SIGNED_DIR)/6_final.gds $(SIGNED_DIR)/synth/$(DESIGN).v $(SIGNED_DIR)/views/$(DESIGN).lef \
-  $(SIGNED_DIR)/layout.png handoff
+signoff: $(SIGNED_DIR)/6_final.gds $(SYNTH_DIR)/$(DESIGN).v $(SIGNED_DIR)/views/$(DESIGN).lef \
+  $(SIGNED_DIR)/layout.png $(FLOORPLAN_DIR)/2_floorplan.odb handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
 
 # Sources alone: lock, design, bench, coverage and mutants
-signoff_sources: $(SIGNED_DIR)/synth/$(DESIGN).v
+signoff_sources: $(SYNTH_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources -j $(THREADS)
 
 # Constraints and taps on the placed design
-signoff_early: $(PLACE_DIR)/3_place.odb $(SIGNED_DIR)/synth/$(DESIGN).v
+signoff_early: $(PLACE_DIR)/3_place.odb $(SYNTH_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 include scripts/analysis.mk

@@ -76,16 +76,24 @@ if {[dict size $revision_pairs] != 8} {
 set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 dict for {bit pair} $revision_pairs {
   set low [dict get $pair low]
+  set high [dict get $pair high]
+  set net [[$low findITerm L] getNet]
+  if {$net eq "NULL"} {
+    set net [[$high findITerm H] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "place: revision bit $bit drives nothing from either tie cell"
+  }
   set xs {}
   set ys {}
-  foreach iterm [[[$low findITerm L] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       set box [[$iterm getInst] getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     }
   }
-  set insts [list $low [dict get $pair high]]
+  set insts [list $low $high]
   set offset [place_side_by_side $insts [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   foreach inst $insts {
     $inst setDoNotTouch 1

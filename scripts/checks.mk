@@ -20,8 +20,9 @@ CHECK_NETLIST := $(PLACE_DIR)/3_place.v
 CHECK_SPEF :=
 endif
 
-# The final layout is the metal revision, whose edit list names the spare cells that it uses
-CHECK_EDITS := $(if $(filter final,$(CHECK_STAGE)),--edits $(METAL_EDITS))
+# A metal revision's edit list names the spare cells that it uses, and REVISION starts from the RTL's value
+CHECK_EDITS := $(if $(CHECK_EDIT_LIST),--edits $(CHECK_EDIT_LIST))
+RTL_REVISION := $(shell sed -n "s/.*REVISION = 8'h\([0-9a-fA-F]*\);.*/\1/p" rtl/revision.sv)
 CHECK_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
 CHECK_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 CHECK_VIEWS := --lib $(CHECK_LIBS) --lef $(CHECK_LEFS)
@@ -182,17 +183,11 @@ check_gate_activity_fault: $(GATE_DIR)/fault.f
 # Spare groups and revision bits of the placed or final DEF
 SPARE_VIEWS := --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl
 SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_VIEWS) --synthesis-summary $(SYNTH_DIR)/summary.txt \
-  --least $(SPARE_SHARE_LEAST) $(CHECK_EDITS)
+  --least $(SPARE_SHARE_LEAST) --base-revision $(RTL_REVISION) $(CHECK_EDITS)
 SPARE_FAULT_DIR := $(CHECK_DIR)/fault/spares
 REVISION_BIT_0 := u_cfg_regs.u_revision.g_bit\[0\].u_bit
 
-# Group spare_21_ gives four cells to the metal revision, so on the final layout the moved input of one of its
-# unused cells must also fail the group's leftover cells. On the placed base every group is unused.
-ifeq ($(CHECK_STAGE),final)
-SPARE_LEFT_MISS := '^spares: left +MISS group spare_21_ keeps [0-9]+ unused cells, but not all of them are tied'
-else
 SPARE_LEFT_MISS := '^spares: wiring +MISS spare_21_aoi21/A1 is on the design net u_cfg_regs._172_'
-endif
 
 check_spares: $(CHECK_DB)
 	@$(SPARE_CHECK) --def $(CHECK_DEF)

@@ -350,9 +350,9 @@ def reaches_register(view, masters, net, register):
     return None
 
 
-def edited_revision(rules, edits):
-    """The REVISION that the edit list sets, from the bits that it moves to their tie-high cells"""
-    value = 0
+def edited_revision(rules, edits, base):
+    """The REVISION that the edit list sets on the base's value, from the bits that it moves between tie cells"""
+    value = base
     for (source, _), (target, _) in edits.moves if edits else []:
         bit, kind = rules.revision_bit(target) or (None, None)
         if bit is not None and kind == "high":
@@ -432,7 +432,7 @@ def check_revision(findings, view, rules, masters, expected_value, edits):
     for bit in sorted(pairs):
         findings.miss("revision", f"tie cells of a bit {bit} beyond the {REVISION_BITS} of the field")
     if readable:
-        origin = edits.path if edits else "the base, with no edit list,"
+        origin = edits.path if edits else "the RTL, with no edit list,"
         if value != expected_value:
             findings.miss("revision", f"REVISION reads 0x{value:02x} in the layout, but {origin} sets "
                                       f"0x{expected_value:02x}")
@@ -450,6 +450,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the layout settings, for the spare mix and the names")
     parser.add_argument("--synthesis-summary", required=True, help="synthesis summary, for its cells line")
     parser.add_argument("--least", type=float, required=True, help="least share of spare cells, 0 to 1")
+    parser.add_argument("--base-revision", required=True, type=lambda text: int(text, 16),
+                        help="REVISION of the base layout as the RTL sets it, in hexadecimal")
     parser.add_argument("--edits", default="", help="edit list of the layout's metal revision, whose spare cells "
                                                     "count as used; every other spare must be unused")
     arguments = parser.parse_args()
@@ -479,7 +481,8 @@ def main():
     check_wiring(findings, view, rules, masters, groups, used)
     check_placement(findings, view, rules, masters, groups, used)
     touched, whole = check_left(findings, rules, groups, used)
-    revision = check_revision(findings, view, rules, masters, edited_revision(rules, edits), edits)
+    expected = edited_revision(rules, edits, arguments.base_revision)
+    revision = check_revision(findings, view, rules, masters, expected, edits)
 
     # Summary
     print(f"spares: {len(groups)} groups, {len(complete)} complete, " +

@@ -1,18 +1,17 @@
 include = "signoff/tomah_me.limits.toml"
 design = "design.json"
 
-# Metal revision 0x01 of release 1.5, with the shipping RTL synthesized on its own
+# Release 2.0, a new base of all layers
 [files]
-synth = "build/tomah_me/metal_01/synth/tomah_me.v"
-def = "build/tomah_me/metal_01/6_final.def"
-gds = "build/tomah_me/metal_01/6_final.gds"
+synth = "build/tomah_me/synth/tomah_me.v"
+def = "build/tomah_me/eco/final/6_final.def"
+gds = "build/tomah_me/eco/final/6_final.gds"
 
-# The base layers of release 1.4, as DEF because sign-off's OpenROAD can't read the layout tool's database
+# The floorplan, whose pins the floorplan stage places from release 1.5's committed list and holds to it
 [frozen]
-start = "build/tomah_me/eco/final/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_30_flop_0"]
-reason = "a metal-only revision changes wires and vias alone, so every cell, fill and tap keeps its place and the pins and outline stay as integration has them; the clock tree gains one sink, the CU_STALL flag in spare_30_flop_0, on the ungated leaf of cu_tvalid's register"
+start = "build/tomah_me/floorplan/2_floorplan.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "a new base drops into the slot of release 1.5 on the chip, so the die, the core, every pin's shape, layer and place, the order on each edge and the ports stay as integration has them"
 
 [[mode]]
 name = "func"

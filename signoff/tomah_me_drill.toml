@@ -1,9 +1,9 @@
 include = "signoff/tomah_me.limits.toml"
-design = "build/tomah_me/drill/design.json"
+design = "design.json"
 
-# The drill's metal-only revision of the base layout, with the RTL that sets REVISION to 0x01
+# The drill's metal-only revision of the base layout
 [files]
-synth = "build/tomah_me/drill/synth/tomah_me.v"
+synth = "build/tomah_me/synth/tomah_me.v"
 def = "build/tomah_me/drill/6_final.def"
 gds = "build/tomah_me/drill/6_final.gds"
 

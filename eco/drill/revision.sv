@@ -1,17 +1,0 @@
-// Metal revision field
-
-module revision (
-  output logic [7:0] value
-);
-
-  localparam logic [7:0] REVISION = 8'h01;
-
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-    revision_bit #(
-      .VALUE (REVISION[bit_index])
-    ) u_bit (
-      .value (value[bit_index])
-    );
-  end
-
-endmodule
