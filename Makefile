@@ -66,6 +66,9 @@ ECO_DIR := $(BUILD)/eco
 
 # The routed and repaired base is signed off and handed off
 SIGNED_DIR := $(ECO_DIR)/final
+
+# Every signal pin stands where release 1.5 has it
+PIN_LIST := flow/pins.txt
 FLOORPLAN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/power_grid.tcl flow/scan_swap.tcl \
   flow/spares.tcl
 PLACE_SCRIPTS := flow/open.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/scan_enable_tree.tcl \
@@ -97,7 +100,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@python3 scripts/stamp.py $@ --word LANES=$(LANES) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_VIEWS)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(KIT_VIEWS)
+	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(PIN_LIST) $(KIT_VIEWS)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/2_floorplan.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(FUNC_SDC) $(PLACE_SCRIPTS) $(KIT_VIEWS)
@@ -110,7 +113,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 
 # Floorplan, power grid and scan flops
 $(FLOORPLAN_DIR)/2_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
-	@RESULT_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
+	@RESULT_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v PIN_LIST=$(PIN_LIST) \
 	  scripts/run_stage.sh floorplan $(FLOORPLAN_DIR)/floorplan.log $(RUN_LAYOUT) flow/floorplan.tcl
 	@python3 scripts/check_log.py $(FLOORPLAN_DIR)/floorplan.log $(LAYOUT_LOG_FAULTS)
 
@@ -480,6 +483,7 @@ FORCE:
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/mirror.mk
+include scripts/pins.mk
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -224,116 +224,213 @@ close $record
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Read the pin list, which holds release 1.5's die, core, signal pins and supply pins in microns
+set pin_list [file join [file dirname [info script]] pins.txt]
+if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+  set pin_list $::env(PIN_LIST)
+}
+set listed_pins [dict create]
+set listed_supplies {}
+set misses {}
+set list_file [open $pin_list]
+set line_number 0
+while {[gets $list_file line] >= 0} {
+  incr line_number
+  set words [regexp -all -inline {\S+} $line]
+  set kind [lindex $words 0]
+  set numbers [lrange $words end-3 end]
+  if {$kind eq "" || [string index $kind 0] eq "#"} {
+    continue
+  } elseif {[llength [lsearch -all -not -regexp $numbers {^-?[0-9.]+$}]] > 0} {
+    lappend misses "line $line_number of $pin_list has no rectangle: $line"
+  } elseif {$kind in {die core} && [llength $words] == 5} {
+    set listed_$kind $numbers
+  } elseif {$kind eq "pin" && [llength $words] == 8 && [dict exists $listed_pins [lindex $words 1]]} {
+    lappend misses "line $line_number of $pin_list lists pin [lindex $words 1] again"
+  } elseif {$kind eq "pin" && [llength $words] == 8} {
+    dict set listed_pins [lindex $words 1] [concat [lindex $words 3] $numbers]
+  } elseif {$kind eq "supply" && [llength $words] == 9} {
+    lappend listed_supplies [concat [lindex $words 1] [lindex $words 4] $numbers]
+  } else {
+    lappend misses "line $line_number of $pin_list is not a list entry: $line"
+  }
+}
+close $list_file
+
+# Turn a rectangle in microns into database units
+proc to_units {rectangle} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value $rectangle {expr {round($value * $micron)}}]
+}
+
+# Report the misses, if any, and stop the stage
+proc stop_on {misses} {
+  if {[llength $misses] == 0} {
+    return
+  }
+  foreach miss [lrange $misses 0 19] {
+    puts "floorplan: FAIL, $miss"
+  }
+  if {[llength $misses] > 20} {
+    puts "floorplan: FAIL, and [expr {[llength $misses] - 20}] more misses"
+  }
+  exit 1
+}
+
+# Hold the die and the core to the list, because the listed pins fit release 1.5's outline alone
+foreach {kind rectangle} [list die [list 0 0 $die_width $die_height] core [list $core_llx $core_lly $core_urx $core_ury]] {
+  if {![info exists listed_$kind]} {
+    lappend misses "$pin_list has no $kind"
+  } elseif {[to_units [set listed_$kind]] ne [to_units $rectangle]} {
+    lappend misses "the $kind is [lmap value $rectangle {format %.3f $value}] um, not [set listed_$kind] as listed"
+  }
+}
+
+# Match the netlist's ports with the listed pins
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+foreach name [lsort -dictionary $ports] {
+  if {![dict exists $listed_pins $name]} {
+    lappend misses "port $name of the netlist is missing from $pin_list"
+  }
+}
+foreach name [lsort -dictionary [dict keys $listed_pins]] {
+  if {$name ni $ports} {
+    lappend misses "pin $name of $pin_list is not a port of the netlist"
+  }
+}
+stop_on $misses
+
+# Place every signal pin on its listed layer and rectangle, fixed, before the grid, which reads their places
+dict for {name pin} $listed_pins {
+  lassign $pin layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# Compare each placed pin with the list
+dict for {name pin} $listed_pins {
+  set placed {}
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set listed [list [concat [lindex $pin 0] [to_units [lrange $pin 1 4]]]]
+  if {$placed ne $listed} {
+    lappend misses "pin $name is placed as {$placed}, not as listed {$listed} in database units"
+  }
+}
+stop_on $misses
+puts "floorplan: [dict size $listed_pins] pins placed as $pin_list lists them, in its die and core"
+
 source [file join [file dirname [info script]] power_grid.tcl]
 
-# List the ports that start with a prefix, in bus order
-proc ports_of {prefix} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match ${prefix}* [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
+# Collect the supply shapes on each layer by their span across the layer's tracks, with one shape named for each span
+set spans [dict create]
+set wire_layers {}
+set via_shapes [dict create]
+set vertical [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set vertical [$layer getName] [expr {[$layer getDirection] eq "VERTICAL"}]
 }
-
-# Find the tracks of a pin layer, in microns along an edge, on which a pin keeps a track pitch clear of the
-# supply straps on that layer, because a margin of one row leaves no room to turn a wire round a strap's end
-proc free_tracks {layer edge} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  set grid [$block findTrackGrid $tech_layer]
-  set tracks [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
-  set clear [expr {[$tech_layer getWidth] / 2 + [$tech_layer getPitch]}]
-  set straps {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
-          continue
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
         }
-        lappend straps [expr {$edge eq "west" ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+        set via_name [$via getName]
+        if {![dict exists $via_shapes $via_name]} {
+          dict set via_shapes $via_name [lmap shape [$via getBoxes] {
+            list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }]
+        }
+        lassign [$box getViaXY] x y
+        set shapes [lmap shape [dict get $via_shapes $via_name] {
+          lassign $shape layer x1 y1 x2 y2
+          list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] "[$net getName] via $via_name"
+        }]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        set type [string tolower [$box getWireShapeType]]
+        set shapes [list [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] "[$net getName] $type wire"]]
+        if {$type ne "drcfill" && $layer ni $wire_layers} {
+          lappend wire_layers $layer
+        }
+      }
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2 label
+        set across [expr {[dict get $vertical $layer] ? [list $x1 $x2] : [list $y1 $y2]}]
+        if {![dict exists $spans $layer $across]} {
+          dict set spans $layer $across [list $label $x1 $y1 $x2 $y2]
+        }
       }
     }
   }
-  set free {}
-  foreach track $tracks {
-    set clear_of_straps 1
-    foreach strap $straps {
-      if {$track + $clear > [lindex $strap 0] && $track - $clear < [lindex $strap 1]} {
-        set clear_of_straps 0
-        break
+}
+
+# Keep a track pitch beyond the wire's half width between each signal pin's track and every supply shape on its layer,
+# across the track and over the whole die, because the shape's end lies too near the pin to turn a wire round it.
+# Only layers that carry supply straps or rails are checked, with their vias and fill. M4 carries neither, and the via
+# pads and fill of the rail-to-strap stacks on it lie within that distance of 80 of release 1.5's 113 west pins, which
+# were routed clean.
+set micron [$block getDbUnitsPerMicron]
+set checked [dict create]
+dict for {name pin} $listed_pins {
+  lassign [concat [lindex $pin 0] [to_units [lrange $pin 1 4]]] layer x1 y1 x2 y2
+  dict incr checked [expr {$layer in $wire_layers ? "on $layer" : "on $layer without supply straps or rails"}]
+  if {$layer ni $wire_layers} {
+    continue
+  }
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set track [expr {[dict get $vertical $layer] ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+  set clear [expr {[$tech_layer getWidth] / 2 + [$tech_layer getPitch]}]
+  dict for {across shape} [dict get $spans $layer] {
+    if {$track + $clear > [lindex $across 0] && $track - $clear < [lindex $across 1]} {
+      lassign $shape label sx1 sy1 sx2 sy2
+      lappend misses [format "pin %s on %s at %s = %.3f um lies within %.3f um of the %s on %s from (%.3f %.3f) to (%.3f %.3f)" \
+        $name $layer [expr {[dict get $vertical $layer] ? "x" : "y"}] [expr {$track / double($micron)}] \
+        [expr {$clear / double($micron)}] $label $layer [expr {$sx1 / double($micron)}] [expr {$sy1 / double($micron)}] \
+        [expr {$sx2 / double($micron)}] [expr {$sy2 / double($micron)}]]
+    }
+  }
+}
+
+# Compare the supply pins that the grid made with the list
+set placed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend placed [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {$clear_of_straps} {
-      lappend free [expr {double($track) / $micron}]
-    }
-  }
-  return $free
-}
-
-# Spread pins evenly over the free tracks in stretches of one edge
-proc spread_pins {ports edge layer spans} {
-  global die_width die_height
-  set free {}
-  foreach along [free_tracks $layer $edge] {
-    foreach span $spans {
-      if {$along >= [lindex $span 0] && $along <= [lindex $span 1]} {
-        lappend free $along
-        break
-      }
-    }
-  }
-  set count [llength $free]
-  set pins [llength $ports]
-  if {$count < $pins} {
-    error "floorplan: $pins pins on the $edge edge find only $count free $layer tracks"
-  }
-  set index 0
-  foreach port $ports {
-    set along [lindex $free [expr {int(($index + 0.5) * $count / $pins)}]]
-    switch $edge {
-      north { set location [list $along $die_height] }
-      south { set location [list $along 0] }
-      west { set location [list 0 $along] }
-    }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    incr index
   }
 }
-
-# Take the stretches over a list of zones, kept a little inside each
-proc zone_spans {zone_names} {
-  global zones pin_inset
-  return [lmap zone $zone_names {
-    lassign [dict get $zones $zone] start end
-    list [expr {$start + $pin_inset}] [expr {$end - $pin_inset}]
-  }]
-}
-
-# Place the stream pins over the logic that takes them, the input streams north and the CU stream south, now that
-# the straps that they keep clear of are laid
-dict for {prefix zone_names} $north_pins {
-  spread_pins [ports_of $prefix] north $north_pin_layer [zone_spans $zone_names]
-}
-dict for {prefix zone_names} $south_pins {
-  spread_pins [ports_of $prefix] south $south_pin_layer [zone_spans $zone_names]
-}
-
-# Place the resets, clocks, register port and scan pins on the west edge
-set west_ports {}
-foreach prefix $west_pins {
-  foreach name [ports_of $prefix] {
-    if {$name ni $west_ports} {
-      lappend west_ports $name
-    }
+set listed [lmap shape $listed_supplies {concat [lrange $shape 0 1] [to_units [lrange $shape 2 5]]}]
+foreach shape [lsort $placed] {
+  if {$shape ni $listed} {
+    lappend misses "supply pin shape {$shape} in database units is not in $pin_list"
   }
 }
-spread_pins $west_ports west $west_pin_layer [list [list [expr {$core_lly + $pin_inset}] [expr {$core_ury - $pin_inset}]]]
+foreach shape [lsort $listed] {
+  if {$shape ni $placed} {
+    lappend misses "supply pin shape {$shape} in database units of $pin_list is missing"
+  }
+}
+stop_on $misses
+puts "floorplan: signal pins clear of the supply shapes, [join [lmap {where count} $checked {string cat $count " " $where}] {, }];\
+  [llength $placed] supply pin shapes as listed"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -371,7 +468,7 @@ foreach x [lsort -real $spare_columns] {
 global_connect
 puts "spares: $spare_groups groups of [expr {[llength $spare_mix] / 2}] cells, each within [format %.2f $spare_offset] um of its point"
 
-# Keep the revision bits' nets from repair, with each tie-high output open
+# Keep the revision bits' nets from repair, with each unused tie output open
 foreach inst [$block getInsts] {
   if {![regexp $revision_pattern [$inst getName]]} {
     continue

@@ -48,7 +48,6 @@ set west_pins {rst_n clk cfg_clk cfg_rst_n cfg_ scan_}
 set north_pin_layer M5
 set south_pin_layer M5
 set west_pin_layer M4
-set pin_inset 1.0
 
 # Power grid
 set rail_width 0.018
