@@ -65,6 +65,11 @@ set m9_strap_pitch 43.2
 # straps and, at the same origin, its M5 pins on the 48 nm tracks and its gates on the 54 nm grid
 set m9_strap_offset 4.104
 set bank_strap_pitch 2.7
+# Straps of both nets within this distance of every rail end, searched for this far, clear of other straps by a gap
+set edge_strap_widths {0.12 0.024}
+set edge_strap_reach 1.0
+set edge_strap_search 2.7
+set edge_strap_gap 0.24
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
