@@ -21,13 +21,14 @@ if {[catch {global_route -congestion_report_file $result_dir/congestion.rpt} mes
 }
 puts "route: global routing ends without overflow"
 
-# Repair slew and setup on the global routes, then route the changed nets again. Hold is left to the repair on the
+# Repair slew and setup on the global routes, then route the changed nets again. Slew keeps a margin, because the
+# routed wires of bank read registers to the aligner came out longer than their global routes and past the limit. Hold is left to the repair on the
 # extracted wires, because the global routes put the gated clocks of the input skid buffers up to 88 ps late at FF,
 # and a hold repair here padded 530 ends, where the routed wires miss one, by 1.5 ps.
 estimate_parasitics -global_routing
 report_stage_timing route _global
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 check_placement

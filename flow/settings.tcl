@@ -144,6 +144,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Routing
 set layer_adjustment 0.25
 set route_setup_margin 5
+set route_slew_margin 20
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Final outputs
