@@ -484,6 +484,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/mirror.mk
 include scripts/pins.mk
+include scripts/spacing.mk
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
