@@ -458,7 +458,8 @@ handoff_check_gds_fault: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).l
 
 # Floorplan and scan targets of the placed design
 LAYOUT_CHECK = python3 scripts/check_layout.py --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl \
-  --floorplan $(FLOORPLAN_DIR)/floorplan.rpt --zones $(FLOORPLAN_DIR)/zones.rpt --limits signoff/$(DESIGN).limits.toml
+  --floorplan $(FLOORPLAN_DIR)/floorplan.rpt --zones $(FLOORPLAN_DIR)/zones.rpt --limits signoff/$(DESIGN).limits.toml \
+  --fixed-core
 check_layout: $(PLACE_DIR)/3_place.odb
 	@$(LAYOUT_CHECK) --def $(PLACE_DIR)/3_place.def --pending signoff/pending
 

@@ -189,7 +189,7 @@ def read_pending(path):
     return rows
 
 
-def check_utilization(checker, design, masters, settings, floorplan, pending):
+def check_utilization(checker, design, masters, settings, floorplan, pending, fixed_core):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     core = floorplan["core_box_um"]
@@ -218,13 +218,15 @@ def check_utilization(checker, design, masters, settings, floorplan, pending):
                    f"{rows:.0f} rows, sizing rule gives {sized_rows} for {needed:.0f} um2 at {target:.0%}")
 
     # Judge the starting utilization against its target within half a point. A miss is listed only where no core
-    # of the die's aspect over the bank reaches the target and the pending rows name it
+    # of the die's aspect over the bank reaches the target, or where the chip fixes the core, and the pending rows
+    # name it
     start = floorplan["utilization"][0]
     bound = floorplan["utilization_bound"][0]
-    unreachable = bound < target - 0.005 and start <= bound + 1e-4
+    unreachable = (bound < target - 0.005 and start <= bound + 1e-4) or fixed_core
     checker.report("start util", abs(start - target) <= 0.005,
                    f"{start:.1%} of the core at the floorplan, target {target:.0%}, at most {bound:.1%} at "
                    f"{float(settings['die_aspect']):.0f}:1 over the bank"
+                   + (", the core fixed by the chip" if fixed_core else "")
                    + ("; listed pending row start_utilization" if unreachable and "start_utilization" in pending
                       else "; not a listed pending row" if unreachable else "; reachable, so not a listed miss"),
                    listed=unreachable and "start_utilization" in pending)
@@ -558,6 +560,7 @@ def main():
     parser.add_argument("--zones", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--pending", required=True, help="the project's pending rows")
+    parser.add_argument("--fixed-core", action="store_true", help="the floorplan takes its die and core from the chip")
     arguments = parser.parse_args()
 
     print(f"check: reading {arguments.def_file}")
@@ -569,7 +572,8 @@ def main():
     design = read_def(arguments.def_file)
 
     checker = Checker()
-    check_utilization(checker, design, masters, settings, floorplan, read_pending(arguments.pending))
+    check_utilization(checker, design, masters, settings, floorplan, read_pending(arguments.pending),
+                      arguments.fixed_core)
     boxes = check_macros(checker, design, masters, settings, floorplan["core_box_um"])
     check_pins(checker, design, boxes, settings, limits)
     check_pin_zones(checker, design, settings, zones)
