@@ -508,6 +508,7 @@ signoff_early: $(PLACE_DIR)/3_place.odb $(SYNTH_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 include scripts/analysis.mk
+include scripts/grid.mk
 include scripts/metal_eco.mk
 
 # Continuous integration, 22 steps that need no routing: the sources, the flow through placement, equivalence and the
