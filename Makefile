@@ -511,12 +511,12 @@ include scripts/analysis.mk
 include scripts/grid.mk
 include scripts/metal_eco.mk
 
-# Continuous integration, 22 steps that need no routing: the sources, the flow through placement, equivalence and the
-# lane registers' proof of the base, early sign-off, the layout check and the own checks, each with its fault where it
-# has one
-ci: signoff_sources place signoff_early check_layout check_layout_fault
+# Continuous integration, 23 steps that need no routing: the sources, the flow through placement, the floorplan's pin
+# faults, equivalence and the lane registers' proof of the base, early sign-off, the layout check and the own checks,
+# each with its fault where it has one
+ci: signoff_sources place signoff_early check_layout check_layout_fault floorplan_pin_fault
 	$(MAKE) equivalence equivalence_lanes equivalence_lanes_fault EQUIV_STAGE=place
 	$(MAKE) check_clock_gating check_slvt check_scan_shift check_four_state check_gate_activity check_spares check_spare_reach
 	$(MAKE) check_clock_gating_fault check_slvt_fault check_scan_shift_fault check_four_state_fault check_gate_activity_fault \
 	  check_spares_fault check_spare_reach_fault
-	@echo "ci: 22 passed, 0 failed"
+	@echo "ci: 23 passed, 0 failed"
