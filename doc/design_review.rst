@@ -7,6 +7,8 @@ A second review of the plan added cases SR-1 to SR-6 after the RTL was started. 
 
 The plan of release 1.5's metal revision, which adds STATUS[3] CU_STALL in spare cells, was reviewed for faults at limits, errors and mode changes. That review added cases MR-1 to MR-5.
 
+The plan of release 2.0, a new base of all layers with a new power grid, was reviewed against the budgets. That review added cases NB-1 to NB-4.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -136,3 +138,23 @@ The plan of release 1.5's metal revision, which adds STATUS[3] CU_STALL in spare
      - moderate
      - The copy takes out only the spares whose outputs nothing reads, and keeps those that the revision wired in.
      - ``make equivalence_lanes`` on the metal revision
+   * - NB-1
+     - The floorplan spreads each stream's pins over the M5 tracks that the straps leave free, so one strap more at a row end under a pin span shifts every pin of that stream, and the copy no longer fits the chip's slot.
+     - serious
+     - Every signal pin is placed from a committed list made from release 1.5's abstract, before the grid, and the floorplan fails on a supply shape within a track pitch of a pin's track. The grid fits its new straps between the pins.
+     - the floorplan stage, ``make floorplan_pin_fault``, ``make check_pins`` and ``check_pins_fault``, sign-off frozen (pins, pin order, outline, ports against the floorplan)
+   * - NB-2
+     - The drop moved from 1.42% to 1.96% on one grid with only placement and repair changed, so a new placement may meet the drop target with no change to the grid, and the grid change is judged by luck.
+     - serious
+     - The grid is judged on one placed and repaired design with one per-instance power table, timed once with release 1.5's grid and once with the new one, rail by rail and bank edge by bank edge.
+     - ``make grid_compare``, record 25
+   * - NB-3
+     - Global route's timing estimate was hundreds of picoseconds off on this block (-263.6 ps against +33.1 ps at sign-off in layout F of record 21), so a grid that costs tracks would be judged, and rerun, on a figure that means nothing.
+     - moderate
+     - Global route judges overflow and congestion alone. Setup is judged on the flow's extracted timing after the routed repair, and the drop on the routed layout with sign-off's power.
+     - the route and routed repair stages' reports, sign-off slack and ir, record 25
+   * - NB-4
+     - A target of a whole sign-off with nothing open forbids the project's own pending rows that the rule of three attempts makes, so a missed target of the project's own either stops the release or is hidden.
+     - moderate
+     - The whole sign-off target is sign-off's own verdict. A target of the project's own that three attempts miss stays as a row of ``signoff/pending``, which sign-off's checks don't key, and the README and the layout check list it.
+     - the closing and release runs of records 25 and 26, ``make check_layout`` listing ``start_utilization``

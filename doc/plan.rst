@@ -176,19 +176,19 @@ Scan and clock gating
 
 There are 16 scan chains, balanced within 5%. They are stitched by place after the first global placement, so that placement sees their wires, and stitched again once the clock tree is built. Each chain then takes a band of whole leaves from south to north and loops out from the west edge and back, so that most neighbours share a leaf and their scan paths need no hold cells. ASAP7's scan flops have no reset pin, which suits the synchronous resets. The ``cfg_clk`` segment joins its chain through a lockup latch, and no chain ends on a synchronizer's first stage.
 
-Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable driven by ``scan_en``. The wrapper also opens the gate while its domain's reset is asserted, so every gated flop sees the synchronous reset. Each lane stage, each ingress unit, the clustering unit, the aligner, cost select and the merge are gated by their own valid or active signal, so that at least 90% of the flops sit behind a gate. The spare flops count as flops outside any gate, and they are on no chain, because their clock, scan input and scan enable are tied low. Gate enables, bank chip enables and the operand hold of idle lanes come from registers computed one cycle ahead, never from a bank output or a lane result in the same cycle.
+Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable driven by ``scan_en``. The wrapper also opens the gate while its domain's reset is asserted, so every gated flop sees the synchronous reset. Each lane stage, each ingress unit, the clustering unit, the aligner, cost select and the merge are gated by their own valid or active signal, so that at least 90% of the flops sit behind a gate. The spare flops count as flops outside any gate, and they are on no chain, because their clock, scan input and scan enable are tied low. Every functional flop is on a chain, the CU_STALL flag among them. Gate enables, bank chip enables and the operand hold of idle lanes come from registers computed one cycle ahead, never from a bank output or a lane result in the same cycle.
 
 Floorplan
 ---------
 
-The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3%, and the measured figure is recorded as a miss with this bound. The banks are not split to lower the height, because the block has exactly eight macros.
+The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3% for release 1.4's cells and 51.6% for release 2.0's, and the measured figure is recorded as a miss with this bound. From release 2.0 the core is release 1.5's, which the chip's slot fixes, and release 2.0's cells and macros fill 51.3% of it. The banks are not split to lower the height, because the block has exactly eight macros.
 
 Each edge's margin between die and core is derived from what that edge carries, because a 5:1 die of height H has an area of 5 x H x H, which stays within the goal of 36,125 um2 only while H is at most 85.0 um. Over the 84.24 um core that leaves 0.76 um for the north and south margins together.
 
 * Grids. The M2 tracks repeat every row from the die's south edge, so the core's south edge lies a whole number of rows above it. The sites and the M1 and M3 tracks repeat every two sites (0.108 um) from the west edge, so the core's west edge lies a whole number of 0.108 um east of it. A die that is whole rows high and whole sites wide keeps a copy's edges on the chip's row and site grids.
 * Rows and taps. The M1 and M2 rails of the first and last rows reach 0.009 um past the core, half their width, and the cells' own layers up to 0.022 um above and below their row. At the west and east ends the rails stop at the core's edge, and the end-cap taps and the cells keep every layer inside their outline.
 * Power grid. The M5 and M6 straps reach 0.023 um below the core and 0.104 um above it. The M9 straps, which are the supply pins, run to the north and south edges at a pitch of 43.2 um from the core's west edge, so copies at a multiple of that pitch share one chip grid. With the core's west and east ends on the die edges, the grid ran its M6 and M8 straps out to those edges and made the M8 straps supply pins there as well (seen on the first layout of the new outline). With any margin there, the straps stop at their last via, at least 0.24 um inside the core's ends, and the supply pins are the M9 straps alone.
-* Pins. Each pin is 0.024 x 0.084 um, from the die edge inwards. On M5 at the north and south edges, a one-row margin leaves 0.08 to 0.16 um between a pin's inner end and a strap's end, too little to turn a wire round the strap, so these pins sit on M5 tracks a track pitch clear of every M5 strap and run straight into the core. The 113 west pins are on M4, which carries no supply, so their wires run straight east over the rows.
+* Pins. Each pin is 0.024 x 0.084 um, from the die edge inwards. On M5 at the north and south edges, a one-row margin leaves 0.08 to 0.16 um between a pin's inner end and a strap's end, too little to turn a wire round the strap, so these pins sit on M5 tracks a track pitch clear of every M5 supply shape and run straight into the core. The 113 west pins are on M4, which carries no supply strap, so their wires run straight east over the rows. The chip's slot fixes every pin: the floorplan places each one from a committed list made from release 1.5's abstract, before the power grid, and stops if a supply shape on M5 comes within a track pitch of a pin's track.
 * Banks. The banks run the full core height. Each is raised from the core's edge to the first place that puts its M4 pins on the M4 tracks, 0.018 um higher, and the stacked north macro is lowered to the last such place under the core's top. No bank wire or strap leaves the bank's outline.
 
 .. list-table::
@@ -232,9 +232,11 @@ The input stream pins sit on the north edge over the logic that takes them, and 
 
 The clock enters at the west edge and runs on a trunk to the centre before the tree. Each clock gate stands at the centre of its registers, and the trees behind the gates are built first, of RVT buffers sized for their load. The trunk and the tree above the gates, about 200 cells, are SLVT and balance against them. The SRAMs' clock pins hang on the register tree through a buffer at each pin, fed from a net into the clock gates nearby whose arrival puts the bank about 20 ps ahead of the mean, which eases the banks' 50 ps hold. Port budgets count from the register nearest the mean clock arrival at each corner, so the trunk's delay is not charged to them, but each interface's port registers must arrive within 30 ps of their mean. The builder balances at SS, and the RVT cells behind the gates speed up more from SS to FF than the SLVT cells above them, so an ungated leaf lands late at FF. Once the trees are built, a leaf whose port registers stand more than 15 ps off the mean at either corner takes its input one level higher, where that brings them nearer at both corners.
 
-The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use. Release 1.5 is the first metal revision on this base. Its CU_STALL flag in STATUS[3] stands in a spare flop of the group beside the CU stream's pins, clocked from the ungated leaf of ``cu_tvalid``'s register, and the base layers stay those of release 1.4.
+The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use. Release 2.0 is a new base of all layers: the CU_STALL flag of STATUS[3], which release 1.5 put into a spare flop in metal, is a register of the RTL, scan-swapped and stitched like every other flop and clocked from an ungated leaf, and every spare group is whole again.
 
 The power grid has M1 and M2 rails, straps on M5 to M7, and M8 and M9 straps at the chip grid's pitch, with the supply pins on M9. The macros' M4 supply pins join M5 straps laid over them. Signals stay on M2 to M7.
+
+The rails stop at each bank's halo and at the core's west and east edges. The regular M5 straps, one of each net every 5.4 um, fall where their pitch puts them, so a rail end could reach its first strap of a net only along up to 4.5 um of 18 nm rail, and the row ends beside the banks drew from one side and dropped furthest (1.96% on VDD beside ``u_win2`` in release 1.5). The grid therefore gives every rail end an M5 strap of each net within 1 um, on the first track inward that keeps a track pitch clear of the pins and 0.24 um from the other straps. Such a strap is 0.12 um wide where it fits between the pins, and 0.024 um under the source channel's pins, which stand 0.192 um apart. The M2 to M5 via stacks at every crossing then feed the rail end from the strap above it.
 
 Power
 -----

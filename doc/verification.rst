@@ -106,7 +106,7 @@ Checks in every run
    * - end of run
      - FRAME_ERROR and BUSY are 0, and CTU_COUNT equals the number of CTUs sent since the last core reset.
    * - INFO
-     - INFO equals ``info_value``, the lane count with REVISION 0x01, at the start of the run and wherever the run reads it.
+     - INFO equals ``info_value``, the lane count with REVISION 0x10, at the start of the run and wherever the run reads it.
    * - CU_STALL
      - Each read of STATUS[3] that the run's prediction decides must match it (see "CU_STALL reads" below), and the run must decide at least the number of reads that it states.
 
@@ -202,9 +202,9 @@ Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_ben
 Revision field and CU_STALL
 ---------------------------
 
-Release 1.5 adds STATUS[3] CU_STALL and moves REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). The model gives INFO as ``info_value`` with REVISION 0x01, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
+Release 1.5 added STATUS[3] CU_STALL and moved REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). Release 2.0 keeps CU_STALL as it is and sets REVISION to 0x10, the first value of its new set of base layers. The model gives INFO as ``info_value`` with REVISION 0x10, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
 
-The bench is out of the lock for this release. Every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
+The bench of release 1.5 is locked again, and release 2.0 changes only the model's REVISION. In release 1.5, whose bench was out of the lock, every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
 
 * The two checks that compared STATUS whole, after power-up and after writing ones, take bit 3 from the prediction instead of 0. The other STATUS checks compare the same bits as before.
 * Every INFO check compares with ``info_value`` instead of the lane count, and every run checks INFO at its start.
@@ -326,7 +326,7 @@ Each fault was put into a scratch copy of the RTL or of the testbench, outside t
    * - a clearing write wins over a stall at the same edge
      - ``regs``, ``backpressure``
      - ``%Error: cfg_regs.sv:195: Assertion failed in tomah_me_tb.dut.u_cfg_regs.stall_over_clear: 'assert' failed.`` (at 96,253 ns in ``regs``)
-   * - REVISION 0x00
+   * - REVISION 0x00 (release 1.5, against 0x01)
      - all twelve
      - ``BENCH FAIL: INFO reads 0x0000000a, expected REVISION 0x01 (test regs, cycle 269, 269240)``
    * - ``+test=random`` needs 60 decided reads (testbench copy)
@@ -341,7 +341,8 @@ Not covered
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
 * A ``tuser`` inside a vector transfer is tested only at the end of ``+test=core_reset`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
-* No RTL run simulates a spare cell, since the spares are not in the RTL. The gate-level runs of the metal revision's netlist simulate the 13 spare cells that it uses.
+* No RTL or gate-level run simulates a spare cell. Release 2.0's spares are all unused, with their inputs tied, and the ECO drill's netlist, which uses one, is not simulated.
+* Release 1.4's revision comparison (``make revision_compare``), which proved the netlist equal to release 1.3's with REVISION at 0x00, is retired with release 1.5's edit lists: release 2.0's RTL reads 0x10 and is proved against the final netlist by ``make equivalence`` instead.
 * A read with a stall inside its own window or inside the window of the last clear is counted but not checked, and the clear that meets a stall in its own cycle is checked only by the RTL assertion.
 
 Throughput
