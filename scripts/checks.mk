@@ -234,5 +234,6 @@ check_spare_reach_fault: $(CHECK_DB)
 SPARE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
 
 spare_leakage: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/spare_leakage.py --def $(CHECK_DEF) $(SPARE_VIEWS) --slow $(CELL_LIBS) \
 	  --typical $(SPARE_TYPICAL_LIBS) --out $(CHECK_DIR)/spare_leakage.txt $(CHECK_EDITS)
