@@ -1,9 +1,13 @@
 Tomah-ME metal-only ECO guide
 =============================
 
-From release 1.4 the base layers of Tomah-ME carry spare cells and a revision field that metal sets, so that you can fix the block's function in the metal and via masks alone and tell one metal revision from the next. The ECO stage wires a list of edits into the routed base, routes only the nets that the edits touch, and writes the final netlist, SPEF, DEF and GDS into a build folder of its own. The base's build stays as it is. A drill ran once through the whole stage on the base of release 1.4 before the base was frozen (record 21), and release 1.5 is the first metal revision that was released (record 23).
+From release 1.4 the base layers of Tomah-ME carry spare cells and a revision field that metal sets, so that you can fix the block's function in the metal and via masks alone and tell one layout from the next. The ECO stage wires a list of edits into the routed base, routes only the nets that the edits touch, and writes the final netlist, SPEF, DEF and GDS into a build folder of its own. The base's build stays as it is.
 
-``make`` builds the base from release 1.4's RTL, constraints and stage scripts, so that its routed DEF and GDS keep release 1.4's bytes. The files of the RTL that a revision changed keep their release 1.4 text in ``base/rtl/``, and the base's synthesis reads them in place of those in ``rtl/``, which holds the shipping function. A change to the constraints or to a script of the layout stages would rebuild the base differently, so leave them alone while a revision stands on it.
+Release 1.5 was the first metal revision, of release 1.4's base (record 23). Release 2.0 is a new base of all layers, built from the shipping RTL with release 1.5's function in the design's own logic, so every spare group is whole again (record 25).
+
+``make`` builds release 2.0's base from ``rtl/``. A later metal revision of it must keep the RTL of the base, the constraints and the layout scripts as they are, because a change to any of them would rebuild the base differently.
+
+Release 1.5's edit lists, ``eco/metal_01.eco`` with ``eco/metal_01.registers``, and release 1.4's drill name nets of release 1.4's base, which the new synthesis no longer has. They left ``make`` with release 2.0 and stay in release 1.5's release commit 22797df, from which release 1.5 is rebuilt (see the README).
 
 Spare groups
 ------------
@@ -56,7 +60,7 @@ The base holds 42 spare groups of one mix. Each group stands in one row, with it
      - 1
      - ``spare_NN_tie_high``
 
-Every cell is RVT and at x1 or x2 drive. The mix follows the netlist's own cells. Inverters, AO32, NAND2 and NOR2 are among its commonest logic cells, AO22 serves as a 2:1 multiplexer, and two flops and a clock gate let a fix add a register behind a gate of its own. The 546 spare cells are 1.08% of the 50,438 synthesized cells, and they take 86.3 um2 with their tie cells.
+Every cell is RVT and at x1 or x2 drive. The mix follows the netlist's own cells. Inverters, AO32, NAND2 and NOR2 are among its commonest logic cells, AO22 serves as a 2:1 multiplexer, and two flops and a clock gate let a fix add a register behind a gate of its own. The 546 spare cells are 1.05% of release 2.0's 52,011 synthesized cells, and they take 86.3 um2 with their tie cells.
 
 The groups stand in 14 columns at three heights. Four columns share the west logic and three the east logic, and one stands in each channel between the banks. Group NN is in column NN / 3 and at height NN mod 3, counted from the west and from the south.
 
@@ -68,18 +72,18 @@ The groups stand in 14 columns at three heights. Four columns share the west log
    * - 12.7, 37.8, 62.8, 87.9 (west logic), 125.2, 159.9, 194.6, 227.4, 260.1, 296.8, 336.5 (channels), 360.3, 385.7, 411.1 (east logic)
      - 14.2, 42.3, 70.3
 
-Every standard cell of the design lies within 40 um (Manhattan, centre to centre) of the farthest cell of some group, so a fix can take a whole group's cells without a long wire. The farthest cell of the base is 35.8 um from the farthest cell of its nearest group (``make check_spare_reach CHECK_STAGE=final``).
+Every standard cell of the design lies within 40 um (Manhattan, centre to centre) of the farthest cell of some group, so a fix can take a whole group's cells without a long wire. The farthest cell of release 2.0's base is 35.83 um from the farthest cell of its nearest group (``make check_spare_reach CHECK_STAGE=final``).
 
 Revision field
 --------------
 
-REVISION is INFO[15:8] (see the Tomah-ME interface, "Registers"). Each bit i has a pair of tie cells side by side at the read logic, ``u_cfg_regs.u_revision.g_bit[i].u_bit.u_low`` (TIELOx1) and ``...u_high`` (TIEHIx1). In the base the bit's net hangs on the tie-low cell's L pin, and the tie-high cell's H pin is open, so REVISION reads 0x00. To set bit i, move its net to the tie-high cell:
+REVISION is INFO[15:8] (see the Tomah-ME interface, "Registers"): the base layer set in its upper four bits and the metal revision of that set in its lower four. Each bit i has a pair of tie cells side by side at the read logic, ``u_cfg_regs.u_revision.g_bit[i].u_bit.u_low`` (TIELOx1) and ``...u_high`` (TIEHIx1). In release 2.0's base, which reads 0x10, bit 4's net hangs on the tie-high cell's H pin and every other bit's on the tie-low cell's L pin, and the other cell of each pair is open. To set bit i, move its net to the tie-high cell, and to clear it, move it back to the tie-low cell:
 
 .. code-block:: none
 
    move u_cfg_regs.u_revision.g_bit[0].u_bit.u_low/L u_cfg_regs.u_revision.g_bit[0].u_bit.u_high/H
 
-Give every metal revision a new value, and record it with the revision's edits. ``make check_spares`` reports which cell drives each bit, so you can read REVISION off a layout.
+Give every metal revision of release 2.0's base a new value from 0x11 on, and record it with the revision's edits. ``make check_spares`` reports which cell drives each bit and holds the layout's value to the RTL's value with the edits applied, so you can read REVISION off a layout.
 
 Edit lists
 ----------
@@ -109,73 +113,21 @@ Running the stage
 
 The stage starts from the routed base that ``make`` builds (``build/tomah_me/eco/final/6_final.odb``) and reads one edit list. It destroys the wires of the nets that the edits touch, routes them globally and in detail, and checks the route for router markers and antenna violations. It then compares every net's wiring with the base's DEF. If the router moved a net that no edit touched, the stage routes again from the base with every other net held, and fails if an untouched net still differs. Plain nets are held as special wiring, which the router may neither route nor move, and clock nets as fixed wiring. The first revision needed the fixed clock wiring: with the clock nets free, the router moved four of them around the new wires in the register block.
 
-The router keeps a new wire only at the minimum spacing from a clock wire that it may not move, not at the clock tree's double spacing. The stage therefore routes the nets that the edits make with the clock tree's rule, which it takes off again afterwards. That is not enough either, and ``make check_eco_spacing`` (``scripts/ndr_spacing.py``) measures every re-routed wire against the clock wires on its layer. In release 1.5, 7 wire pairs stand closer than the rule (6 of them on ``net8788``, an old net routed again in full), so the check misses and the item stands open in ``signoff/pending`` as ``eco_clock_spacing``. The coupling of those pairs is in the extracted parasitics that sign-off times. The fill of the base stays, because no cell moves. The stage writes ``rerouted_nets.txt`` with the nets that it routed again.
+The router keeps a new wire only at the minimum spacing from a clock wire that it may not move, not at the clock tree's double spacing. The stage therefore routes the nets that the edits make with the clock tree's rule, which it takes off again afterwards. That is not always enough: release 1.5 left 7 wire pairs closer than the rule. ``scripts/ndr_spacing.py`` measures every re-routed wire against the clock wires on its layer (``ndr_spacing.txt`` in the revision's folder), and ``make check_clock_spacing`` measures every signal wire of the base. The fill of the base stays, because no cell moves. The stage writes ``rerouted_nets.txt`` with the nets that it routed again.
 
-``make metal`` runs the stage with release 1.5's edit list, ``eco/metal_01.eco``, into ``build/tomah_me/metal_01/``, and everything after it (the hand-off, the checks and the sign-off) reads that folder. For the drill, ``make drill`` runs the stage with ``eco/drill.eco`` and writes its results under ``build/tomah_me/drill/``, with the final outputs that the base also has, the layers whose GDS shapes differ from the base's (``scripts/gds_layer_diff.py``) and a picture with the re-routed nets marked. ``make drill_signoff`` judges it with its own sign-off configuration, ``signoff/tomah_me_drill.toml``, which includes the locked limits of the block and adds ``[frozen]``: the base layers, the pins, their order, the outline and the ports must stay those of the base's DEF. The synthesized netlist and the RTL of a metal revision are its own. A released revision's RTL is ``rtl/`` itself, which the stage synthesizes into the revision's folder, and sign-off's ``equiv`` and ``rtl`` compare the revision's final netlist with that netlist and that RTL. The drill still builds against the base. It synthesizes release 1.4's RTL with ``eco/drill/revision.sv`` in place of its revision field, and its own configuration leaves the bench out, because the bench expects the shipping REVISION.
+``make drill`` runs the stage with ``eco/drill.eco`` on release 2.0's base and writes its results under ``build/tomah_me/drill/``, with the final outputs that the base also has, the layers whose GDS shapes differ from the base's (``scripts/gds_layer_diff.py``), the re-routed wires' spacing to the clock wires, the touched paths before and after, and a picture with the re-routed nets marked. ``make drill_signoff`` judges it with sign-off's ``frozen`` alone, with its own configuration, ``signoff/tomah_me_drill.toml``, and its own output folder: the base layers, the pins, their order, the outline and the ports must stay those of the base's DEF. A released revision has its own RTL, synthesis and sign-off configuration, as release 1.5 had in its release commit. ``make metal_eco_fault`` and ``make gds_layer_diff_fault`` show the stage and the layer comparison failing on bad inputs on release 2.0's base.
 
 The drill
 ---------
 
-The drill set REVISION to 0x01 and moved the NOR2x1 ``u_ctu_ctrl._122_`` of the sequencer onto ``spare_12_nor2``, 10 um away, with this edit list (``eco/drill.eco``)::
+The drill on release 2.0's base sets REVISION to 0x11 and moves the NOR2x1 ``u_ctu_ctrl._097_`` of the frame control onto ``spare_12_nor2``, 5.9 um away, with this edit list (``eco/drill.eco``)::
 
    move u_cfg_regs.u_revision.g_bit[0].u_bit.u_low/L u_cfg_regs.u_revision.g_bit[0].u_bit.u_high/H
-   replace u_ctu_ctrl._122_ spare_12_nor2
+   replace u_ctu_ctrl._097_ spare_12_nor2
 
-The stage took 9 seconds and routed the five touched nets again, with no other net changed. Their new wires differ from the base on M1 to M7 and V1 to V6, so the fix needs 13 new masks, and every layer below M1 is the same. Its sign-off configuration passed ``frozen``, ``rtl`` (against the RTL with REVISION 0x01), ``equiv``, ``structure``, ``routing``, ``drc``, ``lvs``, ``parasitics``, ``slack``, ``electrical`` and ``clocks``, and the touched paths kept at least 213.7 ps of setup slack at SS and 36.3 ps of hold slack at FF. Record 21 gives the details.
+The stage took 13 seconds and routed the five touched nets again (``net5446``, ``spare_12_low``, ``u_cfg_regs._128_``, ``u_ctu_ctrl._015_`` and ``u_ctu_ctrl._017_``), with no other net changed and every instance of the base in its place. Their new wires differ from the base on M1 to M7 and V1 to V6, so the fix needs 13 new masks, and every layer below M1 is the same. The re-routed wires keep the clock rule's spacing, the touched paths keep at least 214.0 ps of setup slack at SS and 76.6 ps of hold slack at FF, and ``make drill_signoff`` passed sign-off's ``frozen`` (base layers, pins, pin order, outline and ports). Record 25 gives the details.
 
-
-Release 1.5, metal revision 0x01
---------------------------------
-
-Release 1.5 adds STATUS[3] CU_STALL (see the Tomah-ME interface, "Registers") and sets REVISION to 0x01. The flag is a spare flop in group 30, 12 um from the CU stream's pins, and it is clocked from ``clknet_leaf_89_clk_trunk_4_out``, the ungated leaf of ``cu_tvalid``'s register, which is never gated off and which the tree holds near the clock's mean. The clearing write is decoded in group 21 beside FRAME_ERROR's, and both the clear term and the flag travel the 112 um between the groups along the row at 14 um, through spare buffers and inverters of groups 24 and 27. ``cu_tready`` reaches the flag through the base's hold and input buffers and then through group 30's buffer, which hold at FF needed. The edit list, ``eco/metal_01.eco``, gives each edit its reason.
-
-.. list-table:: Spares used
-   :header-rows: 1
-
-   * - group
-     - cell
-     - function in release 1.5
-   * - 21
-     - ``spare_21_nor2``
-     - a register write to STATUS
-   * - 21
-     - ``spare_21_nand2``
-     - the keep term, low for a write of 1 to bit 3 of STATUS
-   * - 21
-     - ``spare_21_oai21``
-     - bit 3 of the read value, the old bit or STATUS's flag
-   * - 21
-     - ``spare_21_inv_0``
-     - bit 3 inverted, into the INVx4 that drives it west
-   * - 24
-     - ``spare_24_buf``
-     - the keep term, first repeater
-   * - 24
-     - ``spare_24_inv_0``
-     - the flag on its way west, second inversion
-   * - 27
-     - ``spare_27_buf``
-     - the keep term, second repeater
-   * - 27
-     - ``spare_27_inv_0``
-     - the flag on its way west, first inversion
-   * - 30
-     - ``spare_30_buf``
-     - ``cu_tready`` delayed for hold
-   * - 30
-     - ``spare_30_nor2``
-     - a stall, ``cu_tvalid`` and not ``cu_tready``
-   * - 30
-     - ``spare_30_ao32``
-     - the flag's next state, rst_n and (stall or flag and keep)
-   * - 30
-     - ``spare_30_flop_0``
-     - the CU_STALL flag
-   * - 30
-     - ``spare_30_inv_0``
-     - the flag, true polarity
-
-A revision that puts a register into a spare flop names the RTL register that the flop holds in a file beside its edit list (``eco/metal_01.registers``), and the equivalence proofs give the flop that name in their copy of the netlist, so that they pair it with the RTL. The revision takes 13 of the 546 spare cells and REVISION bit 0's tie-high cell. Group 21 keeps 9 of its 13 cells, groups 24 and 27 keep 11 each and group 30 keeps 8, with every cell left tied to its group's tie-low net. The other 38 groups are complete. The next revision can take inverters, NAND2, AOI21, XOR2, AO22 and a flop from group 30 beside the CU stream, and an AO32, two flops and a clock gate from group 21 beside the register block.
+Release 1.4's drill set REVISION to 0x01 and moved ``u_ctu_ctrl._122_`` onto the same group (record 21), and release 1.5's metal revision 0x01 used 13 spare cells of groups 21, 24, 27 and 30 for CU_STALL (record 23). Both edit lists stay in release 1.5's release commit.
 
 A fix that needs more than one group
 ------------------------------------

@@ -251,3 +251,17 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0096
      - 19,320
      - SIGNOFF PASS with 30 checks from a clean checkout of 6167f38; 7 wire pairs inside the clock tree's spacing; IR drop 1.96%; every timing view passes
+   * - release 2.0 layout A: the new synthesis with release 1.5's grid (record 25)
+     - final
+     - 0 (+0.058)
+     - 0
+     - +0.0101
+     - not recorded
+     - ``slack`` passed; ``electrical`` failed on 13 pins over the slew limit, bank read registers driving the aligner
+   * - release 2.0 layout C: the row-end straps, pins from the list, a fifth of the slew limit kept at the global-route repair (record 25)
+     - final
+     - 0 (+0.039)
+     - 0
+     - +0.0101
+     - 19,464
+     - ``frozen``, ``grid``, ``power``, ``ir``, ``slack``, ``electrical`` and ``clocks`` passed; IR drop 1.29% VDD and 1.17% VSS; 4 wire pairs inside the clock spacing; layout H, the layout of release 2.0, is the same route
