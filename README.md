@@ -5,7 +5,7 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 2.0 is a new base of all layers. It takes release 1.5's function, STATUS[3] CU_STALL, out of the spare cells and into the design's own logic, sets REVISION to 0x10, feeds every rail end of the power grid from an M5 strap of each net, and makes every spare group whole again. The outline, the signal pins, which the floorplan places from a list made from release 1.5's abstract, and the supply pins are release 1.5's, and the abstract LEF is release 1.5's byte for byte, so a copy drops into release 1.5's slot. Its layout is the one that `make` builds from commit 9640a9b. The closing whole sign-off (record 25), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit is recorded in record 26. Sign-off judges its own checks alone, and five targets of the project's own stay open: the 52% starting utilization (design review DR-3), the clock tree's double spacing beside one clock wire that the router tapered, VDD's worst row end, 0.005 points over its bound, and the clock buffer power at TT and the standard-cell power at SS, which a heavier tree above the clock gates took over their limits. They are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 25 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 2.0 is a new base of all layers. It takes release 1.5's function, STATUS[3] CU_STALL, out of the spare cells and into the design's own logic, sets REVISION to 0x10, feeds every rail end of the power grid from an M5 strap of each net, and makes every spare group whole again. The outline, the signal pins, which the floorplan places from a list made from release 1.5's abstract, and the supply pins are release 1.5's, and the abstract LEF is release 1.5's byte for byte, so a copy drops into release 1.5's slot. Its layout is the one that `make` builds from commit 9640a9b. The closing whole sign-off (record 25), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit 3249c93 ended in SIGNOFF PASS, 31 passed as well (record 26). Sign-off judges its own checks alone, and five targets of the project's own stay open: the 52% starting utilization (design review DR-3), the clock tree's double spacing beside one clock wire that the router tapered, VDD's worst row end, 0.005 points over its bound, and the clock buffer power at TT and the standard-cell power at SS, which a heavier tree above the clock gates took over their limits. They are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 25 unless the row names another run; the run records under `runs/` hold the report lines.
 
 ![VDD drop at sign-off](runs/ir_vdd.png)
 
@@ -78,7 +78,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 | 1.3 | 82fd489 | fded9e0 | SIGNOFF PASS (record 19) | SIGNOFF PASS (record 20) |
 | 1.4 | c479971 | 3924be0 | SIGNOFF PASS (record 21) | SIGNOFF PASS (record 22) |
 | 1.5 | base c479971, metal revision 6167f38 | 22797df | SIGNOFF PASS (record 23) | SIGNOFF PASS (record 24) |
-| 2.0, a new base of all layers | 9640a9b | see record 26 | SIGNOFF PASS (record 25) | record 26 |
+| 2.0, a new base of all layers | 9640a9b | 3249c93 | SIGNOFF PASS (record 25) | SIGNOFF PASS, 31 passed (record 26) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
