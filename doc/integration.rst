@@ -169,17 +169,7 @@ The minimum period is the shortest period at which the block's register, clock g
 Resets
 ------
 
-Both resets are active low and can be asserted and released at any time, because each passes a two-flop synchronizer in every domain that it resets. No flop has an asynchronous reset, so each clock must run while its reset is low, and ``clk`` must also run while ``cfg_rst_n`` is low. At power-up, assert both. What each reset alone does is specified in the Tomah-ME interface, section Resets.
-
-=============  =====================  ==========================================  ========================================================
-reset          least low time         ports that close                            what it resets
-=============  =====================  ==========================================  ========================================================
-``rst_n``      4 ``clk`` cycles       ``mv_tready``, ``src_tready``,              every CTU in flight, the ring base, the five search registers, FRAME_ERROR and CTU_COUNT, and it sets RESET_SEEN and counts in RESET_COUNT
-                                      ``ref_tready``, ``cu_tvalid``
-``cfg_rst_n``  4 ``cfg_clk`` cycles   ``cfg_ack``                                 the register port and its request in flight, RESET_SEEN and RESET_COUNT, on ``cfg_clk`` and through a synchronizer on ``clk``
-=============  =====================  ==========================================  ========================================================
-
-After ``rst_n`` falls, the ports close at a clock edge within four ``clk`` edges, and the logic behind them enters reset one cycle later. They open again no sooner than two edges after ``rst_n`` rises, one cycle after the logic has left reset. A core reset alone leaves the register port running, and an access in progress completes after it. The input streams then drop beats up to the next row start, and the next CU carries ``cu_tuser``. A register port reset alone leaves the core and the CU stream running. You can present a beat or start an access in the first cycle after either reset ends.
+Both resets are active low, and each passes a two-flop synchronizer in every domain that it resets. No flop has an asynchronous reset, so each clock must run while its reset is low, and ``clk`` must also run while ``cfg_rst_n`` is low. When a reset may come and how long it must last, which ports close and when they open, what each reset alone does, and when you can present a beat or start an access after it, are specified in the Tomah-ME interface, section Resets.
 
 Until the first reset has acted at power-up, ``cu_tvalid`` can be 1, as it was for the first three ``clk`` edges from one random start state (record 06). The encoder must take no CU beat until it has seen ``rst_n`` high.
 

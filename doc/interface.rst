@@ -160,7 +160,7 @@ Pixels are 8-bit luma samples. In a 128-bit beat, pixel p (0 to 15, left to righ
 
 A vector beat holds the horizontal component in bits ``[13:0]`` and the vertical one in bits ``[27:14]``, both signed two's complement in quarter pixels, and the reference index in bits ``[31:28]``. The z-order index i of the 4x4 block at column bx and row by (0 to 15 in blocks) interleaves their bits with bx lowest, so i = {by[3], bx[3], by[2], bx[2], by[1], bx[1], by[0], bx[0]}.
 
-The block counts beats, and a transfer ends on its last beat whatever ``tlast`` says. A ``tlast`` on any other beat, or a last beat without ``tlast``, sets FRAME_ERROR in STATUS.
+The block counts beats, and a transfer ends on its last beat whatever ``tlast`` says. A ``tlast`` on any other beat, or a last beat without ``tlast``, sets FRAME_ERROR in STATUS at the ``clk`` edge after the one that takes the beat.
 
 Reference window
 ----------------
@@ -177,7 +177,7 @@ The block has no notion of the picture's size. In a CTU that crosses the right o
 Order of work
 -------------
 
-The block handles one CTU at a time. The search of a CTU starts when its 256 vectors, its 256 source beats and its reference strips are all in, and the emission of the previous CTU has ended. That cycle is the start of the CTU. Once the search has ended, the block emits the CTU's CUs and takes the next CTU's vectors and reference strip, both at once. The source of the next CTU is taken during the search, because there are two source buffers.
+The block handles one CTU at a time. The search of a CTU starts when its 256 vectors, its 256 source beats and its reference strips are all in, and the emission of the previous CTU has ended. That cycle is the start of the CTU, the second ``clk`` edge after the later of the edges that take its last input beat and the previous CTU's last CU. Once the search has ended, the block emits the CTU's CUs and takes the next CTU's vectors and reference strip, both at once. The source of the next CTU is taken during the search, because there are two source buffers.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +191,9 @@ The block handles one CTU at a time. The search of a CTU starts when its 256 vec
    * - ``ref_``
      - CTU k's search has ended
 
-Each of the three input streams holds its first beat of a CTU row (the beat with ``tuser``) until the other two streams also present theirs. All three are then accepted together in one cycle, at most three cycles after the last of them is presented. No stream can therefore run into a new CTU row ahead of the others. To see the beat that you hold, each stream lowers ``tready`` at the first beat of every transfer for about two cycles. A ``tuser`` on the first beat of a transfer inside a row is taken as a row start, and that stream waits until the others reach a row start too. A ``tuser`` on any other beat is not allowed, and the block then stops taking input until a core reset.
+Each of the three input streams holds its first beat of a CTU row (the beat with ``tuser``) until the other two streams also present theirs. All three are then accepted together in one cycle, at most three cycles after the last of them is presented, or after the previous CTU's search has ended if that is later. No stream can therefore run into a new CTU row ahead of the others. Start each CTU row at the same CTU on all three streams. To see the beat that you hold, each stream lowers ``tready`` at the first beat of every transfer for about two cycles. A ``tuser`` on the first beat of a transfer inside a row is taken as a row start, and that stream waits until the others reach a row start too. A ``tuser`` on any other beat is not allowed, and the block then stops taking input until a core reset. No stream takes a beat later than the second ``clk`` edge after that beat.
 
-From the end of a reset until its first row start, each input stream accepts and drops every beat. The first CTU after a reset is therefore always the first CTU of a CTU row.
+From the end of a reset until its first row start, each input stream accepts and drops every beat without counting it or checking its ``tlast``. The first CTU after a reset is therefore always the first CTU of a CTU row.
 
 CU stream
 ---------
@@ -376,7 +376,7 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - BUSY
      - RO
      - ``rst_n`` to 0
-     - a search or an emission is running
+     - 1 from the start of a CTU until the ``clk`` edge after its last CU is taken
    * - [3]
      - CU_STALL
      - W1C
@@ -386,7 +386,7 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - RESET_COUNT
      - RO
      - ``cfg_rst_n`` to 0
-     - core resets since the last register port reset, held at 255
+     - core resets since the last register port reset, held at 255. A core reset that begins while ``cfg_rst_n`` is low is not counted.
 
 .. list-table:: INFO
    :header-rows: 1
@@ -436,9 +436,9 @@ An access is a four-phase handshake on ``cfg_clk``.
 1. You set ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raise ``cfg_req``. Hold all four until ``cfg_ack`` rises.
 2. The block performs the access and raises ``cfg_ack``. For a read, ``cfg_rdata`` holds the value while ``cfg_ack`` is high.
 3. You lower ``cfg_req``.
-4. The block lowers ``cfg_ack``. You can start the next access in the next cycle.
+4. The block lowers ``cfg_ack``. You can start the next access in the next cycle, or stop ``cfg_clk`` until you do.
 
-The access reaches the core through a two-flop synchronizer in each direction and takes about four ``cfg_clk`` cycles. A write changes the register at once, and a read returns the register as it stands. The search and merge use a copy of LANE_MASK, DEPTH_ENABLE, SPLIT_THRESHOLD, LAMBDA and REF_INDEX taken at the start of each CTU and held until its last CU has been sent. A write that was acknowledged before a CTU's start therefore applies to that CTU. A write that is still waiting for its acknowledge at a CTU's start may or may not apply to it.
+The access reaches the core through a two-flop synchronizer in each direction. ``cfg_ack`` rises at most eight ``cfg_clk`` cycles after the edge that raises ``cfg_req``, or after the end of a core reset that the request meets. A write changes the register at once, and a read returns the register as it stands. The search and merge use a copy of LANE_MASK, DEPTH_ENABLE, SPLIT_THRESHOLD, LAMBDA and REF_INDEX taken at the start of each CTU and held until its last CU has been sent. A write that was acknowledged before a CTU's start therefore applies to that CTU. A write that is still waiting for its acknowledge at a CTU's start may or may not apply to it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -481,6 +481,7 @@ A core reset alone does the following:
 * It sets RESET_SEEN and adds one to RESET_COUNT.
 * Each input stream then drops beats up to its next row start, so work resumes at the next CTU row, and its first CU carries ``cu_tuser``.
 * A register access in progress completes after the reset.
+* A write that acted before the reset is undone by it, even when ``cfg_ack`` rises after the reset.
 
 A register port reset alone does the following:
 
@@ -489,7 +490,7 @@ A register port reset alone does the following:
 * RESET_SEEN and RESET_COUNT return to 0.
 * FRAME_ERROR and CU_STALL keep their values.
 
-You can start a register access, or present a stream beat, in the first cycle after a reset ends. The block accepts it once its ports are ready.
+You can start a register access, or present a stream beat, in the first cycle after a reset ends. A beat that you present from the release on is taken by the seventh ``clk`` edge after ``rst_n`` rises, a row start once all three streams present theirs. If you abandon a row at a core reset, present the next row's first beat no earlier than the first cycle after ``rst_n`` rises.
 
 Throughput
 ----------
