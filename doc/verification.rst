@@ -64,7 +64,7 @@ Runs
      - LAMBDA 0x0C0, 0x600 and 0xFFF on a low-contrast picture whose vectors are biased away from the true motion, mostly at 8x8. The run fails unless at least three CUs have different SATD and cost minima.
      - DR-2
    * - ``+test=core_reset``
-     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT. Then a ``tuser`` is put on beat 100 of a source transfer, and later on beat 200 of a reference strip. Each time the run checks that the stream stops as the readings below allow, that input and CU traffic stop once the CTU before has been sent and stay stopped for a further 4,000 cycles, that no CU of the interrupted CTU appears, and that a core reset resumes work at the next row. Last, beats 100 and 101 of a vector transfer carry ``mv_tuser``, after which the vector stream offers no beat and its idle pins show a row start with ``tlast`` until the fifth core reset has ended. The block must come out of that reset with its vector buffer empty, so that STATUS shows no FRAME_ERROR.
+     - Three core resets in mid-traffic. The first comes in mid-row with the streams on different CTUs, followed by a register read in the first ``cfg_clk`` cycle after the reset. The second comes while the source stream holds the next row start and the vector and reference streams are still in the current row, with a read in flight. The third comes after all three streams took the next row start, with a write in flight. Each time the run checks the row at which work resumes, ``cu_tuser`` on its first CU, the CUs sent before the reset, STATUS, the restored registers and CTU_COUNT. Then a ``tuser`` is put on beat 100 of a source transfer, and later on beat 200 of a reference strip. Each time the run checks that no stream takes a beat later than the second ``clk`` edge after the edge that took the stray beat, that input and CU traffic stop once the CTU before has been sent and stay stopped for a further 4,000 cycles, that no CU of the interrupted CTU appears, and that a core reset resumes work at the next row. Last, beats 100 and 101 of a vector transfer carry ``mv_tuser``, after which the vector stream offers no beat and its idle pins show a row start with ``tlast`` until the fifth core reset has ended. If the block has not taken beat 101 by that reset, the host abandons it there and offers it after the reset as a plain beat of the abandoned row. The block must come out of that reset with its buffers empty, so that STATUS shows no FRAME_ERROR and work resumes at the next CTU row.
      - DR-5, DR-6, DR-7, SR-1, SR-2, SR-3, mutant ``skid_buffer.sv:126``
    * - ``+test=cfg_reset``
      - Register port resets while CTUs run: one soon after a write request (the write may or may not take effect), one while ``cfg_ack`` is high (the write must take effect), one while ``cfg_req`` and ``cfg_ack`` are both held high, so that only the reset can lower ``cfg_ack`` (the write must take effect), and one during a read while CUs are sent. An access follows in the first cycle after each reset. The CU stream must go on unchanged, and RESET_SEEN and RESET_COUNT must return to 0. A held CU beat sets CU_STALL before a last register port reset, and the bit must still be set after it.
@@ -172,7 +172,7 @@ Readings of the specification
 * An address that is not a multiple of four is an unlisted address, so it reads 0 and ignores writes.
 * A write of 1 to RESET_SEEN that arrives during a core reset completes after it and clears the bit that the reset set.
 * The four edges after a reset falls are read as covering both steps of the Resets section. The ports close at an edge and the logic enters reset one edge later, so the ports must be low from the fourth edge on. This holds for ``cfg_ack`` in the ``cfg_clk`` domain as well.
-* After a ``tuser`` inside a transfer, the stream can still take the beats that are on their way into its buffer. The testbench allows 16, and it requires that all input then stops until a core reset.
+* After a ``tuser`` inside a transfer, each stream may still take beats at the two ``clk`` edges after the edge that took it. The testbench counts every stream's beats at the second edge and requires that none takes another until a core reset.
 * The CU port starts in any state at power-up, so the receiver takes no beat until ``rst_n`` has first been seen high. Before that fix, every run failed on the netlists from one of sign-off's random start states, because a random ``cu_tvalid`` was counted as CUs during the power-up reset.
 
 Clock gate watch

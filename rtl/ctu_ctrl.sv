@@ -14,7 +14,11 @@ module ctu_ctrl #(
   input  logic             mv_row_ready,
   input  logic             src_row_ready,
   input  logic             ref_row_ready,
+  input  logic             mv_stray,
+  input  logic             src_stray,
+  input  logic             ref_stray,
   output logic             row_go,
+  output logic             input_halt,
 
   input  logic             mv_done,
   input  logic             src_done,
@@ -53,6 +57,7 @@ module ctu_ctrl #(
   logic       emitting;
   logic       ring_half;
   logic       row_pending;
+  logic       stopped;
   logic       start_now;
   logic       snapshot_clk;
 
@@ -62,9 +67,12 @@ module ctu_ctrl #(
   assign src_write_allowed = ~src_full[src_wr_select] & ~(src_full[~src_wr_select] & ~searching);
   assign ref_write_allowed = ~win_ready & ~searching;
 
-  // Release the three row starts together
+  // A row start inside a transfer on any stream closes every input port until a core reset
+  assign input_halt = stopped | mv_stray | src_stray | ref_stray;
+
+  // Release the three row starts together, and none once input has stopped
   assign row_go = mv_row_waiting & src_row_waiting & ref_row_waiting
-                & mv_row_ready & src_row_ready & ref_row_ready;
+                & mv_row_ready & src_row_ready & ref_row_ready & ~stopped;
 
   assign start_now = vec_full & src_full[src_rd_select] & win_ready & ~searching & ~emitting;
   assign ring_base = {ring_half, 2'b00};
@@ -83,8 +91,13 @@ module ctu_ctrl #(
       ring_half     <= 1'b0;
       row_pending   <= 1'b0;
       search_start  <= 1'b0;
+      stopped       <= 1'b0;
     end else begin
       search_start <= start_now;
+
+      if (input_halt) begin
+        stopped <= 1'b1;
+      end
 
       if (mv_done) begin
         vec_full <= 1'b1;

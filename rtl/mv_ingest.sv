@@ -14,8 +14,10 @@ module mv_ingest (
 
   input  logic        write_allowed,
   input  logic        row_go,
+  input  logic        halt,
   output logic        row_waiting,
   output logic        row_ready,
+  output logic        stray,
   output logic        ctu_done,
   output logic        frame_error,
 
@@ -29,11 +31,9 @@ module mv_ingest (
   logic [32:0] head_data;
   logic        head_last;
   logic        head_user;
-  logic        head_released;
   logic        synced;
   logic [7:0]  beat;
   logic        drop;
-  logic        held;
   logic        count_clk;
 
   // Buffer the stream at the pins
@@ -51,23 +51,22 @@ module mv_ingest (
     .in_data       ({mv_tlast, mv_tdata}),
     .write_allowed (write_allowed),
     .row_go        (row_go),
+    .halt          (halt),
     .row_waiting   (row_waiting),
     .row_ready     (row_ready),
+    .stray         (stray),
     .out_valid     (head_valid),
     .out_ready     (head_take),
     .out_user      (head_user),
-    .out_released  (head_released),
     .out_data      (head_data)
   );
 
   assign head_last   = head_data[32];
   assign vec_wr_data = head_data[31:0];
 
-  // Drop beats after reset until the first row start, and hold a row start that came
-  // inside a transfer until the other streams reach theirs
+  // Drop beats after reset until the first row start
   assign drop        = ~synced & ~head_user;
-  assign held        = head_user & ~head_released;
-  assign vec_wr_en   = head_valid & (held ? row_go : (synced | head_user) & write_allowed);
+  assign vec_wr_en   = head_valid & (synced | head_user) & write_allowed;
   assign head_take   = vec_wr_en | (head_valid & drop);
 
   // A row start always restarts the CTU at beat 0

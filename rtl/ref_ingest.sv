@@ -15,8 +15,10 @@ module ref_ingest (
   input  logic         write_allowed,
   input  logic [2:0]   ring_base,
   input  logic         row_go,
+  input  logic         halt,
   output logic         row_waiting,
   output logic         row_ready,
+  output logic         stray,
   output logic         strip_done,
   output logic         strip_primed,
   output logic         frame_error,
@@ -31,13 +33,11 @@ module ref_ingest (
   logic [128:0] head_data;
   logic         head_last;
   logic         head_user;
-  logic         head_released;
   logic         synced;
   logic [8:0]   beat;
   logic [8:0]   position;
   logic [2:0]   column;
   logic         drop;
-  logic         held;
   logic         write;
   logic         count_clk;
 
@@ -56,23 +56,22 @@ module ref_ingest (
     .in_data       ({ref_tlast, ref_tdata}),
     .write_allowed (write_allowed),
     .row_go        (row_go),
+    .halt          (halt),
     .row_waiting   (row_waiting),
     .row_ready     (row_ready),
+    .stray         (stray),
     .out_valid     (head_valid),
     .out_ready     (head_take),
     .out_user      (head_user),
-    .out_released  (head_released),
     .out_data      (head_data)
   );
 
   assign head_last   = head_data[128];
   assign win_wr_data = head_data[127:0];
 
-  // Drop beats after reset until the first row start, and hold a row start that came
-  // inside a transfer until the other streams reach theirs
+  // Drop beats after reset until the first row start
   assign drop        = ~synced & ~head_user;
-  assign held        = head_user & ~head_released;
-  assign write       = head_valid & (held ? row_go : (synced | head_user) & write_allowed);
+  assign write       = head_valid & (synced | head_user) & write_allowed;
   assign head_take   = write | (head_valid & drop);
 
   // Map beat 4y + w to word column ring_base + w of row y

@@ -16,21 +16,23 @@ module skid_buffer #(
 
   input  logic             write_allowed,
   input  logic             row_go,
+  input  logic             halt,
   output logic             row_waiting,
   output logic             row_ready,
+  output logic             stray,
 
   output logic             out_valid,
   input  logic             out_ready,
   output logic             out_user,
-  output logic             out_released,
   output logic [WIDTH-1:0] out_data
 );
 
   localparam int COUNT_BITS = $clog2(BEATS);
 
   logic                  tail_valid;
-  logic [WIDTH+1:0]      tail_entry;
-  logic [WIDTH+1:0]      in_entry;
+  logic [WIDTH:0]        tail_entry;
+  logic [WIDTH:0]        in_entry;
+  logic                  accept;
   logic                  push;
   logic                  pop;
   logic                  empty;
@@ -50,13 +52,14 @@ module skid_buffer #(
   logic                  ready_seen;
   logic                  seen_valid;
   logic                  seen_user;
-  logic                  port_waiting;
-  logic                  held_waiting;
   logic                  ready_next;
 
-  assign push  = in_valid & in_ready;
-  assign pop   = out_valid & out_ready;
-  assign empty = ~out_valid & ~tail_valid;
+  // A row start inside a transfer is never kept, and it stops every input port (see halt)
+  assign accept = in_valid & in_ready;
+  assign stray  = accept & in_user & ~inspect;
+  assign push   = accept & ~stray;
+  assign pop    = out_valid & out_ready;
+  assign empty  = ~out_valid & ~tail_valid;
 
   // Choose which entry takes the incoming beat
   assign head_load = (push & (~out_valid | pop)) | (pop & tail_valid);
@@ -88,12 +91,10 @@ module skid_buffer #(
     end
   end
 
-  // A row start waits at the pins, or in the head entry when it arrived inside a transfer.
-  // The pin view comes from the last cycle, which still holds because the beat was not taken.
-  assign port_waiting = inspect & seen_valid & seen_user & ~in_ready;
-  assign held_waiting = out_valid & out_user & ~out_released;
-  assign row_waiting  = port_waiting | held_waiting;
-  assign row_ready    = write_allowed & (held_waiting | empty);
+  // A row start waits at the pins. The pin view comes from the last cycle, which still holds
+  // because the beat was not taken.
+  assign row_waiting = inspect & seen_valid & seen_user & ~in_ready;
+  assign row_ready   = write_allowed & empty;
 
   // Close the port at the start of each transfer until the presented beat has been seen.
   // A row start then opens only with the other streams, and any other first beat only once
@@ -103,8 +104,11 @@ module skid_buffer #(
                                                       : port_synced ? empty & write_allowed
                                                                     : ~(tail_valid & ~pop));
 
+  // Keep the port closed once a stream has taken a row start inside a transfer
   always_comb begin
-    if (push) begin
+    if (halt) begin
+      ready_next = 1'b0;
+    end else if (push) begin
       ready_next = ~inspect_after_push & ~tail_valid_next;
     end else if (inspect) begin
       ready_next = ready_seen;
@@ -137,7 +141,7 @@ module skid_buffer #(
   end
 
   // Gate each entry on its own load
-  assign in_entry = {inspect & in_user, in_user, in_data};
+  assign in_entry = {in_user, in_data};
 
   clock_gate u_head_gate (
     .clk      (clk),
@@ -156,7 +160,7 @@ module skid_buffer #(
   );
 
   always_ff @(posedge head_clk) begin
-    {out_released, out_user, out_data} <= tail_valid ? tail_entry : in_entry;
+    {out_user, out_data} <= tail_valid ? tail_entry : in_entry;
   end
 
   always_ff @(posedge tail_clk) begin

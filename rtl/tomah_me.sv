@@ -158,6 +158,10 @@ module tomah_me #(
   logic         mv_row_ready;
   logic         src_row_ready;
   logic         ref_row_ready;
+  logic         mv_stray;
+  logic         src_stray;
+  logic         ref_stray;
+  logic         input_halt;
   logic         mv_write_allowed;
   logic         src_write_allowed;
   logic         ref_write_allowed;
@@ -196,8 +200,10 @@ module tomah_me #(
     .mv_tuser      (mv_tuser),
     .write_allowed (mv_write_allowed),
     .row_go        (row_go),
+    .halt          (input_halt),
     .row_waiting   (mv_row_waiting),
     .row_ready     (mv_row_ready),
+    .stray         (mv_stray),
     .ctu_done      (mv_done),
     .frame_error   (mv_frame_error),
     .vec_wr_en     (vec_wr_en),
@@ -218,8 +224,10 @@ module tomah_me #(
     .write_allowed (src_write_allowed),
     .bank_select   (src_wr_select),
     .row_go        (row_go),
+    .halt          (input_halt),
     .row_waiting   (src_row_waiting),
     .row_ready     (src_row_ready),
+    .stray         (src_stray),
     .ctu_done      (src_done),
     .frame_error   (src_frame_error),
     .src_wr_en     (src_wr_en),
@@ -240,8 +248,10 @@ module tomah_me #(
     .write_allowed (ref_write_allowed),
     .ring_base     (ring_base),
     .row_go        (row_go),
+    .halt          (input_halt),
     .row_waiting   (ref_row_waiting),
     .row_ready     (ref_row_ready),
+    .stray         (ref_stray),
     .strip_done    (ref_strip_done),
     .strip_primed  (ref_strip_primed),
     .frame_error   (ref_frame_error),
@@ -273,7 +283,11 @@ module tomah_me #(
     .mv_row_ready        (mv_row_ready),
     .src_row_ready       (src_row_ready),
     .ref_row_ready       (ref_row_ready),
+    .mv_stray            (mv_stray),
+    .src_stray           (src_stray),
+    .ref_stray           (ref_stray),
     .row_go              (row_go),
+    .input_halt          (input_halt),
     .mv_done             (mv_done),
     .src_done            (src_done),
     .ref_strip_done      (ref_strip_done),

@@ -444,20 +444,27 @@
     end
   endtask
 
-  // Beats that a stream may still take into its buffer after a row start inside a transfer
-  localparam int STOP_SLACK = 16;
+  // Edges after a row start inside a transfer at which a stream may still take a beat
+  localparam int STOP_EDGES = 2;
 
   // Put a row start inside a transfer, wait for input to stop, then reset the core
   task automatic stray_row_start(int stream, int number, int beat);
     string names[3] = '{"vector", "source", "reference"};
     int index = records[number].first_beat[stream] + beat;
     longint progress;
+    longint stray_cycle;
+    int stopped[3];
     int quiet = 0;
     int waited = 0;
     streams[stream].set_stray_user(index);
     wait_beats(stream, index + 1, 40000);
+    stray_cycle = streams[stream].taken_at(index);
     $display("bench: row start on %s beat %0d of CTU %0d taken at cycle %0d", names[stream], beat, number,
-             streams[stream].taken_at(index));
+             stray_cycle);
+
+    // Note where every stream stands once the stop bound has passed
+    while (cycle <= stray_cycle + STOP_EDGES) tick();
+    stopped = beats_sent;
 
     // Wait for the CTU before it, until nothing moves, then check that it stays so
     wait_checked(number, 40000);
@@ -476,9 +483,11 @@
     if (beats_sent[MV] + beats_sent[SRC] + beats_sent[REF] + cu_beats != progress) begin
       fail("input taken again after it had stopped on a row start inside a transfer");
     end
-    if (beats_sent[stream] > index + 1 + STOP_SLACK) begin
-      fail($sformatf("%0d %s beats taken after a row start inside a transfer", beats_sent[stream] - index - 1,
-                     names[stream]));
+    for (int s = 0; s < 3; s++) begin
+      if (beats_sent[s] != stopped[s]) begin
+        fail($sformatf("%0d %s beats taken more than %0d edges after a row start inside a transfer",
+                       beats_sent[s] - stopped[s], names[s], STOP_EDGES));
+      end
     end
     while (completed.size() != 0 || checker_busy) tick();
     if (expect_index != number || receiving.words.size() != 0) begin
