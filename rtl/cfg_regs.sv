@@ -280,10 +280,12 @@ module cfg_regs #(
     endcase
   end
 
+  // The read data crossing has no reset, and a register port reset must not reload it under a
+  // read that the register port still completes, so nothing forces its clock on
   clock_gate u_rdata_gate (
     .clk      (clk),
     .enable   (perform & ~access_we),
-    .force_on (cfg_rst_port),
+    .force_on (1'b0),
     .test_en  (test_en),
     .gclk     (rdata_clk)
   );
@@ -291,5 +293,19 @@ module cfg_regs #(
   always_ff @(posedge rdata_clk) begin
     acknowledge_rdata <= read_value;
   end
+
+  // Arm the crossing's check at the first register port reset, because the registers that it reads start in any
+  // state. Nothing but the check reads this flag, so synthesis drops it.
+  logic rdata_checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (cfg_rst) begin
+      rdata_checks_armed <= 1'b1;
+    end
+  end
+
+  // The crossing changes only at a performed read
+  rdata_steady : assert property (@(posedge clk) disable iff (test_en !== 1'b0)
+    (rdata_checks_armed && !(perform && !access_we)) |=> $stable(acknowledge_rdata));
 
 endmodule
