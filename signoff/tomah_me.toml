@@ -1,7 +1,7 @@
 include = "signoff/tomah_me.limits.toml"
 design = "design.json"
 
-# Release 2.0, a new base of all layers
+# Release 2.1, a new base of all layers
 [files]
 synth = "build/tomah_me/synth/tomah_me.v"
 def = "build/tomah_me/eco/final/6_final.def"
