@@ -106,7 +106,7 @@ Checks in every run
    * - end of run
      - FRAME_ERROR and BUSY are 0, and CTU_COUNT equals the number of CTUs sent since the last core reset.
    * - INFO
-     - INFO equals ``info_value``, the lane count with REVISION 0x10, at the start of the run and wherever the run reads it.
+     - INFO equals ``info_value``, the lane count with REVISION 0x20, at the start of the run and wherever the run reads it.
    * - CU_STALL
      - Each read of STATUS[3] that the run's prediction decides must match it (see "CU_STALL reads" below), and the run must decide at least the number of reads that it states.
 
@@ -158,6 +158,8 @@ These runs were made after the change:
 * ``+test=regs`` from 200 random starts in Verilator, with no assertion firing.
 * All twelve runs in four states, and from random seeds 4, 5 and 6 in the two-state mode of the four-state simulator.
 
+``cfg_regs`` holds two more. ``stall_over_clear`` is described under CU_STALL below. ``rdata_steady`` asks the read data crossing ``acknowledge_rdata`` to change only at an edge that performs a read, through a register port reset too, so that the register port never takes a word that is changing. It is armed by a flag of its own at the first register port reset, since the crossing has no reset. With the clock gate in front of the crossing forced open by the register port reset, as before release 2.1, it fired three times in ``+test=cfg_reset`` and once in ``+test=regs``. With the gate no longer forced, all twelve runs pass in the four-state simulator and in sign-off's bench check, and ``regs``, ``cfg_reset`` and ``core_reset`` pass from random seeds 4, 5 and 6 in the two-state mode of the four-state simulator (record 27).
+
 To see that the assertions still act, a scratch copy of ``cluster`` loaded ``parent_due`` from ``emit_load`` instead of ``emit_valid``, and ``emit_child`` then fired at 1,428 ns in ``+test=workload`` from zeros and from a random start. A second scratch copy read and wrote the vector bank in the first cycle after its reset, and ``port_exclusive`` fired at that cycle.
 
 Register writes and the start of a CTU
@@ -202,9 +204,9 @@ Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_ben
 Revision field and CU_STALL
 ---------------------------
 
-Release 1.5 added STATUS[3] CU_STALL and moved REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). Release 2.0 keeps CU_STALL as it is and sets REVISION to 0x10, the first value of its new set of base layers. The model gives INFO as ``info_value`` with REVISION 0x10, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
+Release 1.5 added STATUS[3] CU_STALL and moved REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). Release 2.0 kept CU_STALL as it is and set REVISION to 0x10, the first value of its new set of base layers, and release 2.1, a new base again, sets it to 0x20. The model gives INFO as ``info_value`` with REVISION 0x20, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
 
-The bench of release 1.5 is locked again, and release 2.0 changes only the model's REVISION. In release 1.5, whose bench was out of the lock, every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
+The bench of release 1.5 was locked again for release 2.0, which changed only the model's REVISION. For release 2.1 the lock holds every stream to the stop bound after a row start inside a transfer, the stream checks (``tb/tb_stream_checks.svh``) left the lock, and the model changes only in REVISION. In release 1.5, whose bench was out of the lock, every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
 
 * The two checks that compared STATUS whole, after power-up and after writing ones, take bit 3 from the prediction instead of 0. The other STATUS checks compare the same bits as before.
 * Every INFO check compares with ``info_value`` instead of the lane count, and every run checks INFO at its start.
@@ -339,10 +341,11 @@ Not covered
 -----------
 
 * A write in exactly the ``clk`` cycle of a CTU's start can't be aimed from the ports, so the runs that come near it accept either register state.
-* A ``tuser`` inside a vector transfer is tested only at the end of ``+test=core_reset`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested.
+* A ``tuser`` inside a vector transfer is tested only at the end of ``+test=core_reset`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested. ``tuser`` on the same inner beat of all three streams is not among the twelve runs. A probe made outside the repository and not kept in it sent it at inner beats 1, 17, 128, 237 and 255 of a row's second CTU: no stream took a beat after the first stray, the first CTU was sent, no CU of the second appeared and a core reset resumed work at the next row; on release 2.0's RTL every stream went on (record 27).
+* The specification does not say whether the ``tlast`` of a beat that carries a ``tuser`` inside a transfer is checked. The block neither writes nor checks that beat, and the runs only put such a ``tuser`` on beats whose ``tlast`` is right.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
-* No RTL or gate-level run simulates a spare cell. Release 2.0's spares are all unused, with their inputs tied, and the ECO drill's netlist, which uses one, is not simulated.
-* Release 1.4's revision comparison (``make revision_compare``), which proved the netlist equal to release 1.3's with REVISION at 0x00, is retired with release 1.5's edit lists: release 2.0's RTL reads 0x10 and is proved against the final netlist by ``make equivalence`` instead.
+* No RTL or gate-level run simulates a spare cell. Release 2.1's spares are all unused, with their inputs tied, and the ECO drill's netlist, which uses one, is not simulated.
+* Release 1.4's revision comparison (``make revision_compare``), which proved the netlist equal to release 1.3's with REVISION at 0x00, is retired with release 1.5's edit lists: release 2.1's RTL reads 0x20 and is proved against the final netlist by ``make equivalence`` instead.
 * A read with a stall inside its own window or inside the window of the last clear is counted but not checked, and the clear that meets a stall in its own cycle is checked only by the RTL assertion.
 
 Throughput
@@ -374,7 +377,7 @@ The full-load run gives these spans between the last CUs of successive CTUs.
 Mutation testing
 ----------------
 
-Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. The tables below come from draws made before the vector row starts were added to ``+test=core_reset``. You start it with the first command below, and the second gives another draw::
+Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. The tables below come from both draws on release 2.1's RTL and testbench (record 27). You start it with the first command below, and the second gives another draw::
 
    signoff run signoff/tomah_me.toml --only mutants -j 4
    signoff run signoff/tomah_me.toml --only mutants -j 4 --seed 2
@@ -387,55 +390,25 @@ Sign-off's mutants check runs all twelve runs against each mutant that it draws,
      - all modules
      - control logic
    * - default
-     - before the additions below
-     - 24 of 30
-     - 14 of 20
-   * - default
-     - twelve runs
-     - 28 of 30
-     - 15 of 20
-   * - default
-     - twelve runs and clock gate watch
-     - 29 of 30
-     - 17 of 20
-   * - seed 2
      - twelve runs
      - 27 of 30
+     - 16 of 20
+   * - default
+     - twelve runs and clock gate watch
+     - 28 of 30
+     - 18 of 20
+   * - seed 2
+     - twelve runs
+     - 25 of 30
      - 16 of 20
    * - seed 2
      - twelve runs and clock gate watch
      - 29 of 30
-     - 17 of 20
+     - 18 of 20
 
-At a release sign-off counts the design's own bench alone, so the rows of the twelve runs are what bind there. Note that the watch also changes which mutants of the seed-2 draw are counted. Without it, ``bcast_stage.sv:57`` is proved to change no output and ``sram_256x32.sv:28`` is set aside by sign-off's RAM rule, and both are replaced by mutants that the twelve runs catch. With the watch both are caught and stay in the 30, so sign-off's note that 83.3% fall to the design's own bench alone refers to that other set of 30.
+At a release sign-off counts the design's own bench alone, so the rows of the twelve runs are what bind there, and the release runs the default draw. In the default draw sign-off proved one more control mutant, ``skid_buffer.sv:72`` (the term ``~port_synced`` of the source buffer's first beat test stuck at 0), to change no output and left it out of the 20: the beat count stays 0 until the buffer is synchronized, so the other term already covers the case. In the seed-2 draw it set aside one mutant of each kind by its RAM rule and drew others in their place.
 
-The additions to the runs above catch these mutants, which survived the earlier testbench.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 20 35
-
-   * - mutant
-     - caught by
-     - behaviour that it changes
-   * - ``cluster.sv:437``, bit 3 of a parent's largest vertical component inverted
-     - ``quadtree``
-     - forced splits of nodes whose spread lies within 8 of SPLIT_THRESHOLD
-   * - ``reset_sync.sv:23``, the early reset of the ``cfg_clk`` domain stuck at 0
-     - ``cfg_reset``
-     - ``cfg_ack`` falls at the fourth ``cfg_clk`` edge of a reset instead of the third
-   * - ``ref_ingest.sv:73``, the drop of reference beats stuck at 1
-     - ``core_reset``
-     - the reference stream goes on after a ``tuser`` inside a strip
-   * - ``skid_buffer.sv:69``, the first beat test of the source buffer stuck at 1
-     - ``core_reset``
-     - a ``tuser`` inside a source transfer restarts the CTU instead of stopping input
-   * - ``skid_buffer.sv:71``, the reference buffer never leaves its state after reset (control)
-     - ``workload``
-     - the reference stream takes one beat every two cycles, and the first CTU of a row then takes 9,252 cycles
-   * - ``cfg_regs.sv:184``, bit 5 of the CTU_COUNT increment stuck at 0 (seed 2)
-     - ``regs``
-     - CTU_COUNT returns to 0 after 31
+The reference row start on a strip's last beat in the last part of ``+test=core_reset`` catches ``skid_buffer.sv:60`` (seed 2), the stray test of the reference buffer's push stuck at 1: that design keeps the stray beat and writes it as beat 0 of the strip, whose ``tlast`` then sets FRAME_ERROR while input stands still.
 
 The clock gate watch catches these mutants, which change no output at the ports and survive the twelve runs.
 
@@ -463,10 +436,13 @@ The clock gate watch catches these mutants, which change no output at the ports 
      - The broadcast holds the vector difference for the whole node. The lane takes it one beat late, which is still before its first use two cycles into the node.
    * - ``bcast_stage.sv:57`` (seed 2), the flag gate of the west broadcast stage always open
      - that gate, while idle
-     - The flag registers also load in cycles without a beat or token. Sign-off's proof shows that no output changes.
+     - The flag registers also load in cycles without a beat or token.
    * - ``sram_256x32.sv:28`` (seed 2), the request gate of the vector bank always open
      - that gate, while idle
-     - The address register at the bank's pins also loads while the bank is not enabled. Sign-off's RAM rule sets this aside as a change of idle pins.
+     - The address register at the bank's pins also loads while the bank is not enabled.
+   * - ``skid_buffer.sv:65`` (seed 2, control), the head entry of the source buffer loads at every edge
+     - the source buffer's head gate, while idle
+     - The head entry is written out in the cycle after each beat, because a first beat is taken only when its bank may be written and the bank stays free to the transfer's last beat. A load without a beat therefore only changes an entry that holds no beat.
 
 Neither the runs nor the watch catch the mutants below, because none of them changes an output under any input that the specification allows, and most of them under any input at all, and none holds a gate open. Sign-off's proof did not finish within its time limit for them, so they count as survivors. At a release the mutants of the table above count as survivors too, for the reasons given there.
 
@@ -478,26 +454,15 @@ Neither the runs nor the watch catch the mutants below, because none of them cha
      - reason
    * - ``satd_lane.sv:465`` (default draw), a lane's last rate stage valid during reset
      - One rate register of the lane loads once more in the first cycle after reset. Every node writes all three rate registers of a lane before its costs use them.
-   * - ``skid_buffer.sv:69`` (default draw, control), the term ``~port_synced`` of the first beat test stuck at 0
-     - The beat count stays 0 until the buffer is synchronized, so the other term already covers the case.
-   * - ``satd_lane.sv:113`` (default draw), the gate of a lane's vector difference opens on every beat except the node start
+   * - ``satd_lane.sv:113`` (default draw, control), the gate of a lane's vector difference opens on every beat except the node start
      - The broadcast holds the vector difference for the whole node. The lane takes it one beat late, which is still before its first use two cycles into the node.
+   * - ``ref_ingest.sv:73`` (default draw), the drop of reference beats stuck at 1, so that the head entry is let go whether or not it is written
+     - The two differ only while the head entry holds a beat that may not be written. A first beat is taken only when its bank may be written, the bank stays free to the strip's last beat, and after that beat the port stays closed until the buffer is empty and the bank is free again, so the head entry is written in the cycle after each beat. A row start inside a strip is never kept, so no beat waits in the head entry behind it.
+   * - ``skid_buffer.sv:62`` (default draw, control), the reference buffer is taken as empty while its head entry is full
+     - The head entry is written in the cycle after each beat, for the reasons in the row above, so it is never full while the empty test is read.
    * - ``sram_128x64.sv:59`` (seed 2), the output register of the best bank also loads after a write
      - The register then holds an undefined value until the next read, and the merge only uses it after a read of its own.
-   * - ``skid_buffer.sv:59`` (default draw, control), the reference buffer is taken as empty while its head entry is full
-     - A first beat is taken only when its bank may be written, and the head entry is then written in the cycle after each beat. The head entry is therefore never full while the empty test is read, except behind a ``tuser`` inside a strip, where the row start test does not use it.
-
-Three control survivors of the second draw are left after the runs and the watch above. The last part of ``+test=core_reset`` was added for the first of them, as a part of an existing run, because sign-off allows the bench twelve runs. The other two change no output under any input that the specification allows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - mutant
-     - what it changes, and the verdict
-   * - ``skid_buffer.sv:126`` (seed 2, control), the tail flag of the vector buffer left out of the core reset
-     - The tail entry of the vector buffer fills only behind a row start that came inside a transfer, which waits in the head entry. The entry gates are open through a reset, so the head takes the tail entry at the edge that closes the ports. At the first edge of the reset the logic then writes or drops that beat, unless it is a row start inside a transfer too. After two such row starts in a row, the mutant leaves the reset with both entries full of what the idle pins showed, and writes a ``tuser`` seen there as vector 0. It is caught by the last part of ``+test=core_reset``, which sends beats 100 and 101 of a row's second CTU with ``mv_tuser``, offers no vector beat after them and shows a row start with ``tlast`` on the idle pins until the core reset has ended. The mutant sets FRAME_ERROR (STATUS reads 0x00000603 after that fifth reset), and the design passes. The four-state simulator catches the mutant in every run, because the flag and ``mv_tready`` stay unknown after the power-up reset. Sign-off's mutant runs start from known values, so that does not count there.
+   * - ``skid_buffer.sv:130`` (seed 2, control), the tail flag of the vector buffer left out of the core reset
+     - The tail entry of the vector buffer fills only while the head entry holds a beat that is not written, which, for the reasons above, never happens once a row start inside a transfer is never kept. From a known start the flag is therefore 0 at every reset anyway. The four-state simulator catches the mutant in every run, because the flag and ``mv_tready`` stay unknown after the power-up reset (``+test=workload`` fails at cycle 352 on an unknown ``tready``), but sign-off's mutant runs start from known values, so that does not count there.
    * - ``bcast_stage.sv:65`` (seed 2, control), ``out_node_start`` of the east broadcast stage left out of the core reset
      - At the first edge of a core reset the flag takes the node start of the aligner's output stage instead of 0. That stage is reset at the same edge, and the flag gate is held open through the reset, so the flag is 0 again from the second edge on. Every core reset has at least two edges, because ``rst_n`` is low for at least 4 cycles. In the cycle between, lanes 5 to 9 take the flag into their input stage, and it moves on to their column stage. A lane reads it there only together with its column valid bit, which is reset, and that bit is set again only by a beat after the reset, which brings its own flag. No output changes. A bounded formal check of the stage behind the aligner's output stage against the mutant, from any start state, made outside the repository and not kept in it, agreed that the two differ only in this flag and only in that cycle, and it failed as it should when a reset could be one edge long. Its extension to the lanes did not finish in 30 minutes, so that part rests on the argument above.
-   * - ``skid_buffer.sv:96`` (seed 2, control), ``row_ready`` of the vector buffer given as if the buffer were empty
-     - ``row_ready`` is used only to release the three row starts, together with ``row_waiting``. The mutant differs only while a row start waits at the vector pins and the buffer holds a beat. Under the inputs that the specification allows, the vector buffer writes every beat in the cycle after it takes it, because the vector bank is free from the first beat of a transfer to the last, and after the last the port stays closed until the buffer is empty and the bank is free. A row start waits at the pins only after an edge at which the port took no beat, so the buffer is empty then, and no output changes. A formal check of the vector ingress against the mutant, made outside the repository and not kept in it, from any start state through the power-up reset, with the bank flag set by the ingress and cleared at any time and the other streams left free, found no difference in ``mv_tready``, the bank writes or the release while ``mv_tuser`` comes only on the first beat of a transfer. The same harness finds ``skid_buffer.sv:126`` at once. With a ``tuser`` inside a transfer, which the specification does not allow, it did not finish in 60 minutes.
