@@ -181,7 +181,7 @@ Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with th
 Floorplan
 ---------
 
-The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3% for release 1.4's cells and 51.6% for release 2.0's, and the measured figure is recorded as a miss with this bound. From release 2.0 the core is release 1.5's, which the chip's slot fixes, and release 2.0's cells and macros fill 51.3% of it. The banks are not split to lower the height, because the block has exactly eight macros.
+The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3% for release 1.4's cells, 51.6% for release 2.0's and 51.2% for release 2.1's, and the measured figure is recorded as a miss with this bound. From release 2.0 the core is release 1.5's, which the chip's slot fixes, and release 2.1's cells and macros fill 50.9% of it. The banks are not split to lower the height, because the block has exactly eight macros.
 
 Each edge's margin between die and core is derived from what that edge carries, because a 5:1 die of height H has an area of 5 x H x H, which stays within the goal of 36,125 um2 only while H is at most 85.0 um. Over the 84.24 um core that leaves 0.76 um for the north and south margins together.
 
@@ -232,7 +232,7 @@ The input stream pins sit on the north edge over the logic that takes them, and 
 
 The clock enters at the west edge and runs on a trunk to the centre before the tree. Each clock gate stands at the centre of its registers, and the trees behind the gates are built first, of RVT buffers sized for their load. The trunk and the tree above the gates, about 200 cells, are SLVT and balance against them. The SRAMs' clock pins hang on the register tree through a buffer at each pin, fed from a net into the clock gates nearby whose arrival puts the bank about 20 ps ahead of the mean, which eases the banks' 50 ps hold. Port budgets count from the register nearest the mean clock arrival at each corner, so the trunk's delay is not charged to them, but each interface's port registers must arrive within 30 ps of their mean. The builder balances at SS, and the RVT cells behind the gates speed up more from SS to FF than the SLVT cells above them, so an ungated leaf lands late at FF. Once the trees are built, a leaf whose port registers stand more than 15 ps off the mean at either corner takes its input one level higher, where that brings them nearer at both corners.
 
-The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use. Release 2.0 is a new base of all layers: the CU_STALL flag of STATUS[3], which release 1.5 put into a spare flop in metal, is a register of the RTL, scan-swapped and stitched like every other flop and clocked from an ungated leaf, and every spare group is whole again.
+The base carries spare cells for fixes in metal. A group of 13 spare cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1, AO32x1, two SDFHx1 and an ICGx1) with a tie-low and a tie-high cell stands in each of 14 columns at three heights. Four columns share the west logic and three the east logic, at most 30 um apart, and one stands in each channel between the banks, so that every standard cell lies within 40 um of the farthest cell of a group. The groups are placed and fixed before global placement, their inputs are tied to the group's tie-low cell, and their outputs are open. Each bit of the revision field INFO[15:8] has its tie-high and tie-low cell side by side at its read logic, fixed once placement has put that logic. The Tomah-ME metal-only ECO guide gives their places and use. Since release 2.0, a new base of all layers, the CU_STALL flag of STATUS[3], which release 1.5 put into a spare flop in metal, is a register of the RTL, scan-swapped and stitched like every other flop and clocked from an ungated leaf, and every spare group is whole again. Release 2.1 is a new base again, for two RTL mends that a metal fix could not carry.
 
 The power grid has M1 and M2 rails, straps on M5 to M7, and M8 and M9 straps at the chip grid's pitch, with the supply pins on M9. The macros' M4 supply pins join M5 straps laid over them. Signals stay on M2 to M7.
 

@@ -265,3 +265,10 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0101
      - 19,464
      - ``frozen``, ``grid``, ``power``, ``ir``, ``slack``, ``electrical`` and ``clocks`` passed; IR drop 1.29% VDD and 1.17% VSS; 4 wire pairs inside the clock spacing; layout H, the layout of release 2.0, is the same route
+   * - release 2.1: the stop at a row start inside a transfer, the steady read data crossing, REVISION 0x20 (record 27)
+     - final
+     - 0 (+0.030)
+     - 0
+     - +0.0095
+     - 19,423
+     - ``slack``, ``electrical``, ``clocks``, ``power`` and ``ir`` passed; 58 wire pairs inside the clock spacing; 3,476 hold buffers; the layout of release 2.1
