@@ -5,13 +5,13 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 2.1 is a new base of all layers that mends two defects of release 2.0 in the RTL. A `tuser` inside a transfer now stops every input stream at the edge that takes it, and the block never keeps or releases that beat. A register port reset no longer reloads the read data crossing under a read that still completes. REVISION reads 0x20. The outline, the signal pins, which the floorplan places from a list made from release 1.5's abstract, and the supply pins are release 1.5's, and the abstract LEF is release 1.5's byte for byte, so a copy drops into the slot of releases 1.5 and 2.0. Its layout is the one that `make` builds from commit cbe0a8a. The closing whole sign-off (record 27), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit is recorded in record 28. Sign-off judges its own checks alone, and three targets of the project's own stay open: the 52% starting utilization (design review DR-3), the clock tree's double spacing, which 58 wire pairs over and beside the bank `u_win2` miss, and the hold buffers, 3,476 against 3,000. They are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 27 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 2.1 is a new base of all layers that mends two defects of release 2.0 in the RTL. A `tuser` inside a transfer now stops every input stream at the edge that takes it, and the block never keeps or releases that beat. A register port reset no longer reloads the read data crossing under a read that still completes. REVISION reads 0x20. The outline, the signal pins, which the floorplan places from a list made from release 1.5's abstract, and the supply pins are release 1.5's, and the abstract LEF is release 1.5's byte for byte, so a copy drops into the slot of releases 1.5 and 2.0. Its layout is the one that `make` builds from commit cbe0a8a. The closing whole sign-off (record 27), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit c02406d ended in SIGNOFF PASS, 31 passed as well (record 28). Sign-off judges its own checks alone, and three targets of the project's own stay open: the 52% starting utilization (design review DR-3), the clock tree's double spacing, which 58 wire pairs over and beside the bank `u_win2` miss, and the hold buffers, 3,476 against 3,000. They are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 27 unless the row names another run; the run records under `runs/` hold the report lines.
 
 ![VDD drop at sign-off](runs/ir_vdd.png)
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| whole sign-off on the new base | SIGNOFF PASS of the main configuration, bench, gate-level runs, coverage and mutants included | SIGNOFF PASS, 30 passed, `frozen` with the pins, pin order, outline and ports | record 27 | met |
+| whole sign-off on the new base | SIGNOFF PASS of the main configuration, bench, gate-level runs, coverage and mutants included | SIGNOFF PASS, 30 passed, `frozen` with the pins, pin order, outline and ports; the release run SIGNOFF PASS, 31 passed | records 27 and 28 | met |
 | a row start inside a transfer | no stream takes a beat later than the second `clk` edge after it, no CTU starts from later beats, the CTUs before it are sent | no stream takes a beat after the edge that took it; `+test=core_reset` failed on release 2.0's RTL and passes | bench, record 27 | met |
 | the read data crossing | steady from the read's acting edge until the register port has taken it, through a register port reset as well | the RTL assertion `rdata_steady` fired in `cfg_reset` and `regs` on release 2.0's RTL and holds in all twelve runs | bench, record 27 | met |
 | core clock `clk`, `func` at SS with 5% OCV | 1.0 ns, 30 ps setup uncertainty, setup slack at least +25 ps | setup slack +29.9 ps at SS | record 27 | met |
@@ -81,7 +81,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 | 1.4 | c479971 | 3924be0 | SIGNOFF PASS (record 21) | SIGNOFF PASS (record 22) |
 | 1.5 | base c479971, metal revision 6167f38 | 22797df | SIGNOFF PASS (record 23) | SIGNOFF PASS (record 24) |
 | 2.0, a new base of all layers | 9640a9b | 3249c93 | SIGNOFF PASS (record 25) | SIGNOFF PASS, 31 passed (record 26) |
-| 2.1, a new base of all layers | cbe0a8a | see record 28 | SIGNOFF PASS (record 27) | record 28 |
+| 2.1, a new base of all layers | cbe0a8a | c02406d | SIGNOFF PASS (record 27) | SIGNOFF PASS, 31 passed (record 28) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
@@ -115,7 +115,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the floorplan's pin faults, the equivalence proof of the placed design against the RTL register by register, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 23 steps in 23 minutes 40 seconds on 6 threads at commit 9640a9b, the layout commit of release 2.0, beside the closing run on 8 threads (record 26); release 2.1's run is recorded in record 28. The routed checks need the routed base, so CI leaves them to `make signoff`.
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the floorplan's pin faults, the equivalence proof of the placed design against the RTL register by register, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 23 steps in 12 minutes 7 seconds on 6 threads at commit c02406d, the release commit of release 2.1, beside the release run on 8 threads (record 28). The routed checks need the routed base, so CI leaves them to `make signoff`.
 
 | target | result |
 |---|---|
