@@ -486,6 +486,7 @@ include scripts/checks.mk
 include scripts/mirror.mk
 include scripts/pins.mk
 include scripts/spacing.mk
+include scripts/enclosure.mk
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -498,6 +499,7 @@ signoff: $(SIGNED_DIR)/6_final.gds $(SYNTH_DIR)/$(DESIGN).v $(SIGNED_DIR)/views/
   $(SIGNED_DIR)/layout.png $(FLOORPLAN_DIR)/2_floorplan.odb handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/full -j $(THREADS)
 	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) check_via_enclosure
 
 # Sources alone: lock, design, bench, coverage and mutants
 signoff_sources: $(SYNTH_DIR)/$(DESIGN).v
