@@ -401,7 +401,7 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Bits no
      - number of lanes
    * - [15:8]
      - REVISION
-     - 0x20 in release 2.1
+     - 0x30 in release 2.2
      - base layer set and metal revision of the layout
 
 REVISION tells the layouts of the block apart, so that no two releases read the same value. Its upper four bits, [15:12], number the set of base layers (the layers below the first metal, which a new base of all layers changes), counting from 0 for the base of release 1.4. Its lower four bits, [11:8], number the metal revisions of that base, counting from 0 for the base's own layout. Each of the eight bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side in the base layers, so that a fix in metal alone can set any bit either way.
@@ -429,8 +429,12 @@ REVISION tells the layouts of the block apart, so that no two releases read the 
      - 2
      - 0
      - 0x20
+   * - 2.2
+     - 3
+     - 0
+     - 0x30
 
-A metal revision of release 2.1's base reads 0x21, 0x22 and so on, as its ECO record gives. The RTL of each release holds that release's value.
+A metal revision of release 2.2's base reads 0x31, 0x32 and so on, as its ECO record gives. The RTL of each release holds that release's value.
 
 Register access
 ~~~~~~~~~~~~~~~
