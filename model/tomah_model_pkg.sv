@@ -21,8 +21,8 @@ package tomah_model_pkg;
     ref_index: 4'h0
   };
 
-  // INFO as a read returns it, with release 2.1's base layer set 2 and metal revision 0
-  localparam logic [7:0] REVISION = 8'h20;
+  // INFO as a read returns it, with release 2.2's base layer set 3 and metal revision 0
+  localparam logic [7:0] REVISION = 8'h30;
 
   function automatic logic [31:0] info_value(int lanes);
     return {16'h0000, REVISION, 8'(lanes)};

@@ -4,7 +4,7 @@ module revision (
   output logic [7:0] value
 );
 
-  localparam logic [7:0] REVISION = 8'h20;
+  localparam logic [7:0] REVISION = 8'h30;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
     revision_bit #(
