@@ -163,6 +163,56 @@ pdngen -reset
 define_grid $edge_straps
 pdngen
 
+# Run a narrow M5 strap on past an M6 strap of its net in which it ends. pdngen ends such a strap flush with the M6
+# strap's far edge and cuts the V5 over the whole crossing, so M5 would reach past the cut on one side alone, where
+# the kit's rules ask for v5_enclosure on two opposite sides; a strap of at most v5_cut_width + 2 * v5_enclosure has
+# no room for it across its width, so its end must take it
+set narrow_width [expr {round(($v5_cut_width + 2 * $v5_enclosure) * $micron)}]
+set end_extension [expr {round($strap_end_extension * $micron)}]
+set extended 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m6_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= $narrow_width} {
+        continue
+      }
+      set y_min [$box yMin]
+      set y_max [$box yMax]
+      foreach strap $m6_straps {
+        lassign $strap x1 y1 x2 y2
+        if {$x1 > [$box xMin] || $x2 < [$box xMax]} {
+          continue
+        }
+        if {$y_max > $y1 && $y_max <= $y2} {
+          set y_max [expr {$y2 + $end_extension}]
+        }
+        if {$y_min >= $y1 && $y_min < $y2} {
+          set y_min [expr {$y1 - $end_extension}]
+        }
+      }
+      if {$y_min != [$box yMin] || $y_max != [$box yMax]} {
+        set x_min [$box xMin]
+        set x_max [$box xMax]
+        set layer [$box getTechLayer]
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max $shape
+        incr extended
+      }
+    }
+  }
+}
+puts "power_grid: $extended narrow M5 straps run on past the M6 strap that they end in"
+
 # Stop on a supply pin shape that no strap of its net covers on its layer
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

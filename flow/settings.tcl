@@ -70,6 +70,11 @@ set edge_strap_widths {0.12 0.024}
 set edge_strap_reach 1.0
 set edge_strap_search 2.7
 set edge_strap_gap 0.24
+# The kit's V5 cut and its enclosure by M5 on two opposite sides, and how far a narrow M5 strap runs on past the M6
+# strap that it ends in
+set v5_cut_width 0.024
+set v5_enclosure 0.011
+set strap_end_extension 0.024
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
