@@ -13,8 +13,8 @@ $(VIA_ENCLOSURE_DIR)/via_enclosure.txt: $(SIGNED_DIR)/6_final.gds scripts/via_en
 	@$(VIA_ENCLOSURE_CHECK) --gds $< --report $(VIA_ENCLOSURE_DIR)/short_cuts.txt > $@.part; status=$$?; \
 	  cat $@.part; if [ $$status -eq 0 ]; then mv $@.part $@; else exit $$status; fi
 
-# Copy the layout with one more V5 cut on the west edge of the M5 under the highest V5 cut; the copy must fail with
-# that cut among the short ones
+# Copy the layout with one more narrow strap end, a 24 nm M5 strap ending flush with an M6 strap and a V5 cut over the
+# whole crossing, as release 2.1 had four; the copy must fail with that cut among the short ones
 check_via_enclosure_fault: $(SIGNED_DIR)/6_final.gds scripts/via_enclosure.py scripts/via_fault.py
 	@mkdir -p $(VIA_ENCLOSURE_DIR)/fault
 	@$(PYTHON_EXE) scripts/via_fault.py --tech $(LAYER_MAP) $< $(VIA_ENCLOSURE_DIR)/fault/short_cut.gds \

@@ -1,13 +1,21 @@
 #!/usr/bin/env python3
-"""Copy a GDS with one more V5 cut, flush with the west edge of the M5 under the highest V5 cut that leaves room for
-it and as long as that cut, so that M5 reaches past it on neither its west side nor, at a strap's end, its north
-side. Prints the new cut's centre in um."""
+"""Copy a GDS with one more narrow strap end: a 24 nm M5 strap that ends flush with the far edge of an M6 strap, and
+a V5 cut over the whole crossing, so that M5 reaches past the cut on its south side alone. It goes in the first free
+place of the die, searched in 1 um steps from the south-west corner, where no M5, V5 or M6 lies within 0.5 um.
+Prints the cut's centre in um."""
 
 import argparse
 import re
 import sys
 
 import klayout.db as db
+
+STRAP_WIDTH = 0.024
+STRAP_LENGTH = 0.6
+M6_WIDTH = 0.288
+M6_LENGTH = 0.6
+CLEARANCE = 0.5
+STEP = 1.0
 
 
 def main():
@@ -23,33 +31,30 @@ def main():
     layout = db.Layout()
     layout.read(arguments.source)
     top = layout.top_cell()
-    m5 = db.Region(top.begin_shapes_rec(layout.find_layer(*layers["M5"])))
-    v5 = db.Region(top.begin_shapes_rec(layout.find_layer(*layers["V5"])))
-    m5.merge()
-    v5.merge()
-    if v5.is_empty():
-        print(f"via_fault: FAIL, {arguments.source} holds no V5 cut")
-        return 1
+    dbu = layout.dbu
+    searched = [layout.find_layer(*layers[name]) for name in ("M5", "V5", "M6")]
 
-    # The highest cut on M5 wide enough to take another cut west of it at the cut spacing, and that M5 across the
-    # cut's height
-    new_cut = None
-    for cut in sorted((polygon.bbox() for polygon in v5.each()), key=lambda box: (-box.top, box.left)):
-        band = db.Box(top.bbox().left, cut.bottom, top.bbox().right, cut.top)
-        strap = (m5 & db.Region(band)).interacting(db.Region(cut))
-        spacing = round(0.033 / layout.dbu)
-        if strap.count() == 1 and strap.bbox().left + cut.width() + spacing <= cut.left:
-            left = strap.bbox().left
-            new_cut = db.Box(left, cut.bottom, left + cut.width(), cut.top)
-            break
-    if new_cut is None:
-        print(f"via_fault: FAIL, no V5 cut of {arguments.source} has room for another west of it")
-        return 1
-    top.shapes(layout.layer(*layers["V5"])).insert(new_cut)
-    layout.write(arguments.copy)
-    centre = new_cut.center()
-    print(f"{centre.x * layout.dbu:.3f} {centre.y * layout.dbu:.3f}")
-    return 0
+    def units(microns):
+        return round(microns / dbu)
+
+    # The strap runs north to the M6 strap's north edge; the M6 strap crosses it there
+    die = top.bbox()
+    for x in range(die.left + units(STEP), die.right - units(STEP), units(STEP)):
+        for y in range(die.bottom + units(STEP), die.top - units(STEP), units(STEP)):
+            strap = db.Box(x, y, x + units(STRAP_WIDTH), y + units(STRAP_LENGTH))
+            m6 = db.Box(x - units(M6_LENGTH) // 2, strap.top - units(M6_WIDTH), x + units(M6_LENGTH) // 2, strap.top)
+            area = (strap + m6).enlarged(units(CLEARANCE), units(CLEARANCE))
+            if any(not top.begin_shapes_rec_touching(layer, area).at_end() for layer in searched):
+                continue
+            cut = db.Box(strap.left, m6.bottom, strap.right, m6.top)
+            top.shapes(layout.layer(*layers["M5"])).insert(strap)
+            top.shapes(layout.layer(*layers["M6"])).insert(m6)
+            top.shapes(layout.layer(*layers["V5"])).insert(cut)
+            layout.write(arguments.copy)
+            print(f"{cut.center().x * dbu:.3f} {cut.center().y * dbu:.3f}")
+            return 0
+    print(f"via_fault: FAIL, {arguments.source} has no free place for a strap end")
+    return 1
 
 
 if __name__ == "__main__":
