@@ -46,11 +46,11 @@ $(1)/paths_before/touched_paths.txt: $(1)/metal_eco/metal_eco.odb $(2)/6_final.o
 	@python3 scripts/check_log.py $(1)/paths_before/paths.log $$(LAYOUT_LOG_FAULTS)
 endef
 
-# The drill: REVISION moved from 0x20 to 0x21 and one gate moved onto a spare, on the base's final layout. Sign-off's
+# The drill: REVISION moved from 0x30 to 0x31 and one gate moved onto a spare, on the base's final layout. Sign-off's
 # frozen holds it to the base: every layer below the first metal, the pins, the outline and the ports.
 DRILL_DIR := $(BUILD)/drill
 DRILL_EDITS := eco/drill.eco
-DRILL_OPEN_INPUT := spare_21_nor2/A
+DRILL_OPEN_INPUT := spare_22_nor2/A
 $(eval $(call metal_eco,$(DRILL_DIR),$(SIGNED_DIR),$(DRILL_EDITS)))
 
 .PHONY: drill drill_signoff metal_eco_fault gds_layer_diff_fault

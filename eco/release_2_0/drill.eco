@@ -1,5 +1,5 @@
 # Drill of the metal-only ECO stage on release 2.0's base, which make built at commit a682904 (layout commit 9640a9b); kept
-# outside the build, which now runs the drill of release 2.1's base
+# outside the build, which runs the drill of the latest base (eco/drill.eco)
 
 # Set REVISION to 0x11 by moving bit 0's read net from the tie-low cell of its pair to the tie-high cell beside it
 move u_cfg_regs.u_revision.g_bit[0].u_bit.u_low/L u_cfg_regs.u_revision.g_bit[0].u_bit.u_high/H
