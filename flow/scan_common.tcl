@@ -31,7 +31,8 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Move a synchronizer's first stage away from the end of a chain
+# Move a synchronizer's first stage away from the end of a chain, or of the cfg_clk part before the lockup latch,
+# since only a flop of its own clock may take its output
 proc clear_chain_end {order} {
   global first_stage_pattern
   set last [expr {[llength $order] - 1}]

@@ -179,7 +179,7 @@ set new_chains {}
 foreach chain $chains band $bands {
   set cells [clear_chain_end [band_order $band]]
   if {[llength $new_chains] == 0} {
-    set port_order [lmap place [lsort -integer -index 0 $port_flops] {lindex $place 2}]
+    set port_order [clear_chain_end [lmap place [lsort -integer -index 0 $port_flops] {lindex $place 2}]]
     set cells [concat $port_order [list $lockup] $cells]
   }
   lappend new_chains [list [lindex $chain 0] $cells [lindex $chain 2]]

@@ -115,9 +115,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$block findBTerm "scan_in\[$chain\]"] connect $previous
   }
 
-  # Route chain 0 through the cfg_clk flops and a lockup latch
+  # Route chain 0 through the cfg_clk flops and a lockup latch, which no synchronizer's first stage may feed
   if {$chain == 0 && [llength $port_flops] > 0} {
-    set port_order [loop_order $port_flops]
+    set port_order [clear_chain_end [loop_order $port_flops]]
     foreach inst $port_order {
       [$inst findITerm SI] connect $previous
       set previous [output_net $inst]
