@@ -19,7 +19,7 @@ report_stage_timing eco _routed
 
 # Count what misses, and leave the database as it is when nothing does or when the rounds are spent
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-  ([worst_slack_all max] < 0) + ([worst_slack_all min] < $hold_margin - 0.05)}]
+  ([worst_slack_all max] < $eco_setup_margin - 0.05) + ([worst_slack_all min] < $hold_margin - 0.05)}]
 set count [open $result_dir/misses.txt w]
 puts $count $misses
 close $count
@@ -46,8 +46,9 @@ proc net_pins {} {
 }
 
 # Repair what misses on the routed wires: slew and capacitance, then setup, then hold. A repair with nothing to mend
-# is left out, because it would still resize cells for area and send their nets back to the router. Hold is mended
-# up to its margin, because routing moves some scan paths below it and the chip's flat timing takes a few more ps.
+# is left out, because it would still resize cells for area and send their nets back to the router. Setup is mended
+# up to its margin, which keeps the block's own 25 ps at SS with room for sign-off's reading, and hold up to its
+# margin, because routing moves some scan paths below it and the chip's flat timing takes a few more ps.
 # The router may detour nets that it was not asked to touch around the new cells (one grew from 8 to 22 fF and broke
 # the slew limit), so the build runs this stage again on its own result while the extracted wires still miss.
 remove_fillers
@@ -60,7 +61,7 @@ global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
-if {[worst_slack_all max] < 0} {
+if {[worst_slack_all max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[worst_slack_all min] < $hold_margin} {

@@ -161,4 +161,4 @@ set physical_cells {FILLER* TAPCELL*}
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Routed repair
-set eco_setup_margin 5
+set eco_setup_margin 30
