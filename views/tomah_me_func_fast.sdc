@@ -27,18 +27,18 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_128x64}]
 
 # Decoder-side streams
-# Port delays on clk count from its rising edge at g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK, the register nearest the
-# tree's mean arrival (276.3 ps at FF after the clk port).
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -max 400 [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser}] ;# rising clk at the reference pin
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -min 0 [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser}] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -max 400 [get_ports {mv_tready src_tready ref_tready}] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -min 0 [get_ports {mv_tready src_tready ref_tready}] ;# rising clk at the reference pin
+# Port delays on clk count from its rising edge at g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK, the register nearest the
+# tree's mean arrival (276.2 ps at FF after the clk port).
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -max 400 [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser}] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -min 0 [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser}] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -max 400 [get_ports {mv_tready src_tready ref_tready}] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -min 0 [get_ports {mv_tready src_tready ref_tready}] ;# rising clk at the reference pin
 
 # Encoder-side stream
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -max 450 [get_ports cu_tready] ;# rising clk at the reference pin
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -min 0 [get_ports cu_tready] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -max 450 [get_ports {cu_tvalid cu_tdata* cu_tlast cu_tuser}] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] -min 0 [get_ports {cu_tvalid cu_tdata* cu_tlast cu_tuser}] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -max 450 [get_ports cu_tready] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -min 0 [get_ports cu_tready] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -max 450 [get_ports {cu_tvalid cu_tdata* cu_tlast cu_tuser}] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] -min 0 [get_ports {cu_tvalid cu_tdata* cu_tlast cu_tuser}] ;# rising clk at the reference pin
 
 # Register port
 # Port delays on cfg_clk count from its rising edge at u_cfg_port.cfg_rdata[23]$_DFF_P_/CLK, the register nearest the
@@ -59,14 +59,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk] ;# held ove
 # Resets
 # Both edges of each reset pass a two-flop synchronizer, which resolves any arrival time,
 # so the wire to its first stage is bounded to one clk period and carries no hold check.
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] 0 [get_ports rst_n] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] 0 [get_ports rst_n] ;# rising clk at the reference pin
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.cfg_rdata[23]$_DFF_P_/CLK}] 0 [get_ports cfg_rst_n] ;# rising cfg_clk at the reference pin
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] ;# asynchronous resets into their synchronizers
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] ;# asynchronous resets into their synchronizers
 
 # Scan chain ends
 # Scan data moves only in shift mode, which holds the chain ends to their budgets, so here they are only bounded.
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] 0 [get_ports scan_in*] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.column_stage[1][1][2]$_DFF_P_/CLK}] 0 [get_ports scan_out*] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] 0 [get_ports scan_in*] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.row_stage[0][0][9]$_DFF_P_/CLK}] 0 [get_ports scan_out*] ;# rising clk at the reference pin
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] ;# idle scan inputs
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*] ;# scan outputs that nothing reads in this mode

@@ -28,19 +28,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_128x64}]
 
 # Scan chain ends
-# Port delays on clk count from its rising edge at u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK, the register nearest the
-# tree's mean arrival (439.5 ps at SS after the clk port).
-set_input_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] -max 2000 [get_ports scan_in*] ;# rising clk at the reference pin
-set_input_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] -max 2000 [get_ports scan_out*] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*] ;# rising clk at the reference pin
+# Port delays on clk count from its rising edge at g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK, the register nearest the
+# tree's mean arrival (439.1 ps at SS after the clk port).
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] -max 2000 [get_ports scan_in*] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] -max 2000 [get_ports scan_out*] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*] ;# rising clk at the reference pin
 
 # Stream and register ports
 # Only the scan ports carry data in shift mode, so the stream and register ports are only bounded to one shift period.
 # Port delays on cfg_clk count from its rising edge at u_cfg_port.cfg_rdata[29]$_DFF_P_/CLK, the register nearest the
-# tree's mean arrival (442.7 ps at SS after the cfg_clk port).
-set_input_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] 0 [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser cu_tready}] ;# rising clk at the reference pin
-set_output_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] 0 [get_ports {mv_tready src_tready ref_tready cu_tvalid cu_tdata* cu_tlast cu_tuser}] ;# rising clk at the reference pin
+# tree's mean arrival (442.8 ps at SS after the cfg_clk port).
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] 0 [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser cu_tready}] ;# rising clk at the reference pin
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] 0 [get_ports {mv_tready src_tready ref_tready cu_tvalid cu_tdata* cu_tlast cu_tuser}] ;# rising clk at the reference pin
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.cfg_rdata[29]$_DFF_P_/CLK}] 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] ;# rising cfg_clk at the reference pin
 set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.cfg_rdata[29]$_DFF_P_/CLK}] 0 [get_ports {cfg_ack cfg_rdata*}] ;# rising cfg_clk at the reference pin
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {mv_tvalid mv_tdata* mv_tlast mv_tuser src_tvalid src_tdata* src_tlast src_tuser ref_tvalid ref_tdata* ref_tlast ref_tuser cu_tready cfg_req cfg_we cfg_addr* cfg_wdata*}] ;# idle functional inputs
@@ -49,7 +49,7 @@ set_max_delay 10000 -ignore_clock_latency -to [get_ports {mv_tready src_tready r
 # Resets
 # Both edges of each reset pass a two-flop synchronizer, which resolves any arrival time,
 # so the wire to its first stage is bounded to 1 ns as in functional mode and carries no hold check.
-set_input_delay -clock clk -reference_pin [get_pins {u_mv_ingest.u_skid.out_data[15]$_DFF_P_/CLK}] 0 [get_ports rst_n] ;# rising clk at the reference pin
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[4].u_lane.g_accumulator[2].value[5]$_DFF_P_/CLK}] 0 [get_ports rst_n] ;# rising clk at the reference pin
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port.cfg_rdata[29]$_DFF_P_/CLK}] 0 [get_ports cfg_rst_n] ;# rising cfg_clk at the reference pin
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] ;# asynchronous resets into their synchronizers
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] ;# asynchronous resets into their synchronizers
