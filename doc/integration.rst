@@ -5,7 +5,7 @@ Tomah-ME refines the decoded H.264 motion vectors of each 64x64 CTU into an HEVC
 
 ``make handoff`` builds the views for placing the copies, and ``views/`` holds the ones that you read: the abstract LEF, the Liberty views of both modes (``func`` and ``shift``) at SS and FF, and the standalone SDC of each mode at each corner. The GDS, the netlist and the SPEF at both corners are build products of the same target, and ``build/tomah_me/handoff/release.txt`` gives their sizes and SHA-256. ``make handoff_check`` reads each view back against the final layout (records 09, 19, 21 and 23). What the block does at its ports and registers is specified in the Tomah-ME interface.
 
-Unless a figure names another record, it was taken on the final layout of release 2.1, which ``make`` builds from commit cbe0a8a (record 27). Release 2.1 is a new base of all layers that mends two defects of release 2.0: a ``tuser`` inside a transfer now stops every input stream, and a register port reset no longer disturbs the read data under a read that completes. REVISION reads 0x20. It keeps the outline, the pins and the supply pins of release 1.5, and its abstract LEF is release 1.5's byte for byte, so a copy of release 2.1 drops into the slot that releases 1.5 and 2.0 hold. Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
+Unless a figure names another record, it was taken on the final layout of release 2.2, which ``make`` builds from commit 01f40c9 (record 29). Release 2.2 is a new base of all layers with release 2.1's function. It mends four V5 cuts at the north ends of narrow M5 straps of the power grid, which broke the kit's enclosure rule. REVISION reads 0x30. It keeps the outline, the pins and the supply pins of release 1.5, and its abstract LEF is release 1.5's byte for byte, so a copy of release 2.2 drops into the slot that releases 1.5 to 2.1 hold. Figures marked "measured" were read off ``build/tomah_me/eco/final/6_final.def``, most of them with ``scripts/layout_figures.py`` and the macros' LEF. Figures on paths or power that touch the SRAMs are estimates, because the macros have typical-only timing views and estimated power.
 
 Outline and orientation
 -----------------------
@@ -21,9 +21,9 @@ MX (FS), R180 (S)  no       the input streams would face the encoder and the CU 
 R90, R270          no       a FinFET macro can't be turned by 90 degrees, and the macros' M4 supply pins run east to west
 =================  =======  ======================================================================
 
-The abstract declares SYMMETRY Y, so you can place a copy in R0 or in MY. The block already places its banks both as N and as FN, and every cell and macro of the kit allows MY. ``make mirror_check`` builds a frame of an R0 copy and an MY copy at the closest pitch given below, and checks that the MY copy's pins and M9 straps match the abstract mirrored, that its M4 and M5 pins lie on the same tracks and its gates on the same 54 nm grid as the R0 copy's, and that the kit's KLayout deck finds no marker over both east edges and the strip between them beyond those of a single copy (record 19). It passes on the layout of release 1.4 with the same offsets and pitch (record 21), on the metal revision of release 1.5 (record 23), on release 2.0 (record 25) and on release 2.1 (record 27).
+The abstract declares SYMMETRY Y, so you can place a copy in R0 or in MY. The block already places its banks both as N and as FN, and every cell and macro of the kit allows MY. ``make mirror_check`` builds a frame of an R0 copy and an MY copy at the closest pitch given below, and checks that the MY copy's pins and M9 straps match the abstract mirrored, that its M4 and M5 pins lie on the same tracks and its gates on the same 54 nm grid as the R0 copy's, and that the kit's KLayout deck finds no marker over both east edges and the strip between them beyond those of a single copy (record 19). It passes on the layout of release 1.4 with the same offsets and pitch (record 21), on the metal revision of release 1.5 (record 23), on release 2.0 (record 25), on release 2.1 (record 27) and on release 2.2 (record 29).
 
-The table gives how near the block's own metal comes to each edge (measured). Every row was measured on the layout of release 1.4, whose power grid is that of release 1.3. The grid of releases 2.0 and 2.1 adds M5 straps at the rail ends inside the core, which change no figure of the table. Signal wires are taken at their centre lines and the power grid at the outer edges of its shapes. Inside the pins, the wires that end on them reach 0.012 um from the edge, and the first row leaves those ends out.
+The table gives how near the block's own metal comes to each edge (measured). Every row was measured on the layout of release 1.4, whose power grid is that of release 1.3. The grid of releases 2.0 to 2.2 adds M5 straps at the rail ends inside the core. In release 2.2 four of them, 0.024 um wide under the source pins, run 0.024 um on past the north M6 strap, so that their last V5 cuts have M5 to the north, and end 0.142 um from the north edge (measured on release 2.2's final DEF); they change no other figure of the table. Signal wires are taken at their centre lines and the power grid at the outer edges of its shapes. Inside the pins, the wires that end on them reach 0.012 um from the edge, and the first row leaves those ends out.
 
 .. table:: Least distance from the block's metal to each edge (um)
 
@@ -33,7 +33,7 @@ The table gives how near the block's own metal comes to each edge (measured). Ev
    signal wires, M1 to M7         0.045  0.045  0.189  0.045
    M1 and M2 rails                0.108  0.261  0.054  0.261
    M3 and M4 pads of grid vias    0.356  0.253  2.240  0.253
-   M5 straps                      0.348  0.247  2.232  0.166
+   M5 straps                      0.348  0.247  2.232  0.142
    M6 straps                      0.348  0.626  1.320  0.166
    M7 straps                      0.836  0.626  1.320  0.166
    M8 straps                      0.836  1.470  1.320  6.110
@@ -97,8 +97,8 @@ The static analysis of the closing sign-off feeds both rails ideally at their M9
 =======  =================  ======================  =======================
 rail     drop in the block  from                    left to the chip's grid
 =======  =================  ======================  =======================
-``VSS``  1.17% (8.2 mV)     record 27               0.83% (5.8 mV)
-``VDD``  1.295% (9.1 mV)    record 27               0.71% (4.9 mV)
+``VSS``  1.155% (8.1 mV)    record 29               0.845% (5.9 mV)
+``VDD``  1.266% (8.9 mV)    record 29               0.734% (5.1 mV)
 =======  =================  ======================  =======================
 
 The drop of your grid from the chip's supply to the M9 pins of each copy, with all four copies at full load, must stay within the last column. The worst node of each rail is a pin of the macro ``u_best.u_macro`` near x = 317 um, y = 11 um, where the macro's own current enters the grid. Release 1.5 left 0.04% to your grid on ``VDD``, whose rails ended up to 4.5 um short of their first strap beside the banks.
@@ -109,26 +109,26 @@ Clocks
 ===========  ==============================  ===================================  ==============  ==============  ================
 clock        ``func``                        ``shift``                            insertion, SS   insertion, FF   skew, SS / FF
 ===========  ==============================  ===================================  ==============  ==============  ================
-``clk``      1.0 ns                          10 ns                                437 ps          276 ps          64 / 62 ps
-``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  436 ps          231 ps          11 / 20 ps
+``clk``      1.0 ns                          10 ns                                439 ps          276 ps          62 / 61 ps
+``cfg_clk``  10 ns, asynchronous to ``clk``  10 ns, the same waveform as ``clk``  442 ps          234 ps          11 / 21 ps
 ===========  ==============================  ===================================  ==============  ==============  ================
 
-The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from the final stage's clock report. The macros' clock pins are not counted. They arrive from 40.7 ps before the mean to 8.1 ps after it at SS, and from 11.6 ps before to 13.3 ps after it at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
+The insertion is the mean arrival over the registers of each clock, and the skew is the spread of the registers' arrivals, both from the final stage's clock report. The macros' clock pins are not counted. They arrive from 55.8 ps to 21.6 ps before the mean at SS, and from 29.5 ps to 6.9 ps before it at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. In ``func``, ``cfg_clk`` needs no phase relation to ``clk``, because every crossing is a four-phase handshake through two-flop synchronizers, with its wires bounded to one ``clk`` period. In ``shift`` the tester drives both pins from one edge, and the block delays its ``cfg_clk`` tree to the insertion of ``clk`` (record 02). You must then bring both pins the same edge with equal delay, because skew between them adds to the register port's crossings, whose hold was closed with the pins together.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the register nearest its clock's mean arrival at the block's registers, at the corner where it is timed, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 436.9 ps after the edge at the ``clk`` pin at SS and 276.2 ps at FF, and 436.9 ps and 231.2 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 22.6 ps of the mean at SS, 21.4 ps at TT and 21.0 ps at FF, and those of ``cfg_clk`` within 5.1, 11.7 and 15.6 ps (record 27). The CU_STALL flag is a port register of ``cu_tready``.
+Every port budget counts from the register nearest its clock's mean arrival at the block's registers, at the corner where it is timed, not from the clock pin. Your side of each path therefore starts and ends at that mean arrival, 439.1 ps after the edge at the ``clk`` pin at SS and 276.2 ps at FF, and 442.8 ps and 233.7 ps after the ``cfg_clk`` pin. Balance your tree so that the neighbouring registers are clocked that much later than the copy's ``clk`` pin. By sign-off's ``clocks`` check, the port registers of ``clk`` lie within 18.6 ps of the mean at SS, 18.2 ps at TT and 22.8 ps at FF, and those of ``cfg_clk`` within 6.1, 9.9 and 14.5 ps (record 29). The CU_STALL flag is a port register of ``cu_tready``.
 
-The reference register differs by corner. The table gives the registers that the flow picked on release 2.1's layout, which the standalone SDCs name; sign-off's own picks were not listed for this release. Each standalone SDC in ``views/`` is written for one mode at one corner (``tomah_me_func_slow.sdc``, ``tomah_me_func_fast.sdc``, ``tomah_me_shift_slow.sdc`` and ``tomah_me_shift_fast.sdc``) and names that corner's register, so you must read each one with the block's netlist at its own corner.
+The reference register differs by corner. The table gives the registers that the flow picked on release 2.2's layout, which the standalone SDCs name; sign-off's own picks were not listed for this release. Each standalone SDC in ``views/`` is written for one mode at one corner (``tomah_me_func_slow.sdc``, ``tomah_me_func_fast.sdc``, ``tomah_me_shift_slow.sdc`` and ``tomah_me_shift_fast.sdc``) and names that corner's register, so you must read each one with the block's netlist at its own corner.
 
 ===========  ======  ==============================================
 clock        corner  reference register (standalone SDC)
 ===========  ======  ==============================================
-``clk``      SS      ``g_lane[6].u_lane.row_stage[1][0][9]``
-``clk``      FF      ``g_lane[1].u_lane.input_src[59]``
-``cfg_clk``  SS      ``u_cfg_port.request_wdata[13]``
-``cfg_clk``  FF      ``u_cfg_port.request_we``
+``clk``      SS      ``g_lane[4].u_lane.g_accumulator[2].value[5]``
+``clk``      FF      ``g_lane[4].u_lane.row_stage[0][0][9]``
+``cfg_clk``  SS      ``u_cfg_port.cfg_rdata[29]``
+``cfg_clk``  FF      ``u_cfg_port.cfg_rdata[23]``
 ===========  ======  ==============================================
 
 =====================  =========================================  ===========  =========================  ===================
@@ -152,7 +152,7 @@ Each view carries the derates that sign-off times the block with: 1.05 late and 
 
 The output tables and ``max_capacitance`` stop at 46.08 fF. Each output is driven by a ``BUFx2_ASAP7_75t_R``, which reaches the 320 ps slew limit at SS at about 42 fF, and at the next table load, 92.16 fF, the layout tool and sign-off's timer gave earliest outputs at FF up to 5.3 ps apart (record 19).
 
-The table gives release 1.5's figures (record 23), which were not tabulated again. Release 2.1's views give, for example, minimum periods of 970.3 ps and 562.5 ps for ``clk`` at SS and FF, and ``make handoff_check`` held every figure of the four views to the netlist (record 27).
+The table gives release 1.5's figures (record 23), which were not tabulated again. Release 2.2's views give, for example, minimum periods of 967.9 ps and 623.0 ps for ``clk`` at SS and FF, and ``make handoff_check`` held every figure of the four views to the netlist (record 29).
 
 =======================  ===================  ===================  ===================  ===================
 figure                   ``clk`` at SS        ``clk`` at FF        ``cfg_clk`` at SS    ``cfg_clk`` at FF
@@ -182,12 +182,12 @@ In functional use, hold ``scan_en`` and ``scan_mode`` at 0. For shift, hold both
 figure                                      value                                                        from
 ==========================================  ===========================================================  ======================
 chains                                      16, from ``scan_in[i]`` to ``scan_out[i]``
-chain lengths                               924 to 925 flops (spread 0.11%), 14,794 flops in all          record 27, and measured
+chain lengths                               924 to 925 flops (spread 0.11%), 14,794 flops in all          record 29, and measured
 chain 0                                     64 ``cfg_clk`` flops, the lockup latch ``scan_lockup_0``,     measured
                                             then 861 ``clk`` flops
-shift simulation through all 16 chains      passes                                                       record 27
-setup slack in ``shift`` at SS              +436.1 ps                                                    record 27
-hold slack, both modes, worst at FF         +9.5 ps                                                      record 27
+shift simulation through all 16 chains      passes                                                       record 29
+setup slack in ``shift`` at SS              +441.2 ps                                                    record 29
+hold slack, both modes, worst at FF         +9.5 ps                                                      record 29
 ==========================================  ===========================================================  ======================
 
 The CU_STALL flag is on a chain like every other functional flop, and the spare flops are on none. The lockup latch keeps chain 0 whole across the two clock trees. The chains are stitched on the flops' inverted outputs, so a bit is inverted at every flop that it passes, and the polarity of each chain follows from the netlist. ``scan_out`` changes in functional use, so don't rely on its value.
@@ -195,34 +195,35 @@ The CU_STALL flag is on a chain like every other functional flop, and the spare 
 Power
 -----
 
-The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 27). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts. The standard cells include the 630 unused spare and tie cells, which leak 0.92 uW.
+The table gives the standard cells' power of one copy at SS (0.63 V, 100 C), from the testbench's activity on the extracted wires of the final layout (``make check_power CHECK_STAGE=final``, record 29). Full load is CTUs back to back with every lane and depth enabled. Quarter load is one 1080p60 stream, a CTU every 32,680 cycles with the four centre lanes. Idle is the clock running with no CTU in flight. The clock group includes the clock cells' leakage, which the leakage column also counts. The standard cells include the 630 unused spare and tie cells, which leak 0.92 uW.
 
 ============  ==============  ===========  ========  ==================  =====
 workload      standard cells  clock group  leakage   share of full load  limit
 ============  ==============  ===========  ========  ==================  =====
-full load     22.49 mW        5.14 mW      0.30 mW   100%
-quarter load  3.56 mW         1.75 mW      0.36 mW   15.8%               40%
-idle          1.91 mW         1.45 mW      0.40 mW   8.5%                15%
+full load     22.63 mW        5.27 mW      0.31 mW   100%
+quarter load  3.61 mW         1.78 mW      0.39 mW   15.9%               40%
+idle          1.95 mW         1.47 mW      0.43 mW   8.6%                15%
 ============  ==============  ===========  ========  ==================  =====
 
-The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.55 to 22.94 mW at SS over the three workloads. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 67.1 mW for a copy at full load, of which 39.9 mW are macros (67.8 mW in release 2.0). Four copies at full load take 89.9 mW of standard cell power at SS, with the macros on top. SLVT cells are 4.48% of the standard cells (``make checks``), against a ceiling of 25%.
+The eight SRAM macros are kept apart, because their power is an estimate. Their Liberty views give 22.89 mW at SS at full load. The design plan's estimates of 2.5 mW for each 256x128 bank and 1.0 mW for each smaller macro give 17.0 mW for a copy. At TT, sign-off gives 67.1 mW for a copy at full load, of which 39.9 mW are macros (67.1 mW in release 2.1). Four copies at full load take 90.5 mW of standard cell power at SS, with the macros on top. SLVT cells are 4.73% of the standard cells (``make checks``), against a ceiling of 25%.
 
 Spare cells and metal revisions
 -------------------------------
 
-From release 1.4 the base layers hold 42 spare groups of 13 cells each, 546 spare cells in all, so that a later fix of the function can be made in the metal and via masks alone. In release 2.1 every group is whole: every input of a spare is tied low through its group's own tie cell, and every output is open. No spare cell is on a port or a scan chain, so the chains are those given under Scan. The clock pins of the 84 spare flops are tied low, so your timer will list them as unclocked register pins. That is expected, and ``make handoff_check`` finds no other unclocked pin. Release 1.5 had put CU_STALL into 13 spare cells in metal. Since release 2.0 it is in the design's own logic, on an ungated leaf of ``clk`` and on a scan chain.
+From release 1.4 the base layers hold 42 spare groups of 13 cells each, 546 spare cells in all, so that a later fix of the function can be made in the metal and via masks alone. In release 2.2 every group is whole: every input of a spare is tied low through its group's own tie cell, and every output is open. No spare cell is on a port or a scan chain, so the chains are those given under Scan. The clock pins of the 84 spare flops are tied low, so your timer will list them as unclocked register pins. That is expected, and ``make handoff_check`` finds no other unclocked pin. Release 1.5 had put CU_STALL into 13 spare cells in metal. Since release 2.0 it is in the design's own logic, on an ungated leaf of ``clk`` and on a scan chain.
 
-REVISION (INFO[15:8], see the Tomah-ME interface, section Registers) reads 0x20 in this release, 0x10 in release 2.0, 0x01 in release 1.5 and 0x00 in release 1.4. Its upper four bits number the set of base layers and its lower four the metal revision of that set. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side, so a metal revision can give it a new value, and you can tell the revision of a part by reading INFO. STATUS[3] CU_STALL is set when the encoder holds a CU beat with ``cu_tready`` low, which is the first sign that a CTU may run past its cycle budget. Software clears it by writing 1 to it.
+REVISION (INFO[15:8], see the Tomah-ME interface, section Registers) reads 0x30 in this release, 0x20 in release 2.1, 0x10 in release 2.0, 0x01 in release 1.5 and 0x00 in release 1.4. Its upper four bits number the set of base layers and its lower four the metal revision of that set. Each of its bits is wired in metal to one of a tie-high and a tie-low cell that stand side by side, so a metal revision can give it a new value, and you can tell the revision of a part by reading INFO. STATUS[3] CU_STALL is set when the encoder holds a CU beat with ``cu_tready`` low, which is the first sign that a CTU may run past its cycle budget. Software clears it by writing 1 to it.
 
-A metal revision changes only M1 to M7 and V1 to V6. It keeps the outline, the pins, their order and the ports, which sign-off's ``frozen`` check holds in each revision's own sign-off, so the abstract LEF and your placement of the copies stay valid. Its netlist, SPEF and GDS are new, and you must time the copies with them. Release 1.5 changed 13 masks, M1 to M7 and V1 to V6, and no layer below M1, and the drill on release 2.1's base changes 9, M1 to M5 and V1 to V4 (records 21, 23 and 27). Release 2.1 itself is a new base, as release 2.0 was: every layer is new, and you must take its GDS whole. The Tomah-ME metal-only ECO guide gives the places and cells of the groups, the revision bits and the way a fix is made.
+A metal revision changes only M1 to M7 and V1 to V6. It keeps the outline, the pins, their order and the ports, which sign-off's ``frozen`` check holds in each revision's own sign-off, so the abstract LEF and your placement of the copies stay valid. Its netlist, SPEF and GDS are new, and you must time the copies with them. Release 1.5 changed 13 masks, M1 to M7 and V1 to V6, and no layer below M1, and the drill on release 2.2's base changes 13, M1 to M7 and V1 to V6 (records 21, 23 and 29). Release 2.2 itself is a new base, as releases 2.0 and 2.1 were: every layer is new, and you must take its GDS whole. The Tomah-ME metal-only ECO guide gives the places and cells of the groups, the revision bits and the way a fix is made.
 
 Open items
 ----------
 
-* The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. The core is release 1.5's, which the slot fixes, and release 2.1's cells and macros fill 50.9% of it (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
-* 58 pairs of signal wires lie closer to a clock wire than the clock tree's double spacing, 50 on M6 at 0.032 or 0.036 um against 0.064 um and 8 on M4 at 0.024 um against 0.048 um, all over the bank ``u_win2`` and west of it. Their coupling is in the extracted parasitics that sign-off times and in the SPEF that you receive. The item stays listed in ``signoff/pending`` under the project's own key ``clock_spacing`` (record 27).
-* The block holds 3,476 hold buffers against its own target of 3,000, most of them at the banks' inputs. They are in the netlist, SPEF and power figures that you receive. The item stays listed as ``hold_buffers`` (record 27).
-* Sign-off's own reference registers were not listed for releases 2.0 and 2.1, so the difference in late arrival between the standalone SDCs' registers and sign-off's, 0.6 ps at most in release 1.5, was not measured again.
+* The outline meets the area goal with its derived margins (35,938 um2 against 36,125 um2), but not the 52% starting utilization. The core is release 1.5's, which the slot fixes, and release 2.2's cells and macros fill 51.0% of it (design review DR-3). The miss stays listed in ``signoff/pending`` under the project's own key ``start_utilization``.
+* 81 pairs of signal wires lie closer to a clock wire than the clock tree's double spacing, 80 on M6 and 1 on M7, each at 0.032 um against 0.064 um, all over the bank ``u_win2`` and west of it. Their coupling is in the extracted parasitics that sign-off times and in the SPEF that you receive. The item stays listed in ``signoff/pending`` under the project's own key ``clock_spacing`` (record 29).
+* The clock buffers of one copy draw 6.19 mW at TT at full load against the block's own target of 6.10 mW. They are in the netlist and power figures that you receive. The item is listed as ``clock_buffer_power`` (record 29).
+* Sign-off's own reference registers were not listed for releases 2.0 to 2.2, so the difference in late arrival between the standalone SDCs' registers and sign-off's, 0.6 ps at most in release 1.5, was not measured again.
 * The views' minimum pulse widths take no credit for the common part of the tree and are two to three times what sign-off's own check needs. They are safe for your timing, and ``make handoff_check`` holds them to the netlist by the layout tool's definition (record 19).
-* Sign-off's own comparison of the final netlist with the RTL leaves about a hundred points in the lanes to random cycles. ``make equivalence`` proves every register of the final netlist one by one against the RTL, and ``make equivalence_lanes`` the lanes alone (record 27).
+* Sign-off's own comparison of the final netlist with the RTL leaves about a hundred points in the lanes to random cycles. ``make equivalence`` proves every register of the final netlist one by one against the RTL, and ``make equivalence_lanes`` the lanes alone (record 29).
 * The mirrored frame's DRC ran over both east edges and the strip between the copies, not over two whole copies.
+* Sign-off's DRC ran on a draw of the die's windows. The via enclosure was measured over the whole die (``make check_via_enclosure``), the deck's other rules were not (record 29).

@@ -181,13 +181,13 @@ Clock gates sit in the ``clock_gate`` wrapper around the kit's ICG cell, with th
 Floorplan
 ---------
 
-The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3% for release 1.4's cells, 51.6% for release 2.0's and 51.2% for release 2.1's, and the measured figure is recorded as a miss with this bound. From release 2.0 the core is release 1.5's, which the chip's slot fixes, and release 2.1's cells and macros fill 50.9% of it. The banks are not split to lower the height, because the block has exactly eight macros.
+The die is a 5:1 rectangle with its long edges north and south. The core area follows from the first synthesis with scan flops as (cell area + macro area) / 0.52. The 256x128 bank is 16.72 um wide and 84 um tall and must stand upright, because a FinFET macro can't be turned by 90 degrees and its M4 supply pins run east to west. The eight macros take 9,139 um2. The 52% core at 5:1 comes out lower than the bank, so the core is set to 312 rows (84.24 um), the bank's height rounded up to whole rows, with the die kept at 5:1 around it. No 5:1 core of that height is smaller than 421.2 x 84.24 um, so the starting utilization can be at most 51.3% for release 1.4's cells, 51.6% for release 2.0's, 51.2% for release 2.1's and 51.3% for release 2.2's, and the measured figure is recorded as a miss with this bound. From release 2.0 the core is release 1.5's, which the chip's slot fixes, and release 2.2's cells and macros fill 51.0% of it. The banks are not split to lower the height, because the block has exactly eight macros.
 
 Each edge's margin between die and core is derived from what that edge carries, because a 5:1 die of height H has an area of 5 x H x H, which stays within the goal of 36,125 um2 only while H is at most 85.0 um. Over the 84.24 um core that leaves 0.76 um for the north and south margins together.
 
 * Grids. The M2 tracks repeat every row from the die's south edge, so the core's south edge lies a whole number of rows above it. The sites and the M1 and M3 tracks repeat every two sites (0.108 um) from the west edge, so the core's west edge lies a whole number of 0.108 um east of it. A die that is whole rows high and whole sites wide keeps a copy's edges on the chip's row and site grids.
 * Rows and taps. The M1 and M2 rails of the first and last rows reach 0.009 um past the core, half their width, and the cells' own layers up to 0.022 um above and below their row. At the west and east ends the rails stop at the core's edge, and the end-cap taps and the cells keep every layer inside their outline.
-* Power grid. The M5 and M6 straps reach 0.023 um below the core and 0.104 um above it. The M9 straps, which are the supply pins, run to the north and south edges at a pitch of 43.2 um from the core's west edge, so copies at a multiple of that pitch share one chip grid. With the core's west and east ends on the die edges, the grid ran its M6 and M8 straps out to those edges and made the M8 straps supply pins there as well (seen on the first layout of the new outline). With any margin there, the straps stop at their last via, at least 0.24 um inside the core's ends, and the supply pins are the M9 straps alone.
+* Power grid. The M5 and M6 straps reach 0.023 um below the core and 0.104 um above it, and four narrow M5 straps of VDD reach 0.128 um above it, as the power grid paragraphs below give. The M9 straps, which are the supply pins, run to the north and south edges at a pitch of 43.2 um from the core's west edge, so copies at a multiple of that pitch share one chip grid. With the core's west and east ends on the die edges, the grid ran its M6 and M8 straps out to those edges and made the M8 straps supply pins there as well (seen on the first layout of the new outline). With any margin there, the straps stop at their last via, at least 0.24 um inside the core's ends, and the supply pins are the M9 straps alone.
 * Pins. Each pin is 0.024 x 0.084 um, from the die edge inwards. On M5 at the north and south edges, a one-row margin leaves 0.08 to 0.16 um between a pin's inner end and a strap's end, too little to turn a wire round the strap, so these pins sit on M5 tracks a track pitch clear of every M5 supply shape and run straight into the core. The 113 west pins are on M4, which carries no supply strap, so their wires run straight east over the rows. The chip's slot fixes every pin: the floorplan places each one from a committed list made from release 1.5's abstract, before the power grid, and stops if a supply shape on M5 comes within a track pitch of a pin's track.
 * Banks. The banks run the full core height. Each is raised from the core's edge to the first place that puts its M4 pins on the M4 tracks, 0.018 um higher, and the stacked north macro is lowered to the last such place under the core's top. No bank wire or strap leaves the bank's outline.
 
@@ -236,7 +236,7 @@ The base carries spare cells for fixes in metal. A group of 13 spare cells (two 
 
 The power grid has M1 and M2 rails, straps on M5 to M7, and M8 and M9 straps at the chip grid's pitch, with the supply pins on M9. The macros' M4 supply pins join M5 straps laid over them. Signals stay on M2 to M7.
 
-The rails stop at each bank's halo and at the core's west and east edges. The regular M5 straps, one of each net every 5.4 um, fall where their pitch puts them, so a rail end could reach its first strap of a net only along up to 4.5 um of 18 nm rail, and the row ends beside the banks drew from one side and dropped furthest (1.96% on VDD beside ``u_win2`` in release 1.5). The grid therefore gives every rail end an M5 strap of each net within 1 um, on the first track inward that keeps a track pitch clear of the pins and 0.24 um from the other straps. Such a strap is 0.12 um wide where it fits between the pins, and 0.024 um under the source channel's pins, which stand 0.192 um apart. The M2 to M5 via stacks at every crossing then feed the rail end from the strap above it.
+The rails stop at each bank's halo and at the core's west and east edges. The regular M5 straps, one of each net every 5.4 um, fall where their pitch puts them, so a rail end could reach its first strap of a net only along up to 4.5 um of 18 nm rail, and the row ends beside the banks drew from one side and dropped furthest (1.96% on VDD beside ``u_win2`` in release 1.5). The grid therefore gives every rail end an M5 strap of each net within 1 um, on the first track inward that keeps a track pitch clear of the pins and 0.24 um from the other straps. Such a strap is 0.12 um wide where it fits between the pins, and 0.024 um under the source channel's pins, which stand 0.192 um apart. The M2 to M5 via stacks at every crossing then feed the rail end from the strap above it. The kit's rules ask M5 to reach 11 nm past a V5 cut on two opposite sides and allow M5 widths of 0.024 um, 0.12 um and on in steps of 0.096 um, so a 0.024 um strap has no M5 beside its 0.024 um cuts. Where such a strap ends in an M6 strap of its net, whose far edge the grid ends it flush with, the grid runs it on 0.024 um past that M6 strap, so that the cut there has M5 to its north and south. Four VDD straps under the source pins end so at the north edge.
 
 Power
 -----

@@ -106,7 +106,7 @@ Checks in every run
    * - end of run
      - FRAME_ERROR and BUSY are 0, and CTU_COUNT equals the number of CTUs sent since the last core reset.
    * - INFO
-     - INFO equals ``info_value``, the lane count with REVISION 0x20, at the start of the run and wherever the run reads it.
+     - INFO equals ``info_value``, the lane count with REVISION 0x30, at the start of the run and wherever the run reads it.
    * - CU_STALL
      - Each read of STATUS[3] that the run's prediction decides must match it (see "CU_STALL reads" below), and the run must decide at least the number of reads that it states.
 
@@ -204,9 +204,9 @@ Sign-off runs the watch on the quarter-load run as an extra bench (``[[extra_ben
 Revision field and CU_STALL
 ---------------------------
 
-Release 1.5 added STATUS[3] CU_STALL and moved REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). Release 2.0 kept CU_STALL as it is and set REVISION to 0x10, the first value of its new set of base layers, and release 2.1, a new base again, sets it to 0x20. The model gives INFO as ``info_value`` with REVISION 0x20, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
+Release 1.5 added STATUS[3] CU_STALL and moved REVISION (INFO[15:8]) to 0x01 (Tomah-ME interface, "Registers", "Requests that meet" and "Resets"). Release 2.0 kept CU_STALL as it is and set REVISION to 0x10, the first value of its new set of base layers, release 2.1, a new base again, set it to 0x20, and release 2.2, whose grid mend made a new base as well, sets it to 0x30. The model gives INFO as ``info_value`` with REVISION 0x30, and the testbench compares INFO in full with it. The testbench follows CU_STALL from the ports alone, so the same checks run on the RTL and on the netlists. It notes every ``clk`` edge at which ``cu_tvalid`` is 1 and ``cu_tready`` is 0, every edge at which ``rst_n`` is low, and every register access with its window, and predicts each STATUS read that completes as set, clear or either.
 
-The bench of release 1.5 was locked again for release 2.0, which changed only the model's REVISION. For release 2.1 the lock holds every stream to the stop bound after a row start inside a transfer, the stream checks (``tb/tb_stream_checks.svh``) left the lock, and the model changes only in REVISION. In release 1.5, whose bench was out of the lock, every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
+The bench of release 1.5 was locked again for release 2.0, which changed only the model's REVISION. For release 2.1 the lock holds every stream to the stop bound after a row start inside a transfer, the stream checks (``tb/tb_stream_checks.svh``) left the lock, and the model changes only in REVISION. Release 2.2 changes neither the bench nor the model beyond REVISION. In release 1.5, whose bench was out of the lock, every change to ``tb/`` against release 1.4 is an addition or a change of what the bench expects of STATUS[3] and INFO[15:8] (record 23 holds the diff):
 
 * The two checks that compared STATUS whole, after power-up and after writing ones, take bit 3 from the prediction instead of 0. The other STATUS checks compare the same bits as before.
 * Every INFO check compares with ``info_value`` instead of the lane count, and every run checks INFO at its start.
@@ -344,8 +344,8 @@ Not covered
 * A ``tuser`` inside a vector transfer is tested only at the end of ``+test=core_reset`` (two in a row, then a core reset), and the bound of three cycles on the acceptance of a row start is not tested. ``tuser`` on the same inner beat of all three streams is not among the twelve runs. A probe made outside the repository and not kept in it sent it at inner beats 1, 17, 128, 237 and 255 of a row's second CTU: no stream took a beat after the first stray, the first CTU was sent, no CU of the second appeared and a core reset resumed work at the next row; on release 2.0's RTL every stream went on (record 27).
 * The specification does not say whether the ``tlast`` of a beat that carries a ``tuser`` inside a transfer is checked. The block neither writes nor checks that beat, and the runs only put such a ``tuser`` on beats whose ``tlast`` is right.
 * Scan, CTU_COUNT beyond 33 and its wrap, and ``cfg_rdata`` after a write are not checked.
-* No RTL or gate-level run simulates a spare cell. Release 2.1's spares are all unused, with their inputs tied, and the ECO drill's netlist, which uses one, is not simulated.
-* Release 1.4's revision comparison (``make revision_compare``), which proved the netlist equal to release 1.3's with REVISION at 0x00, is retired with release 1.5's edit lists: release 2.1's RTL reads 0x20 and is proved against the final netlist by ``make equivalence`` instead.
+* No RTL or gate-level run simulates a spare cell. Release 2.2's spares are all unused, with their inputs tied, and the ECO drill's netlist, which uses one, is not simulated.
+* Release 1.4's revision comparison (``make revision_compare``), which proved the netlist equal to release 1.3's with REVISION at 0x00, is retired with release 1.5's edit lists: release 2.2's RTL reads 0x30 and is proved against the final netlist by ``make equivalence`` instead.
 * A read with a stall inside its own window or inside the window of the last clear is counted but not checked, and the clear that meets a stall in its own cycle is checked only by the RTL assertion.
 
 Throughput
@@ -377,7 +377,7 @@ The full-load run gives these spans between the last CUs of successive CTUs.
 Mutation testing
 ----------------
 
-Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. The tables below come from both draws on release 2.1's RTL and testbench (record 27). You start it with the first command below, and the second gives another draw::
+Sign-off's mutants check runs all twelve runs against each mutant that it draws, and then the clock gate watch on the quarter-load run against each mutant that the twelve runs did not catch. The tables below come from both draws on release 2.1's RTL and testbench (record 27). Release 2.2's RTL differs from it in the REVISION value alone, and the default draw in its closing run drew the same mutants with the same outcomes (record 29); the seed-2 draw was not made again. You start it with the first command below, and the second gives another draw::
 
    signoff run signoff/tomah_me.toml --only mutants -j 4
    signoff run signoff/tomah_me.toml --only mutants -j 4 --seed 2

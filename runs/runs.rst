@@ -272,3 +272,17 @@ Each row is a layout that sign-off timed with ``--only slack,electrical`` (and `
      - +0.0095
      - 19,423
      - ``slack``, ``electrical``, ``clocks``, ``power`` and ``ir`` passed; 58 wire pairs inside the clock spacing; 3,476 hold buffers; the layout of release 2.1
+   * - release 2.2 first layout: narrow M5 straps run on past their last M6 strap, REVISION 0x30, commit 034f1c8 (record 29)
+     - final
+     - 0 (+0.031)
+     - 0
+     - +0.0101
+     - not recorded
+     - ``slack``, ``electrical`` and ``clocks`` passed, and ``drc`` in the default draw and with ``--seed 1``; the closing run failed ``crossings`` on the scan chain into the lockup latch
+   * - release 2.2: the scan fix and the routed repair to a 30 ps setup margin, commit 01f40c9 (record 29)
+     - final
+     - 0 (+0.032)
+     - 0
+     - +0.0095
+     - 19,313
+     - SIGNOFF PASS with 30 checks from a clean checkout; 81 wire pairs inside the clock spacing; 2,422 hold buffers; clock buffers 6.19 mW at TT; the layout of release 2.2
