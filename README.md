@@ -5,13 +5,13 @@ Tomah-ME is the HEVC motion refinement engine of a broadcast H.264-to-HEVC trans
 
 ![Layout](runs/layout.png)
 
-Release 2.2 is a new base of all layers that mends a layout fault of release 2.1. Four V5 cuts at the north ends of narrow M5 straps of the power grid had M5 past them on one side alone, against the kit's 11 nm on two opposite sides. Sign-off's layout rules, which read a fifth of the die's windows, did not show them. The grid now runs such a strap on past the M6 strap that it ends in, and `make check_via_enclosure` measures every via cut of the whole die. The RTL is release 2.1's with REVISION at 0x30. The outline, the signal pins, which the floorplan places from a list made from release 1.5's abstract, and the supply pins are release 1.5's, and the abstract LEF is release 1.5's byte for byte, so a copy drops into the slot of releases 1.5 to 2.1. Its layout is the one that `make` builds from commit 01f40c9. The closing whole sign-off (record 29), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit is recorded in record 30. Sign-off judges its own checks alone, and three targets of the project's own stay open: the 52% starting utilization (design review DR-3), the clock tree's double spacing, which 81 wire pairs over and beside the bank `u_win2` miss, and the clock buffers' power, 6.19 mW at TT against 6.10 mW. They are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 29 unless the row names another run; the run records under `runs/` hold the report lines.
+Release 2.2 is a new base of all layers that mends a layout fault of release 2.1. Four V5 cuts at the north ends of narrow M5 straps of the power grid had M5 past them on one side alone, against the kit's 11 nm on two opposite sides. Sign-off's layout rules, which read a fifth of the die's windows, did not show them. The grid now runs such a strap on past the M6 strap that it ends in, and `make check_via_enclosure` measures every via cut of the whole die. The RTL is release 2.1's with REVISION at 0x30. The outline, the signal pins, which the floorplan places from a list made from release 1.5's abstract, and the supply pins are release 1.5's, and the abstract LEF is release 1.5's byte for byte, so a copy drops into the slot of releases 1.5 to 2.1. Its layout is the one that `make` builds from commit 01f40c9. The closing whole sign-off (record 29), made by `make signoff` from a clean checkout of that commit, ended in **SIGNOFF PASS**, and the release run on its release commit c786369 ended in SIGNOFF PASS, 31 passed as well (record 30). Sign-off judges its own checks alone, and three targets of the project's own stay open: the 52% starting utilization (design review DR-3), the clock tree's double spacing, which 81 wire pairs over and beside the bank `u_win2` miss, and the clock buffers' power, 6.19 mW at TT against 6.10 mW. They are rows of `signoff/pending`, so the block is not signed off against every one of its targets. The figures below come from record 29 unless the row names another run; the run records under `runs/` hold the report lines.
 
 ![VDD drop at sign-off](runs/ir_vdd.png)
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| whole sign-off on the new base | SIGNOFF PASS of the main configuration, bench, gate-level runs, coverage and mutants included | SIGNOFF PASS, 30 passed, `frozen` with the pins, pin order, outline and ports | record 29 | met |
+| whole sign-off on the new base | SIGNOFF PASS of the main configuration, bench, gate-level runs, coverage and mutants included | SIGNOFF PASS, 30 passed, `frozen` with the pins, pin order, outline and ports; the release run SIGNOFF PASS, 31 passed | records 29 and 30 | met |
 | a row start inside a transfer | no stream takes a beat later than the second `clk` edge after it, no CTU starts from later beats, the CTUs before it are sent | no stream takes a beat after the edge that took it; `+test=core_reset` failed on release 2.0's RTL and passes | bench, records 27 and 29 | met |
 | the read data crossing | steady from the read's acting edge until the register port has taken it, through a register port reset as well | the RTL assertion `rdata_steady` fired in `cfg_reset` and `regs` on release 2.0's RTL and holds in all twelve runs | bench, records 27 and 29 | met |
 | via enclosure over the whole die | every via cut inside its metals, with the enclosure on two opposite sides that the kit's rules ask for | 0 short cuts of 3.8 million (release 2.1 had 4 V5 cuts at the north edge with M5 past them on the south side alone) | `make check_via_enclosure`, record 29 | met |
@@ -84,7 +84,7 @@ A release is named by two commits. The layout commit is the one whose files `mak
 | 1.5 | base c479971, metal revision 6167f38 | 22797df | SIGNOFF PASS (record 23) | SIGNOFF PASS (record 24) |
 | 2.0, a new base of all layers | 9640a9b | 3249c93 | SIGNOFF PASS (record 25) | SIGNOFF PASS, 31 passed (record 26) |
 | 2.1, a new base of all layers | cbe0a8a | c02406d | SIGNOFF PASS (record 27) | SIGNOFF PASS, 31 passed (record 28) |
-| 2.2, a new base of all layers | 01f40c9 | see record 30 | SIGNOFF PASS (record 29) | record 30 |
+| 2.2, a new base of all layers | 01f40c9 | c786369 | SIGNOFF PASS (record 29) | SIGNOFF PASS, 31 passed (record 30) |
 
 To rebuild a past release, check out its release commit in a folder of its own beside this one, and build there:
 
@@ -118,7 +118,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the floorplan's pin faults, the equivalence proof of the placed design against the RTL register by register, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 23 steps in 12 minutes 7 seconds on 6 threads at commit c02406d, the release commit of release 2.1, beside the release run on 8 threads (record 28). The routed checks need the routed base, so CI leaves them to `make signoff`.
+It runs sign-off on the sources (lock, design, bench, coverage and mutants), the flow through placement, the floorplan's pin faults, the equivalence proof of the placed design against the RTL register by register, the lane registers' proof, sign-off's early check on the placed design, the layout check, and the own checks that need no routing, the spare checks among them, each with its fault run. A run of `.ci/run` from a clean clone with an empty home folder passed all 23 steps in 13 minutes 44 seconds on 6 threads at commit c786369, the release commit of release 2.2, beside the release run on 8 threads (record 30). The routed checks need the routed base, so CI leaves them to `make signoff`.
 
 | target | result |
 |---|---|
